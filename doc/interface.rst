@@ -1,0 +1,197 @@
+Sedge-RAD interface
+===================
+
+This is what ``sedge_rad`` shows at its ports and registers. It is written to verify from: every behaviour a testbench
+may check is stated here, and where two requests meet on one resource the outcome is given. The computation itself is
+specified in the plan (``doc/plan.rst``).
+
+Ports
+-----
+
+All signals are active high unless named ``_n``. Every output comes straight from a flop.
+
+=================  ===  =====  ==========  ======================================================
+port               dir  width  clock       description
+=================  ===  =====  ==========  ======================================================
+``clk_core``       in   1      --          core clock, 1.0 GHz
+``rst_core_n``     in   1      async       core reset, asynchronous assertion, synchronized inside
+``sample_data``    in   128    core        four antennas, antenna ``a`` in ``[32a+31:32a]``, I above Q
+``sample_valid``   in   1      core        beat valid
+``sample_last``    in   1      core        last beat of a msgA
+``sample_ready``   out  1      core        registered; the block takes a beat when valid and ready
+``sym_data``       out  40     core        weight ``[39:32]``, I ``[31:16]``, Q ``[15:0]`` (Q3.12)
+``sym_valid``      out  1      core        symbol valid
+``sym_last``       out  1      core        last data RE of the msgA
+``sym_ready``      in   1      core        sink takes the symbol when valid and ready
+``rpt_data``       out  64     core        report, see below
+``rpt_valid``      out  1      core        report valid
+``rpt_ready``      in   1      core        sink takes the report when valid and ready
+``clk_fabric``     in   1      --          AHB clock, 500 MHz, asynchronous to ``clk_core``
+``rst_fabric_n``   in   1      fabric      HRESETn, deasserted synchronously to ``clk_fabric``
+``ahb_hsel``       in   1      fabric      AHB-Lite slave select
+``ahb_haddr``      in   12     fabric      byte address
+``ahb_htrans``     in   2      fabric      IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``     in   1      fabric      write
+``ahb_hsize``      in   3      fabric      only 2 (word) is legal
+``ahb_hburst``     in   3      fabric      accepted and ignored
+``ahb_hprot``      in   4      fabric      accepted and ignored
+``ahb_hwdata``     in   32     fabric      write data (data phase)
+``ahb_hready``     in   1      fabric      bus ready
+``ahb_hreadyout``  out  1      fabric      slave ready
+``ahb_hrdata``     out  32     fabric      read data (data phase)
+``ahb_hresp``      out  1      fabric      0 OKAY, 1 ERROR
+``irq``            out  1      fabric      level, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+``scan_en``        in   1      --          scan shift enable, 0 in functional use
+``scan_mode``      in   1      --          scan mode, 0 in functional use
+``scan_in``        in   40     --          scan chain inputs
+``scan_out``       out  40     --          scan chain outputs, 0 in the RTL
+=================  ===  =====  ==========  ======================================================
+
+The streams follow the usual valid/ready rule: a transfer happens on a rising edge of ``clk_core`` where valid and
+ready are both high. Once valid is high, the block holds its data stable until the transfer; the block never waits for
+ready before raising valid. The block never accepts a beat while ``sample_ready`` is low.
+
+Sample input
+^^^^^^^^^^^^
+
+A msgA is 1,483 beats, 139 preamble subcarriers and then 1,344 payload REs, with ``sample_last`` on the last. The
+sender may pause (``sample_valid`` low) anywhere and for any time. ``sample_ready`` is low:
+
+* during a core reset and until a configuration has arrived after it;
+* from the cycle after a beat with ``sample_last`` is taken, until the msgA is done (its reports are queued and the
+  combiner has read its grid);
+* while the core has no configuration (after a fabric reset, once the msgA in flight is done, until a new commit).
+
+Because ``sample_ready`` is registered, a beat sent in the cycle in which it falls is taken and becomes the first beat
+of the next msgA. A ``sample_last`` on any beat other than 1,483 is a framing error: the association report says so,
+the payload is not equalized and nothing is sent on ``sym_*``. Beats after 1,483 are taken and dropped until
+``sample_last``. A framing error in the preamble part releases the grid at once.
+
+Symbol output
+^^^^^^^^^^^^^
+
+One symbol per data RE (symbols not in ``DMRS_MASK``), in grid order (symbol, then subcarrier), only for a msgA whose
+association outcome is *equalized* or *equalized on retry*. ``sym_last`` marks the last. The two output ports are independent, so
+the order between a msgA's symbols and its association report is free. While ``sym_ready`` is low the port holds its symbol and the block stops reading the grid once its
+20-entry queue is committed; no symbol is lost or repeated. With ``sym_ready`` high the sink sees at most one symbol
+every ``4 / LANES`` cycles.
+
+Reports
+^^^^^^^
+
+Every msgA gives its detection reports (one per detected preamble, root by root, in increasing preamble number) and
+then exactly one association report. The FIFO holds 16 reports; while it is full the detector and the association
+unit wait, and no report is dropped.
+
+Detection report, ``rpt_data[63:60]`` = 1:
+
+==========  ============================================================
+bits        field
+==========  ============================================================
+``59:54``   preamble number (0 to 63)
+``53:52``   root (0 to 3)
+``51:44``   timing advance ``ta`` in bins
+``43:34``   peak phase, 1,024 to a turn
+``33:0``    peak power ``Pk``
+==========  ============================================================
+
+Association report, ``rpt_data[63:60]`` = 2:
+
+==========  ============================================================
+bits        field
+==========  ============================================================
+``59:57``   outcome: 0 equalized, 1 equalized on retry, 2 fallback, 3 no detection, 4 not in grid, 5 framing error
+``56:51``   preamble number of the last candidate taken (0 if none)
+``50:49``   its DMRS port
+``48:45``   its PUSCH occasion
+``44``      DMRS quality of the last estimate passed
+``43:42``   estimates run (0 to 2)
+``41:0``    ``Ntot`` of the last estimate, ``usat(Ntot, 42)`` (0 if none)
+==========  ============================================================
+
+Other report types are not used.
+
+Registers
+---------
+
+AHB-Lite slave on ``clk_fabric``, zero wait states. Only word transfers (``ahb_hsize`` = 2) at word-aligned, mapped
+addresses are legal; any other NONSEQ or SEQ transfer gets the two-cycle ERROR response and changes nothing. IDLE and
+BUSY transfers get OKAY and do nothing. Writes to read-only registers and to unused bits are ignored.
+
+========  ==============  ======  ===========  =======================================================
+offset    name            access  reset        fields
+========  ==============  ======  ===========  =======================================================
+0x000     ``ID``          RO      0x53524144   block identifier
+0x004     ``CTRL``        WO      --           ``[0]`` COMMIT: send the shadow registers to the core
+0x008     ``STATUS``      RO      --           ``[0]`` commit busy, ``[1]`` configuration needed (from the core),
+                                               ``[2]`` a commit has been made since the fabric reset
+0x00C     ``IRQ_STATUS``  W1C     0            ``[0]`` commit done, ``[1]`` msgA done, ``[2]`` configuration needed
+                                               with nothing committed
+0x010     ``IRQ_ENABLE``  RW      0            ``[2:0]``
+0x014     ``MSGA_COUNT``  RO      0            ``[15:0]`` msgAs done since the fabric reset, wraps
+0x020     ``NCS``         RW      8            ``[7:0]`` cyclic shift Ncs, 2 to 139
+0x024     ``THRESHOLD``   RW      0x0A00       ``[15:0]`` detection factor, Q8.8
+0x028     ``ROOT0``       RW      0            ``[7:0]`` U, ``[15:8]`` V, both 0 to 138
+0x02C     ``ROOT1``       RW      0            as ROOT0
+0x030     ``ROOT2``       RW      0            as ROOT0
+0x034     ``ROOT3``       RW      0            as ROOT0
+0x038     ``ASSOC``       RW      0            ``[2:0]`` NPPR_LOG2, ``[5:4]`` NDMRS_LOG2 (0 to 2),
+                                               ``[11:8]`` GRID_OCCASION
+0x03C     ``DMRS_MASK``   RW      0x0004       ``[13:0]`` DMRS symbols, 1 to 4 bits set
+0x040     ``GOLD``        RW      0            ``[15:0]`` N_ID, ``[16]`` n_SCID, ``[31:24]`` SLOT (0 to 159)
+0x044     ``AVG_SCALE``   RW      5461         ``[15:0]`` ``round(65536 / (12 Nsym))``
+0x048     ``QUALITY``     RW      0x0010       ``[15:0]`` DMRS quality threshold, Q12.4
+========  ==============  ======  ===========  =======================================================
+
+Configuration registers (0x020 to 0x048) are shadows: a write changes what the next commit sends and nothing else.
+The core's behaviour for values outside the stated ranges is not specified.
+
+Commit and configuration transfer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Writing 1 to ``CTRL.COMMIT`` copies the shadows into the snapshot and sends it to the core; ``STATUS.commit_busy`` is
+set until the core has loaded it. The core loads a snapshot only between msgAs, so a commit made during a msgA
+completes after that msgA is done. Completion sets ``IRQ_STATUS.commit_done``.
+
+* A shadow write while a commit is in flight changes only the shadow. The snapshot in flight is unchanged.
+* ``COMMIT`` while a commit is in flight is remembered (at most one); when the first completes, the shadows are copied
+  again and sent.
+* While the core shows *configuration needed* and no transfer is in flight, the registers resend the last snapshot.
+  If nothing has been committed since the fabric reset, ``IRQ_STATUS[2]`` is set instead.
+
+Resets
+^^^^^^
+
+=====================  ====================================================================================
+event                  outcome
+=====================  ====================================================================================
+core reset alone       Core units and the core's configuration cleared; ``sample_ready``, ``sym_valid`` and
+                       ``rpt_valid`` low. Registers unchanged. The registers resend the last snapshot; the
+                       first beat taken afterwards starts a new msgA. Reports and symbols of the interrupted msgA
+                       are lost.
+fabric reset alone     Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
+                       then drops its configuration and waits for a commit (``sample_ready`` low).
+                       ``MSGA_COUNT`` restarts at 0.
+first AHB cycle after  A transfer whose address phase is in the first cycle after ``rst_fabric_n`` rises is
+``rst_fabric_n`` rises taken normally.
+first core cycle after ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
+``rst_core_n`` rises    the first cycle.
+=====================  ====================================================================================
+
+Where requests meet
+-------------------
+
+=================================================  ===========================================================
+case                                               outcome
+=================================================  ===========================================================
+ingress write and correlator read on bank 5         the write wins; the read is retried the next cycle; results
+                                                   are unchanged
+shadow write while a commit is in flight           only the shadow changes
+``COMMIT`` while a commit is in flight             sent after the current one
+report FIFO full                                   detector and association wait; no report lost
+``sym_ready`` low                                  symbol held; reads stop on credits; none lost or repeated
+``rpt_ready`` low                                  report held; none lost or repeated
+sample beat in the first cycle after a core reset  not taken (``sample_ready`` low)
+sample beat while ``sample_ready`` falls           taken, first beat of the next msgA
+AHB transfer in the first cycle after fabric reset taken
+=================================================  ===========================================================
