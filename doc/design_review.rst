@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by engineers who had no part in writing it. Each finding was
+worked through as a concrete case. The table keeps the failing case, its severity, what changed in the plan, and the
+testbench run (``tb/README.rst``) or layout run (``runs/``) that covers it. Bench runs are named by their ``+test``
+plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With no preamble detected the combiner never reads the last RE, so ``sample_ready`` stayed low for good; a
+       preamble-only msgA released the grid while later roots still read bank 5.
+     - high
+     - One *msgA done* event from the association unit, after the last root and either the combiner's last read or an
+       outcome with nothing to equalize.
+     - ``outcomes``: an empty occasion, a retry, a fallback and a msgA outside the grid's occasion, each followed at
+       once by another msgA whose results are checked.
+   * - 2
+     - A registered ``sym_ready`` shows a taken symbol again in the next cycle, or overwrites one when ready falls; a
+       sink whose ready follows valid by a cycle never completes. The same on ``rpt_*``.
+     - high
+     - ``sym_ready`` and ``rpt_ready`` load the port register and pop the queue directly; a registered copy only
+       returns credits.
+     - ``ready``: ready held low for thousands of cycles, ready one cycle after valid, then random; ``backpressure``.
+   * - 3
+     - Windows of a fixed 16 bins: with Ncs = 8 a root has 17 shifts of 14.73 bins, so preambles were misnumbered and
+       the timing advance was wrong.
+     - high
+     - Ncs programmed; ``floor(139 / Ncs)`` windows a root at fractional starts; preambles numbered on across roots;
+       a 64-entry table; timing advance from the fractional start.
+     - ``windows`` (Ncs = 8, both sides of a root boundary, window edges) and ``ncs13``; model self-checks.
+   * - 4
+     - Profile banks chosen by bin parity put both operands of every butterfly from stage 2 on in one bank, and an
+       occasion took 16,600 cycles.
+     - high
+     - Bank by the parity of all eight position bits, address ``position[7:1]``.
+     - Assertion in ``u_prof`` (no read and write of one address in a cycle); ``occasion_cycles`` goal in
+       ``workload``.
+   * - 5
+     - At one lane the four beats finish the sum in cycle 11 and the symbol leaves in cycle 17; at four lanes a
+       registered ready halves the port rate.
+     - high
+     - Lanes 2 or 4 only; ready steers the port directly; a 20-entry output queue; the latency table holds at both.
+     - Latency assertion in ``u_comb`` on every run; ``payload_cycles`` goal in ``workload``.
+   * - 6
+     - A 1.5 ns core reset falls between two ``clk_fabric`` edges about a quarter of the time, and the core then waits
+       for a configuration that is never resent.
+     - medium
+     - *Configuration needed* is a level from the core, synchronized to the fabric, and the registers resend while it
+       is up.
+     - ``core_reset``: a one-cycle core reset in mid-traffic, then a sample in the first cycle after it.
+   * - 7
+     - A synchronizer on HRESETn drops an AHB write whose address phase follows the reset's rising edge, though the
+       bus sees OKAY.
+     - medium
+     - ``rst_fabric_n`` is the fabric domain's synchronous reset, timed as an input; only the core sees it through a
+       synchronizer.
+     - ``fabric_reset``: an AHB write and read in the first cycle after ``rst_fabric_n`` rises, and a fabric reset in
+       mid-traffic.
+   * - 8
+     - Channels of 9.9 um between the grid macros under soft blockages pushed the 532 bank registers and their hold
+       buffers 50 to 86 um away, and all their nets left through the channel mouth.
+     - medium
+     - Channels of about 12 um kept open; soft blockages only between back-to-back macros; the read select merged
+       along the row.
+     - Placement run record in ``runs/``: channel use and global-route overflow at the channel mouths.
+   * - 9
+     - Per-lane copies of the channel estimates take no sink off any register, break the rule that clones come from
+       placed timing, and are merged by synthesis.
+     - medium
+     - No clones in the RTL; clones only for failing placed paths, each recorded.
+     - Own fanout check on the placed and routed database; a run record for each clone.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A payload slower than the correlator: the roots finish about 9,500 cycles after the preamble with most of the
+       payload missing; the estimator read the previous msgA's words, or *msgA done* fired before ``sample_last`` and
+       the input hung.
+     - high
+     - The association starts only when the last root is judged and the ingress holds *payload complete* or *framing
+       error*; the ingress keeps these as flags until the release.
+     - ``slow_payload``: payload symbols 800 cycles apart, results unchanged.
+   * - 2
+     - Windows ran the wrong way round: under TS 38.211 a shift ``C_v`` peaks at bin ``-C_v 256 / 139``, so preamble 1
+       was reported as 16.
+     - high
+     - Window ``v`` starts at ``(-v Ncs 256 / 139) mod 256`` and delay moves to higher bins; stimulus from the
+       time-domain definition.
+     - Model self-checks; ``windows`` and ``ncs13`` with preambles generated in the time domain.
+   * - 3
+     - A reference set by its root alone lacks the linear phase of the DFT of a Zadoff-Chu sequence, so every root but
+       u = 1 peaked far from bin 0.
+     - high
+     - Each root register holds ``U`` and ``V``; the reference is ``T[(U m (m+1) / 2 + V m) mod 139]``.
+     - Model self-check against a numerical DFT; every case uses roots other than 1.
+   * - 4
+     - A zero-delay peak leaks into the window below with most of its power, which was reported as the strongest
+       preamble with a large timing advance.
+     - high
+     - Windows start two bins early; a window whose peak is its edge bin with a stronger neighbour across the edge is
+       rejected; the timing advance counts from the nominal start.
+     - ``windows`` (zero delay at fractional window starts); model self-checks.
+   * - 5
+     - A msgA ending inside the preamble waited for a fourth-root read that never came, and the input hung.
+     - high
+     - A framing error before the preamble is complete ends the msgA at once with its association report.
+     - ``framing``: last on beats 100, 1,000 and 1,490, then an ordinary msgA.
+   * - 6
+     - One registered step per macro pair in the read select made the combiner latency 17 cycles and unequal between
+       banks.
+     - medium
+     - The select is merged combinationally along the row into one register at the east end, in cycle 3.
+     - Latency assertion in ``u_comb``; grid read path in the placed timing record.
