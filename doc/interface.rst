@@ -58,12 +58,13 @@ A msgA is 1,483 beats, 139 preamble subcarriers and then 1,344 payload REs, with
 sender may pause (``sample_valid`` low) anywhere and for any time. ``sample_ready`` is low:
 
 * during a core reset and until a configuration has arrived after it;
-* from the cycle after a beat with ``sample_last`` is taken, until the msgA is done (its reports are queued and the
-  combiner has read its grid);
+* from the second clock edge after the edge that takes a beat with ``sample_last``, until the msgA is done (its
+  reports are queued and the combiner has read its grid);
 * while the core has no configuration (after a fabric reset, once the msgA in flight is done, until a new commit).
 
-Because ``sample_ready`` is registered, a beat sent in the cycle in which it falls is taken and becomes the first beat
-of the next msgA. A ``sample_last`` on any beat other than 1,483 is a framing error: the association report says so,
+Because ``sample_ready`` is registered, one more beat can be taken at the edge between: it is held in the skid buffer
+and becomes the first beat of the next msgA, processed with whatever configuration the core holds when that msgA
+starts. A ``sample_last`` on any beat other than 1,483 is a framing error: the association report says so,
 the payload is not equalized and nothing is sent on ``sym_*``. Beats after 1,483 are taken and dropped until
 ``sample_last``. A framing error in the preamble part releases the grid at once.
 
@@ -80,7 +81,7 @@ Reports
 ^^^^^^^
 
 Every msgA gives its detection reports (one per detected preamble, root by root, in increasing preamble number) and
-then exactly one association report. The FIFO holds 16 reports; while it is full the detector and the association
+then exactly one association report. The FIFO holds 16 reports and the port register one more; while it is full the detector and the association
 unit wait, and no report is dropped.
 
 Detection report, ``rpt_data[63:60]`` = 1:

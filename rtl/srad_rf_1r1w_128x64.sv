@@ -1,0 +1,25 @@
+// Register file with one read and one write port on the fakeregfile_128x64 macro
+module srad_rf_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  // ren_in, wen_in and wmask_in are active high; both ports share the clock
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
