@@ -60,10 +60,10 @@ module sedge_rad #(
 
   logic rst_core_meta_n;
 
-  srad_sync_2ff #(.WIDTH(1)) u_rst_core_sync (
-    .clk (clk_core),
-    .d   (rst_core_n),
-    .q   (rst_core_meta_n)
+  srad_reset_sync u_rst_core_sync (
+    .clk         (clk_core),
+    .rst_async_n (rst_core_n),
+    .rst_sync_n  (rst_core_meta_n)
   );
 
   // the tester drives the core reset directly in scan mode
