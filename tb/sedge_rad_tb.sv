@@ -1,0 +1,1351 @@
+// Self-checking top-level testbench of sedge_rad, driven by the model's case files
+`timescale 1ns/1ps
+
+module sedge_rad_tb;
+
+  // Case array sizes
+  localparam int MaxConfig  = 64;
+  localparam int MaxBeats   = 16384;
+  localparam int MaxSymbols = 16384;
+  localparam int MaxReports = 1024;
+  localparam int MaxMsgas   = 16;
+
+  // msgA framing and combiner latency
+  localparam int MsgaBeats          = 1483;
+  localparam int PreambleBeats      = 139;
+  localparam int PayloadSymbolBeats = 96;
+  localparam int CombLatency        = 15;
+
+  // Register map
+  localparam logic [11:0] RegId        = 12'h000;
+  localparam logic [11:0] RegCtrl      = 12'h004;
+  localparam logic [11:0] RegStatus    = 12'h008;
+  localparam logic [11:0] RegIrqStatus = 12'h00C;
+  localparam logic [11:0] RegIrqEnable = 12'h010;
+  localparam logic [11:0] RegMsgaCount = 12'h014;
+  localparam logic [11:0] RegNcs       = 12'h020;
+  localparam logic [11:0] RegThreshold = 12'h024;
+  localparam logic [11:0] RegRoot0     = 12'h028;
+  localparam logic [11:0] RegAssoc     = 12'h038;
+  localparam logic [11:0] RegDmrsMask  = 12'h03C;
+  localparam logic [11:0] RegGold      = 12'h040;
+  localparam logic [11:0] RegAvgScale  = 12'h044;
+  localparam logic [11:0] RegQuality   = 12'h048;
+  localparam logic [31:0] IdValue      = 32'h5352_4144;
+
+  // AHB transfer types and sizes
+  localparam logic [1:0] TransIdle   = 2'b00;
+  localparam logic [1:0] TransBusy   = 2'b01;
+  localparam logic [1:0] TransNonseq = 2'b10;
+  localparam logic [1:0] TransSeq    = 2'b11;
+  localparam logic [2:0] SizeWord    = 3'd2;
+
+  // Ready modes of the output sinks
+  localparam int ReadyHigh   = 0;
+  localparam int ReadyLow    = 1;
+  localparam int ReadyRandom = 2;
+  localparam int ReadyLag    = 3;
+
+  // Gap modes of the sample sender
+  localparam int GapNone   = 0;
+  localparam int GapRandom = 1;
+  localparam int GapSlow   = 2;
+  localparam int GapDrip   = 3;
+
+  // Expected outputs, queued when their msgA starts
+  typedef struct packed {
+    logic [40:0] value;
+    int          index;
+    int          msga;
+  } symbol_item_t;
+
+  typedef struct packed {
+    logic [63:0] value;
+    int          index;
+    int          msga;
+  } report_item_t;
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         clk_fabric = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_fabric_n = 1'b0;
+  logic [127:0] sample_data = '0;
+  logic         sample_valid = 1'b0;
+  logic         sample_last = 1'b0;
+  logic         sample_ready;
+  logic [39:0]  sym_data;
+  logic         sym_valid;
+  logic         sym_last;
+  logic         sym_ready = 1'b0;
+  logic [63:0]  rpt_data;
+  logic         rpt_valid;
+  logic         rpt_ready = 1'b0;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = TransIdle;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = SizeWord;
+  logic [2:0]   ahb_hburst = '0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         irq;
+  logic [39:0]  scan_in = '0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [39:0]  scan_out;
+
+  // One slave on the bus, so its own ready is the bus ready
+  assign ahb_hready = ahb_hreadyout;
+
+  sedge_rad dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .sample_data   (sample_data),
+    .sample_valid  (sample_valid),
+    .sample_last   (sample_last),
+    .sample_ready  (sample_ready),
+    .sym_data      (sym_data),
+    .sym_valid     (sym_valid),
+    .sym_last      (sym_last),
+    .sym_ready     (sym_ready),
+    .rpt_data      (rpt_data),
+    .rpt_valid     (rpt_valid),
+    .rpt_ready     (rpt_ready),
+    .clk_fabric    (clk_fabric),
+    .rst_fabric_n  (rst_fabric_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_in       (scan_in),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period = 1.0;
+  real         fabric_period = 2.0;
+  real         core_drive;
+  real         fabric_drive;
+
+  // Inputs change a fraction of a period after the rising edge, so no gated clock inside the block
+  // can race them in a zero-delay simulation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    core_drive = 0.2 * core_period;
+    #(0.5 * core_period);
+    forever begin
+      clk_core = 1'b1;
+      #(0.5 * core_period);
+      clk_core = 1'b0;
+      #(0.5 * core_period);
+    end
+  end
+
+  // Fabric clock starts 0.37 ns late so no fabric edge meets a core edge
+  initial begin
+    fabric_drive = 0.25 * fabric_period;
+    #0.37;
+    forever begin
+      clk_fabric = 1'b1;
+      #(0.5 * fabric_period);
+      clk_fabric = 1'b0;
+      #(0.5 * fabric_period);
+    end
+  end
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Failure handling
+
+  int    error_count = 0;
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+
+  bit run_ended = 1'b0;
+
+  function automatic void end_run(string reason);
+    if (run_ended) return;
+    run_ended = 1'b1;
+    if (reason == "" && error_count == 0) begin
+      $display("BENCH PASS");
+    end else if (reason == "") begin
+      $display("BENCH FAIL: %0d check(s) failed", error_count);
+    end else begin
+      $display("BENCH FAIL: %s", reason);
+    end
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    if (!run_ended) $display("%s", message);
+  endfunction
+
+  function automatic void fail(string message);
+    if (run_ended) return;
+    error_count++;
+    $display("ERROR core cycle %0d, %0.3f ns: %s", core_cycle, $realtime, message);
+    if (error_count >= 20) end_run("too many failed checks");
+  endfunction
+
+  // Random numbers, one generator per process so each stream repeats with its seed
+  function automatic int unsigned next_random(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  int unsigned random_samples = 32'h1234_5678;
+  int unsigned random_symbols = 32'h2345_6781;
+  int unsigned random_reports = 32'h3456_7812;
+  int unsigned random_misc    = 32'h4567_8123;
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Case files
+
+  string        case_name;
+  logic [43:0]  config_memory [MaxConfig];
+  logic [131:0] beat_memory [MaxBeats];
+  logic [43:0]  symbol_memory [MaxSymbols];
+  logic [63:0]  report_memory [MaxReports];
+  logic [95:0]  msga_memory [MaxMsgas];
+  logic [31:0]  count_memory [5];
+  int           config_count;
+  int           beat_count;
+  int           symbol_count;
+  int           report_count;
+  int           msga_count;
+  int           msga_first_beat [MaxMsgas];
+  int           msga_beats [MaxMsgas];
+  int           msga_first_symbol [MaxMsgas];
+  int           msga_symbols [MaxMsgas];
+  int           msga_first_report [MaxMsgas];
+  int           msga_reports [MaxMsgas];
+
+  // A second configuration, for commits that change the snapshot
+  logic [43:0]  other_config_memory [MaxConfig];
+  int           other_config_count;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic string case_path(string name, string file);
+    return $sformatf("tests/cases/%s/%s", name, file);
+  endfunction
+
+  function automatic void require_files(string name);
+    string files [6] = '{"config.hex", "samples.hex", "symbols.hex", "reports.hex", "msga.hex", "counts.hex"};
+    foreach (files[i]) begin
+      if (!file_exists(case_path(name, files[i]))) begin
+        end_run($sformatf("case file %s is missing", case_path(name, files[i])));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void load_config_only(string name);
+    logic [31:0] counts [5];
+    require_files(name);
+    if (run_ended) return;
+    $readmemh(case_path(name, "counts.hex"), counts);
+    other_config_count = int'(counts[0]);
+    if (other_config_count < 1 || other_config_count > MaxConfig) begin
+      end_run($sformatf("case %s: bad config count", name));
+      return;
+    end
+    $readmemh(case_path(name, "config.hex"), other_config_memory);
+  endfunction
+
+  // Reads a case and checks that its files agree with each other
+  function automatic string read_case(string name);
+    int beat_sum;
+    int symbol_sum;
+    int report_sum;
+    case_name = name;
+
+    // Sentinels show a short file, also in a two-state simulator
+    for (int i = 0; i < 5; i++) count_memory[i] = '1;
+    $readmemh(case_path(name, "counts.hex"), count_memory);
+    if (count_memory[4] === '1) return "counts.hex has fewer than five lines";
+    config_count = int'(count_memory[0]);
+    beat_count = int'(count_memory[1]);
+    symbol_count = int'(count_memory[2]);
+    report_count = int'(count_memory[3]);
+    msga_count = int'(count_memory[4]);
+    if (config_count < 1 || config_count > MaxConfig || beat_count < 1 || beat_count > MaxBeats ||
+        symbol_count > MaxSymbols || report_count > MaxReports || msga_count < 1 || msga_count > MaxMsgas)
+      return $sformatf("counts %0d %0d %0d %0d %0d do not fit the bench's arrays", config_count, beat_count,
+                       symbol_count, report_count, msga_count);
+
+    for (int i = 0; i < MaxBeats; i++) beat_memory[i] = '1;
+    for (int i = 0; i < MaxSymbols; i++) symbol_memory[i] = '1;
+    for (int i = 0; i < MaxReports; i++) report_memory[i] = '1;
+    for (int i = 0; i < MaxMsgas; i++) msga_memory[i] = '1;
+    $readmemh(case_path(name, "config.hex"), config_memory);
+    $readmemh(case_path(name, "samples.hex"), beat_memory);
+    $readmemh(case_path(name, "symbols.hex"), symbol_memory);
+    $readmemh(case_path(name, "reports.hex"), report_memory);
+    $readmemh(case_path(name, "msga.hex"), msga_memory);
+
+    // Files against counts
+    if (beat_memory[beat_count - 1][131:129] !== 3'b000) return "samples.hex is short";
+    if (symbol_count > 0 && symbol_memory[symbol_count - 1][43:41] !== 3'b000) return "symbols.hex is short";
+    if (report_count > 0 && report_memory[report_count - 1] === '1) return "reports.hex is short";
+    if (msga_memory[msga_count - 1] === '1) return "msga.hex is short";
+
+    // msgA table against the streams
+    beat_sum = 0;
+    symbol_sum = 0;
+    report_sum = 0;
+    for (int m = 0; m < msga_count; m++) begin
+      msga_first_beat[m] = int'(msga_memory[m][95:80]);
+      msga_beats[m] = int'(msga_memory[m][79:64]);
+      msga_first_symbol[m] = int'(msga_memory[m][63:48]);
+      msga_symbols[m] = int'(msga_memory[m][47:32]);
+      msga_first_report[m] = int'(msga_memory[m][31:16]);
+      msga_reports[m] = int'(msga_memory[m][15:0]);
+      if (msga_first_beat[m] != beat_sum || msga_first_symbol[m] != symbol_sum || msga_first_report[m] != report_sum)
+        return $sformatf("msgA %0d does not follow the one before it", m);
+      if (msga_beats[m] < 1 || msga_reports[m] < 1) return $sformatf("msgA %0d has no beats or no association report", m);
+      for (int i = 0; i < msga_beats[m]; i++) begin
+        if (beat_memory[beat_sum + i][128] !== (i == msga_beats[m] - 1))
+          return $sformatf("msgA %0d, sample_last misplaced at beat %0d", m, i);
+      end
+      for (int i = 0; i < msga_symbols[m]; i++) begin
+        if (symbol_memory[symbol_sum + i][40] !== (i == msga_symbols[m] - 1))
+          return $sformatf("msgA %0d, sym_last misplaced at symbol %0d", m, i);
+      end
+      for (int i = 0; i < msga_reports[m]; i++) begin
+        if (report_memory[report_sum + i][63:60] !== ((i == msga_reports[m] - 1) ? 4'd2 : 4'd1))
+          return $sformatf("msgA %0d, report %0d has the wrong type", m, i);
+      end
+      beat_sum += msga_beats[m];
+      symbol_sum += msga_symbols[m];
+      report_sum += msga_reports[m];
+    end
+    if (beat_sum != beat_count || symbol_sum != symbol_count || report_sum != report_count)
+      return "msga.hex does not add up to counts.hex";
+    return "";
+  endfunction
+
+  function automatic void load_case(string name);
+    string problem;
+    require_files(name);
+    if (run_ended) return;
+    problem = read_case(name);
+    if (problem != "") begin
+      end_run($sformatf("case %s: %s", name, problem));
+      return;
+    end
+    note($sformatf("case %s: %0d config writes, %0d beats, %0d symbols, %0d reports, %0d msgAs", name, config_count,
+                   beat_count, symbol_count, report_count, msga_count));
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Scoreboard
+
+  symbol_item_t symbol_expect [$];
+  report_item_t report_expect [$];
+  int           symbols_checked = 0;
+  int           reports_checked = 0;
+  int           beats_taken = 0;
+
+  // Edges of interest for the workload figures
+  longint beat_taken_edge [MaxBeats];
+  longint report_taken_edge [MaxReports];
+  longint symbol_taken_edge [MaxSymbols];
+  longint symbol_first_valid_edge [MaxMsgas];
+
+  function automatic void expect_msga(int m);
+    symbol_item_t symbol_item;
+    report_item_t report_item;
+    for (int s = 0; s < msga_symbols[m]; s++) begin
+      symbol_item.value = symbol_memory[msga_first_symbol[m] + s][40:0];
+      symbol_item.index = msga_first_symbol[m] + s;
+      symbol_item.msga = m;
+      symbol_expect.push_back(symbol_item);
+    end
+    for (int r = 0; r < msga_reports[m]; r++) begin
+      report_item.value = report_memory[msga_first_report[m] + r];
+      report_item.index = msga_first_report[m] + r;
+      report_item.msga = m;
+      report_expect.push_back(report_item);
+    end
+    symbol_first_valid_edge[m] = -1;
+  endfunction
+
+  function automatic void forget_expected();
+    symbol_expect.delete();
+    report_expect.delete();
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Core-side monitors, sampling like flops at the rising edge
+
+  logic [7:0] core_reset_history = '0;
+  bit         core_checks_on = 1'b0;
+  longint     quiet_until_cycle = 0;
+  bit         symbol_hold = 1'b0;
+  logic [40:0] symbol_held;
+  bit         report_hold = 1'b0;
+  logic [63:0] report_held;
+  bit         sample_ready_must_be_low = 1'b0;
+  longint     last_taken_edge = -10;
+  bit         symbol_valid_seen = 1'b0;
+  bit         symbol_fired = 1'b0;
+  bit         report_valid_seen = 1'b0;
+  bit         report_fired = 1'b0;
+  bit         symbol_port_used = 1'b0;
+  bit         report_port_used = 1'b0;
+  int         driven_beat = -1;
+  int         driven_msga = -1;
+
+  // A reset reaches the port flops through the two-flop synchronizer, so outputs of a lost msgA may still move
+  // in the three edges after the pin falls; those transfers are dropped, not checked
+  longint reset_fall_edge = -100;
+  longint reset_rise_edge = -100;
+  bit     reset_grace;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    core_reset_history <= {core_reset_history[6:0], rst_core_n};
+    if (!rst_core_n && core_reset_history[0]) reset_fall_edge <= core_cycle;
+    if (rst_core_n && !core_reset_history[0]) reset_rise_edge <= core_cycle;
+  end
+
+  assign reset_grace = (core_cycle - reset_fall_edge) <= 3 || !rst_core_n;
+
+  // Reset behaviour seen at the ports
+  always @(posedge clk_core) begin
+    // checks start once a reset has been held for four edges
+    if (core_reset_history[2:0] == 3'b000 && !rst_core_n) core_checks_on <= 1'b1;
+
+    if (core_checks_on) begin
+      if ($isunknown({sample_ready, sym_valid, rpt_valid}) && core_reset_history[2:0] != 3'b000)
+        fail("sample_ready, sym_valid or rpt_valid unknown");
+
+      // four edges of reset reach every port flop through the two-flop synchronizer
+      if (core_reset_history[2:0] == 3'b000 && !rst_core_n && (sample_ready || sym_valid || rpt_valid))
+        fail($sformatf("core reset held: sample_ready %b sym_valid %b rpt_valid %b, all must be low",
+                       sample_ready, sym_valid, rpt_valid));
+
+      // no beat in the first cycles after the reset ends: the configuration must first be resent through two
+      // synchronizers, which takes longer than four core cycles
+      if (rst_core_n && (core_cycle - reset_rise_edge <= 3 || !core_reset_history[0]) && sample_ready)
+        fail($sformatf("sample_ready high %0d cycle(s) after the core reset ended, before the configuration can have been resent",
+                       core_reset_history[0] ? core_cycle - reset_rise_edge + 1 : 1));
+
+      // nothing of an interrupted msgA after a reset
+      if (core_cycle < quiet_until_cycle && !reset_grace && (sym_valid || rpt_valid))
+        fail($sformatf("output valid %0d cycles after the core reset ended: a lost msgA's output",
+                       core_cycle - reset_rise_edge));
+
+      // ready falls after sample_last
+      if (sample_ready_must_be_low && sample_ready && rst_core_n)
+        fail("sample_ready high while the core has no configuration");
+    end
+  end
+
+  // Port activity, printed at the end of a run to show what the run reached
+  longint symbol_waits = 0;
+  longint report_waits = 0;
+  longint sample_waits = 0;
+  longint report_longest_wait = 0;
+  longint report_wait_run = 0;
+
+  always @(posedge clk_core) begin
+    if (core_checks_on && rst_core_n) begin
+      if (sym_valid && !sym_ready) symbol_waits <= symbol_waits + 1;
+      if (rpt_valid && !rpt_ready) report_waits <= report_waits + 1;
+      if (sample_valid && !sample_ready) sample_waits <= sample_waits + 1;
+      report_wait_run <= (rpt_valid && !rpt_ready) ? report_wait_run + 1 : 0;
+      if (report_wait_run > report_longest_wait) report_longest_wait <= report_wait_run;
+    end
+  end
+
+  // Sample port
+  always @(posedge clk_core) begin
+    if (core_checks_on && rst_core_n && sample_valid && sample_ready) begin
+      beats_taken <= beats_taken + 1;
+      if (driven_beat >= 0 && driven_beat < MaxBeats) beat_taken_edge[driven_beat] <= core_cycle;
+      if (sample_last) last_taken_edge <= core_cycle;
+    end
+    if (core_checks_on && rst_core_n && core_cycle == last_taken_edge + 2 && sample_ready &&
+        core_reset_history[1:0] == 2'b11)
+      fail("sample_ready still high two cycles after a beat with sample_last was taken");
+  end
+
+  // Symbol port
+  always @(posedge clk_core) begin
+    symbol_item_t item;
+    symbol_valid_seen <= sym_valid;
+    symbol_fired <= sym_valid && sym_ready;
+    if (core_checks_on && reset_grace && sym_valid && sym_ready) begin
+      note($sformatf("symbol %h dropped: taken as the core reset arrived", {sym_last, sym_data}));
+    end else if (core_checks_on && !reset_grace) begin
+      // a reset may drop valid, so the holding rule starts again after it
+      if (core_reset_history[5:0] == 6'h3f) begin
+        if (symbol_hold && !sym_valid) fail("sym_valid dropped before its transfer");
+        if (symbol_hold && sym_valid && {sym_last, sym_data} !== symbol_held)
+          fail($sformatf("symbol changed while valid and not ready: held %h, now %h", symbol_held,
+                         {sym_last, sym_data}));
+      end
+      if (sym_valid && $isunknown({sym_last, sym_data})) fail("sym_data unknown while sym_valid");
+      if (sym_valid && symbol_expect.size() > 0 && symbol_first_valid_edge[symbol_expect[0].msga] < 0 &&
+          symbol_expect[0].index == msga_first_symbol[symbol_expect[0].msga])
+        symbol_first_valid_edge[symbol_expect[0].msga] = core_cycle;
+      if (sym_valid && sym_ready) begin
+        symbol_port_used <= 1'b1;
+        if (symbol_expect.size() == 0) begin
+          fail($sformatf("symbol %h arrived with none expected", {sym_last, sym_data}));
+        end else begin
+          item = symbol_expect.pop_front();
+          if ({sym_last, sym_data} !== item.value)
+            fail($sformatf("case %s msgA %0d symbol %0d (file line %0d): expected last %b data %h, got last %b data %h",
+                           case_name, item.msga, item.index - msga_first_symbol[item.msga], item.index + 1,
+                           item.value[40], item.value[39:0], sym_last, sym_data));
+          symbol_taken_edge[item.index] = core_cycle;
+          symbols_checked++;
+        end
+      end
+    end
+    symbol_hold <= sym_valid && !sym_ready;
+    symbol_held <= {sym_last, sym_data};
+  end
+
+  // Report port
+  always @(posedge clk_core) begin
+    report_item_t item;
+    report_valid_seen <= rpt_valid;
+    report_fired <= rpt_valid && rpt_ready;
+    if (core_checks_on && reset_grace && rpt_valid && rpt_ready) begin
+      note($sformatf("report %h dropped: taken as the core reset arrived", rpt_data));
+    end else if (core_checks_on && !reset_grace) begin
+      if (core_reset_history[5:0] == 6'h3f) begin
+        if (report_hold && !rpt_valid) fail("rpt_valid dropped before its transfer");
+        if (report_hold && rpt_valid && rpt_data !== report_held)
+          fail($sformatf("report changed while valid and not ready: held %h, now %h", report_held, rpt_data));
+      end
+      if (rpt_valid && $isunknown(rpt_data)) fail("rpt_data unknown while rpt_valid");
+      if (rpt_valid && rpt_ready) begin
+        report_port_used <= 1'b1;
+        if (report_expect.size() == 0) begin
+          fail($sformatf("report %h arrived with none expected", rpt_data));
+        end else begin
+          item = report_expect.pop_front();
+          if (rpt_data !== item.value)
+            fail($sformatf("case %s msgA %0d report %0d (file line %0d): expected %h, got %h", case_name, item.msga,
+                           item.index - msga_first_report[item.msga], item.index + 1, item.value, rpt_data));
+          report_taken_edge[item.index] = core_cycle;
+          reports_checked++;
+        end
+      end
+    end
+    report_hold <= rpt_valid && !rpt_ready;
+    report_held <= rpt_data;
+  end
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Output sinks
+
+  int symbol_ready_mode = ReadyHigh;
+  int report_ready_mode = ReadyHigh;
+  int random_ready_percent = 50;
+
+  function automatic logic sink_ready(int mode, ref int unsigned state, input bit valid_seen, input bit fired);
+    case (mode)
+      ReadyHigh:   return 1'b1;
+      ReadyLow:    return 1'b0;
+      ReadyLag:    return valid_seen && !fired;
+      default:     return (next_random(state) % 100) < random_ready_percent;
+    endcase
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      #(core_drive);
+      sym_ready = sink_ready(symbol_ready_mode, random_symbols, symbol_valid_seen, symbol_fired);
+      rpt_ready = sink_ready(report_ready_mode, random_reports, report_valid_seen, report_fired);
+    end
+  end
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Sample sender
+
+  int gap_mode = GapNone;
+
+  task automatic core_step();
+    @(posedge clk_core);
+    #(core_drive);
+  endtask
+
+  task automatic core_steps(int count);
+    repeat (count) core_step();
+  endtask
+
+  function automatic void present_beat(int beat, int m);
+    sample_valid = 1'b1;
+    sample_last = beat_memory[beat][128];
+    sample_data = beat_memory[beat][127:0];
+    driven_beat = beat;
+    driven_msga = m;
+  endfunction
+
+  function automatic void present_nothing();
+    sample_valid = 1'b0;
+    sample_last = next_random(random_samples) % 2;
+    sample_data = {next_random(random_samples), next_random(random_samples), next_random(random_samples),
+                   next_random(random_samples)};
+    driven_beat = -1;
+  endfunction
+
+  function automatic int gap_before(int b, int beats);
+    int draw;
+    case (gap_mode)
+      GapRandom: begin
+        draw = next_random(random_samples) % 1000;
+        if (draw < 100) return 1 + next_random(random_samples) % 4;
+        if (draw < 110) return 5 + next_random(random_samples) % 60;
+        if (draw < 111) return 200 + next_random(random_samples) % 400;
+        return 0;
+      end
+      GapSlow:
+        return (b >= PreambleBeats && (b - PreambleBeats) % PayloadSymbolBeats == 0) ? 800 : 0;
+      GapDrip:
+        return (b >= beats - 64) ? 37 : 0;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  // Waits until the beat on the port is taken
+  task automatic wait_taken(string what);
+    int taken_before;
+    int waited;
+    taken_before = beats_taken;
+    waited = 0;
+    do begin
+      core_step();
+      waited++;
+      if (waited == 200000) begin
+        fail($sformatf("%s: beat %0d not taken in 200000 cycles", what, driven_beat));
+        end_run("watchdog: sample input stuck");
+      end
+    end while (beats_taken == taken_before);
+  endtask
+
+  // Sends msgAs of the loaded case back to back; stop_beat >= 0 stops before that beat of the last msgA and leaves
+  // it on the port
+  task automatic send_msgas(int first, int count, int stop_beat = -1);
+    for (int m = first; m < first + count; m++) begin
+      expect_msga(m);
+      for (int b = 0; b < msga_beats[m]; b++) begin
+        int gap;
+        gap = gap_before(b, msga_beats[m]);
+        if (gap > 0) begin
+          present_nothing();
+          core_steps(gap);
+        end
+        present_beat(msga_first_beat[m] + b, m);
+        if (m == first + count - 1 && b == stop_beat) return;
+        wait_taken($sformatf("msgA %0d", m));
+      end
+    end
+    present_nothing();
+  endtask
+
+  bit sending_done = 1'b1;
+
+  task automatic send_in_background(int first, int count);
+    sending_done = 1'b0;
+    fork
+      begin
+        send_msgas(first, count);
+        sending_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // AHB-Lite master and bus checks
+
+  logic        seen_hreadyout;
+  logic        seen_hresp;
+  logic [31:0] seen_hrdata;
+  logic        seen_irq;
+  logic        previous_hreadyout = 1'b1;
+  bit          fabric_checks_on = 1'b0;
+
+  always @(posedge clk_fabric) begin
+    fabric_cycle <= fabric_cycle + 1;
+    seen_hreadyout <= ahb_hreadyout;
+    seen_hresp <= ahb_hresp;
+    seen_hrdata <= ahb_hrdata;
+    seen_irq <= irq;
+  end
+
+  // Zero wait states, and ERROR takes exactly two cycles
+  always @(posedge clk_fabric) begin
+    if (fabric_checks_on && rst_fabric_n) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("HREADYOUT, HRESP or irq unknown");
+      if (!ahb_hreadyout && !ahb_hresp) fail("HREADYOUT low with OKAY: the registers have no wait states");
+      if (!ahb_hreadyout && !previous_hreadyout) fail("HREADYOUT low for two cycles");
+      if (!previous_hreadyout && !(ahb_hreadyout && ahb_hresp)) fail("ERROR response without its second cycle");
+      if (ahb_hreadyout && ahb_hresp && previous_hreadyout) fail("ERROR response without its first cycle");
+    end
+    previous_hreadyout <= rst_fabric_n ? ahb_hreadyout : 1'b1;
+  end
+
+  task automatic fabric_step();
+    @(posedge clk_fabric);
+    #(fabric_drive);
+  endtask
+
+  task automatic fabric_steps(int count);
+    repeat (count) fabric_step();
+  endtask
+
+  function automatic void bus_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = TransIdle;
+    ahb_haddr = 12'(next_random(random_misc));
+    ahb_hwrite = 1'b0;
+    ahb_hsize = SizeWord;
+  endfunction
+
+  function automatic void bus_address(logic write, logic [11:0] address, logic [2:0] size, logic [1:0] trans);
+    ahb_hsel = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'(next_random(random_misc));
+    ahb_hprot = 4'(next_random(random_misc));
+  endfunction
+
+  // Waits out one data phase and returns its response
+  task automatic bus_data_phase(output logic [31:0] read_data, output bit error);
+    error = 1'b0;
+    fabric_step();
+    if (!seen_hreadyout) begin
+      error = 1'b1;
+      bus_idle();
+      fabric_step();
+      if (!seen_hreadyout) begin
+        fail("data phase not finished after two cycles");
+        fabric_steps(8);
+      end
+    end
+    if (seen_hresp) error = 1'b1;
+    read_data = seen_hrdata;
+  endtask
+
+  // One transfer with the bus idle before and after
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error,
+                              input logic [2:0] size = SizeWord, input logic [1:0] trans = TransNonseq);
+    bus_address(write, address, size, trans);
+    fabric_step();
+    bus_idle();
+    ahb_hwdata = write ? write_data : next_random(random_misc);
+    bus_data_phase(read_data, error);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1'b1, address, data, unused, error);
+    if (error) fail($sformatf("write of %h to %h: ERROR response", data, address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_transfer(1'b0, address, '0, data, error);
+    if (error) fail($sformatf("read of %h: ERROR response", address));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h read %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic ahb_expect_error(input logic write, input logic [11:0] address, input logic [2:0] size,
+                                  input string what);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(write, address, 32'hFFFF_FFFF, unused, error, size);
+    if (!error) fail($sformatf("%s: %s of %h with size %0d got OKAY, expected ERROR", what, write ? "write" : "read",
+                               address, size));
+  endtask
+
+  // Write then read in back-to-back address phases
+  task automatic ahb_write_read(input logic [11:0] write_address, input logic [31:0] write_data,
+                                input logic [11:0] read_address, output logic [31:0] read_data);
+    bit error;
+    logic [31:0] unused;
+    bus_address(1'b1, write_address, SizeWord, TransNonseq);
+    fabric_step();
+    ahb_hwdata = write_data;
+    bus_address(1'b0, read_address, SizeWord, TransNonseq);
+    fabric_step();
+    if (!seen_hreadyout || seen_hresp) fail("back-to-back write: not OKAY in its first data cycle");
+    bus_idle();
+    ahb_hwdata = next_random(random_misc);
+    bus_data_phase(read_data, error);
+    if (error) fail("back-to-back read: ERROR response");
+  endtask
+
+  // Configuration
+  task automatic program_config(bit other);
+    int count;
+    count = other ? other_config_count : config_count;
+    for (int i = 0; i < count; i++) begin
+      logic [43:0] line;
+      line = other ? other_config_memory[i] : config_memory[i];
+      ahb_write(line[43:32], line[31:0]);
+    end
+  endtask
+
+  task automatic commit();
+    ahb_write(RegCtrl, 32'h1);
+  endtask
+
+  task automatic wait_commit_done(int limit = 400000);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      ahb_read(RegStatus, status);
+      waited++;
+      if (waited * 3 > limit) begin
+        fail("commit still busy");
+        end_run("watchdog: commit never completed");
+      end
+    end while (status[0]);
+  endtask
+
+  task automatic program_and_commit();
+    program_config(1'b0);
+    commit();
+    wait_commit_done();
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Run helpers
+
+  // Waits until every expected symbol and report has been taken, then watches for strays
+  task automatic wait_drained(int limit, int quiet = 1000);
+    int waited;
+    waited = 0;
+    while (symbol_expect.size() > 0 || report_expect.size() > 0) begin
+      core_step();
+      waited++;
+      if (waited >= limit) begin
+        fail($sformatf("%0d symbols and %0d reports still missing after %0d cycles (next symbol %0d, next report %0d)",
+                       symbol_expect.size(), report_expect.size(), limit,
+                       symbol_expect.size() > 0 ? symbol_expect[0].index : -1,
+                       report_expect.size() > 0 ? report_expect[0].index : -1));
+        end_run("expected output missing");
+      end
+    end
+    core_steps(quiet);
+  endtask
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    present_nothing();
+    bus_idle();
+    fabric_steps(12);
+    rst_fabric_n = 1'b1;
+    fabric_checks_on = 1'b1;
+    core_steps(3);
+    rst_core_n = 1'b1;
+    core_steps(20);
+  endtask
+
+  task automatic expect_msga_count(int value);
+    ahb_expect(RegMsgaCount, 32'hFFFF_FFFF, 32'(value), "MSGA_COUNT");
+  endtask
+
+  function automatic void print_figures(int last_msga);
+    longint payload;
+    longint occasion;
+    longint worst;
+    int     last_detection;
+    // payload: the first symbol's port register was loaded one edge before it was seen valid, and its grid read
+    // 15 edges before that
+    payload = symbol_taken_edge[msga_first_symbol[last_msga] + msga_symbols[last_msga] - 1] -
+              (symbol_first_valid_edge[last_msga] - 1 - CombLatency);
+    note($sformatf("FIGURE payload_cycles %0d", payload));
+    worst = -1;
+    for (int m = 0; m <= last_msga; m++) begin
+      if (msga_reports[m] < 2) continue;
+      last_detection = msga_first_report[m] + msga_reports[m] - 2;
+      occasion = report_taken_edge[last_detection] - beat_taken_edge[msga_first_beat[m] + PreambleBeats - 1];
+      note($sformatf("msgA %0d: occasion %0d cycles", m, occasion));
+      if (occasion > worst) worst = occasion;
+    end
+    if (worst < 0) fail("no detection report to time the occasion by");
+    note($sformatf("FIGURE occasion_cycles %0d", worst));
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Runs
+
+  // Sustained stream, every port ready
+  task automatic run_workload();
+    load_case("workload");
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(200000);
+    print_figures(msga_count - 1);
+    expect_msga_count(msga_count);
+  endtask
+
+  // Random sinks and a gapped sender
+  task automatic run_backpressure();
+    symbol_ready_mode = ReadyRandom;
+    report_ready_mode = ReadyRandom;
+    random_ready_percent = 40;
+    gap_mode = GapRandom;
+    load_case("basic");
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(200000);
+    random_ready_percent = 70;
+    load_case("windows");
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(300000);
+    random_ready_percent = 20;
+    load_case("framing");
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(300000);
+  endtask
+
+  // Every association outcome, each msgA followed at once by the next
+  task automatic run_outcomes();
+    load_case("outcomes");
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(200000);
+    expect_msga_count(msga_count);
+  endtask
+
+  // Sinks held low, then ready a cycle after valid, then random
+  task automatic run_ready();
+    symbol_ready_mode = ReadyLow;
+    report_ready_mode = ReadyLow;
+    random_ready_percent = 50;
+    load_case("windows");
+    program_and_commit();
+    fork
+      begin
+        wait (sym_valid === 1'b1 && core_checks_on);
+        core_steps(5000);
+        symbol_ready_mode = ReadyLag;
+        wait (symbols_checked >= 400);
+        symbol_ready_mode = ReadyRandom;
+      end
+      begin
+        wait (rpt_valid === 1'b1 && core_checks_on);
+        core_steps(25000);
+        report_ready_mode = ReadyLag;
+        wait (reports_checked >= 20);
+        report_ready_mode = ReadyRandom;
+      end
+    join_none
+    send_msgas(0, msga_count);
+    wait_drained(300000);
+  endtask
+
+  task automatic run_case(string name, int gaps);
+    gap_mode = gaps;
+    load_case(name);
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(200000);
+    expect_msga_count(msga_count);
+  endtask
+
+  // Payload long after the correlator, then a payload end that meets its bank 5 reads
+  task automatic run_slow_payload();
+    load_case("basic");
+    program_and_commit();
+    gap_mode = GapSlow;
+    send_msgas(0, 1);
+    wait_drained(100000);
+    gap_mode = GapDrip;
+    send_msgas(0, 1);
+    wait_drained(100000);
+    expect_msga_count(2);
+  endtask
+
+  // Holds the core in reset from the next drive time for the given number of edges, then starts msgA m with its
+  // first beat in the first cycle after the reset
+  task automatic core_reset_then_send(int edges, int m);
+    rst_core_n = 1'b0;
+    core_step();
+    present_nothing();
+    core_steps(edges - 1);
+    forget_expected();
+    rst_core_n = 1'b1;
+    quiet_until_cycle = core_cycle + 1000;
+    send_msgas(m, 1);
+  endtask
+
+  task automatic run_core_reset();
+    load_case("workload");
+    program_and_commit();
+
+    // five cycles of reset while samples stream in
+    send_msgas(0, 1, 700);
+    core_reset_then_send(5, 1);
+    wait_drained(100000);
+
+    // one cycle of reset while symbols stream out
+    send_msgas(2, 1);
+    wait (symbols_checked > 0 && symbol_expect.size() > 0 && symbol_expect[0].msga == 2 &&
+          symbol_expect[0].index - msga_first_symbol[2] >= 300);
+    #(core_drive);
+    core_reset_then_send(1, 3);
+    wait_drained(100000);
+
+    // one cycle of reset while samples stream in
+    send_msgas(0, 1, 400);
+    core_reset_then_send(1, 1);
+    wait_drained(100000);
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] data;
+    int taken;
+    load_case("workload");
+    program_and_commit();
+    send_in_background(0, 1);
+    wait (beats_taken >= 700);
+    fabric_step();
+    rst_fabric_n = 1'b0;
+    fabric_steps(4);
+
+    // write and read in the first cycle after the reset ends
+    rst_fabric_n = 1'b1;
+    ahb_write_read(RegNcs, 32'h0000_000D, RegNcs, data);
+    if (data !== 32'h0000_000D) fail($sformatf("NCS written in the first cycle after the fabric reset reads %h", data));
+
+    // msgA in flight finishes with the old configuration
+    wait_drained(100000);
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS after the fabric reset");
+    ahb_expect(RegIrqStatus, 32'h4, 32'h4, "IRQ_STATUS.2 after the fabric reset");
+    expect_msga_count(1);
+
+    // then no beat until a commit
+    taken = beats_taken;
+    send_in_background(1, 1);
+    sample_ready_must_be_low = 1'b1;
+    core_steps(3000);
+    sample_ready_must_be_low = 1'b0;
+    if (beats_taken != taken) fail("a beat was taken while the core had no configuration");
+    program_and_commit();
+    ahb_expect(RegStatus, 32'h5, 32'h4, "STATUS after the commit");
+    wait (sending_done);
+    wait_drained(100000);
+    expect_msga_count(2);
+  endtask
+
+  // Register map, responses, interrupts and commits in flight
+  task automatic run_ahb();
+    logic [11:0] addresses [12] = '{RegIrqEnable, RegNcs, RegThreshold, RegRoot0, 12'h02C, 12'h030, 12'h034, RegAssoc,
+                                    RegDmrsMask, RegGold, RegAvgScale, RegQuality};
+    logic [31:0] masks [12] = '{32'h7, 32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hF37, 32'h3FFF,
+                                32'hFF01_FFFF, 32'hFFFF, 32'hFFFF};
+    logic [31:0] resets [12] = '{32'h0, 32'h8, 32'h0A00, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0004, 32'h0, 32'd5461,
+                                 32'h0010};
+    logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5C3_5A3C};
+    logic [11:0] unmapped [6] = '{12'h018, 12'h01C, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit error;
+
+    // reset values
+    ahb_expect(RegId, 32'hFFFF_FFFF, IdValue, "ID");
+    for (int i = 0; i < 12; i++) ahb_expect(addresses[i], 32'hFFFF_FFFF, resets[i], "reset value");
+    ahb_expect(RegMsgaCount, 32'hFFFF_FFFF, 32'h0, "MSGA_COUNT reset value");
+    ahb_expect(RegIrqStatus, 32'hFFFF_FFFB, 32'h0, "IRQ_STATUS reset value");
+
+    // the core asks for a configuration and nothing has been committed
+    fabric_steps(100);
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS before any commit");
+    ahb_expect(RegIrqStatus, 32'hFFFF_FFFF, 32'h4, "IRQ_STATUS before any commit");
+    if (seen_irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
+    ahb_write(RegIrqEnable, 32'h4);
+    fabric_steps(2);
+    if (seen_irq !== 1'b1) fail("irq low with IRQ_STATUS.2 and its enable set");
+    ahb_write(RegIrqEnable, 32'h0);
+    fabric_steps(2);
+    if (seen_irq !== 1'b0) fail("irq high after IRQ_ENABLE cleared");
+
+    // read and write of every RW register
+    for (int i = 0; i < 12; i++) begin
+      foreach (patterns[p]) begin
+        ahb_write(addresses[i], patterns[p]);
+        ahb_expect(addresses[i], 32'hFFFF_FFFF, patterns[p] & masks[i], "RW register");
+      end
+    end
+    ahb_write(RegIrqEnable, 32'h0);
+    ahb_write_read(RegNcs, 32'h21, RegNcs, data);
+    if (data !== 32'h21) fail($sformatf("read right after a write of NCS returned %h", data));
+
+    // read-only registers ignore writes; CTRL reads OKAY
+    ahb_write(RegId, 32'h0);
+    ahb_write(RegStatus, 32'hFFFF_FFFF);
+    ahb_write(RegMsgaCount, 32'hFFFF);
+    ahb_expect(RegId, 32'hFFFF_FFFF, IdValue, "ID after a write");
+    ahb_expect(RegMsgaCount, 32'hFFFF_FFFF, 32'h0, "MSGA_COUNT after a write");
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS after a write");
+    ahb_read(RegCtrl, data);
+    ahb_write(RegCtrl, 32'hFFFF_FFFE);
+    fabric_steps(20);
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS after CTRL written without COMMIT");
+
+    // ERROR responses change nothing
+    ahb_write(RegNcs, 32'h21);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_expect_error(1'b1, RegNcs, 3'(size), "bad size");
+      ahb_expect_error(1'b0, RegNcs, 3'(size), "bad size");
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_expect_error(1'b1, RegNcs + 12'(offset), SizeWord, "unaligned");
+      ahb_expect_error(1'b0, RegNcs + 12'(offset), SizeWord, "unaligned");
+    end
+    foreach (unmapped[i]) begin
+      ahb_expect_error(1'b1, unmapped[i], SizeWord, "unmapped");
+      ahb_expect_error(1'b0, unmapped[i], SizeWord, "unmapped");
+    end
+    ahb_expect_error(1'b1, RegCtrl, 3'd0, "bad size on CTRL");
+    ahb_expect_error(1'b1, RegIrqEnable, 3'd1, "bad size on IRQ_ENABLE");
+    ahb_expect(RegNcs, 32'hFFFF_FFFF, 32'h21, "NCS after ERROR transfers");
+    ahb_expect(RegIrqEnable, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after ERROR transfers");
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS after an ERROR transfer to CTRL");
+
+    // IDLE and BUSY do nothing, SEQ is an ordinary transfer, HSEL low is not ours
+    ahb_transfer(1'b1, RegNcs, 32'h33, unused, error, SizeWord, TransIdle);
+    if (error) fail("IDLE transfer got ERROR");
+    ahb_transfer(1'b1, RegNcs, 32'h44, unused, error, SizeWord, TransBusy);
+    if (error) fail("BUSY transfer got ERROR");
+    ahb_transfer(1'b1, 12'h018, 32'h44, unused, error, 3'd0, TransIdle);
+    if (error) fail("IDLE transfer to an unmapped address got ERROR");
+    ahb_expect(RegNcs, 32'hFFFF_FFFF, 32'h21, "NCS after IDLE and BUSY writes");
+    ahb_transfer(1'b1, RegNcs, 32'h55, unused, error, SizeWord, TransSeq);
+    if (error) fail("SEQ transfer got ERROR");
+    ahb_expect(RegNcs, 32'hFFFF_FFFF, 32'h55, "NCS after a SEQ write");
+    ahb_hsel = 1'b0;
+    ahb_htrans = TransNonseq;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = RegNcs;
+    fabric_step();
+    bus_idle();
+    ahb_hwdata = 32'h66;
+    fabric_step();
+    ahb_expect(RegNcs, 32'hFFFF_FFFF, 32'h55, "NCS after a write with HSEL low");
+
+    // first commit, commit done interrupt and W1C
+    load_case("basic");
+    load_config_only("ncs13");
+    program_config(1'b0);
+    commit();
+    wait_commit_done();
+    ahb_expect(RegStatus, 32'h5, 32'h4, "STATUS after the first commit");
+    fabric_steps(20);
+    ahb_expect(RegStatus, 32'h7, 32'h4, "STATUS once the configuration is loaded");
+    ahb_expect(RegIrqStatus, 32'h3, 32'h1, "IRQ_STATUS after the first commit");
+    ahb_write(RegIrqStatus, 32'h4);
+    ahb_expect(RegIrqStatus, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS after clearing bit 2 with a configuration loaded");
+    ahb_write(RegIrqEnable, 32'h1);
+    fabric_steps(2);
+    if (seen_irq !== 1'b1) fail("irq low with commit done enabled");
+    ahb_write(RegIrqStatus, 32'h0);
+    ahb_expect(RegIrqStatus, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS after writing zero");
+    ahb_write(RegIrqStatus, 32'h1);
+    ahb_expect(RegIrqStatus, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after W1C");
+    fabric_steps(2);
+    if (seen_irq !== 1'b0) fail("irq high after IRQ_STATUS cleared");
+    ahb_write(RegIrqEnable, 32'h2);
+
+    // commit while a msgA is in flight, then a shadow write while that commit is in flight
+    send_in_background(0, 1);
+    wait (beats_taken >= 300);
+    commit();
+    ahb_expect(RegStatus, 32'h1, 32'h1, "STATUS.0 with a commit waiting for the msgA");
+    program_config(1'b1);
+    for (int i = 0; i < other_config_count; i++) begin
+      logic [11:0] address;
+      address = other_config_memory[i][43:32];
+      if (address >= RegNcs && address <= RegQuality && address[1:0] == 2'b00)
+        ahb_expect(address, 32'hFFFF_FFFF, other_config_memory[i][31:0] & masks[(address - RegNcs) / 4 + 1],
+                   "shadow written during a commit");
+    end
+    ahb_expect(RegStatus, 32'h1, 32'h1, "STATUS.0 after the shadow writes");
+    wait (sending_done);
+    wait_drained(100000);
+    wait_commit_done();
+    if (seen_irq !== 1'b1) fail("irq low with msgA done enabled");
+    ahb_expect(RegIrqStatus, 32'h3, 32'h3, "IRQ_STATUS after a msgA and a commit");
+    expect_msga_count(1);
+    ahb_write(RegIrqStatus, 32'h2);
+    ahb_expect(RegIrqStatus, 32'h3, 32'h1, "IRQ_STATUS after clearing msgA done");
+    fabric_steps(2);
+    if (seen_irq !== 1'b0) fail("irq high after msgA done cleared");
+    ahb_write(RegIrqStatus, 32'h1);
+
+    // the snapshot sent was the one committed, not the shadows written later
+    send_in_background(0, 1);
+
+    // two commits in flight: the second copies the shadows again
+    wait (beats_taken >= 1483 + 300);
+    program_config(1'b0);
+    commit();
+    program_config(1'b1);
+    commit();
+    ahb_expect(RegStatus, 32'h1, 32'h1, "STATUS.0 with two commits waiting");
+    wait (sending_done);
+    wait_drained(100000);
+    wait_commit_done();
+    expect_msga_count(2);
+
+    load_case("ncs13");
+    send_msgas(0, 1);
+    wait_drained(100000);
+    expect_msga_count(3);
+    ahb_expect(RegIrqStatus, 32'h7, 32'h3, "IRQ_STATUS at the end");
+  endtask
+
+  // Random sinks, gaps and register traffic with commits of the same configuration during msgAs
+  task automatic run_stress();
+    string names [2] = '{"outcomes", "ncs13"};
+    int    done_before;
+    bit    done;
+    symbol_ready_mode = ReadyRandom;
+    report_ready_mode = ReadyRandom;
+    gap_mode = GapRandom;
+    done_before = 0;
+    foreach (names[n]) begin
+      random_ready_percent = 30 + next_random(random_misc) % 60;
+      load_case(names[n]);
+      program_and_commit();
+      done = 1'b0;
+      fork
+        begin
+          send_msgas(0, msga_count);
+          done = 1'b1;
+        end
+        begin
+          logic [31:0] data;
+          logic [31:0] count;
+          count = done_before;
+          while (!done) begin
+            fabric_steps(200 + next_random(random_misc) % 2000);
+            case (next_random(random_misc) % 3)
+              0: ahb_expect(RegId, 32'hFFFF_FFFF, IdValue, "ID under traffic");
+              1: begin
+                ahb_read(RegMsgaCount, data);
+                if (data < count || data > done_before + msga_count)
+                  fail($sformatf("MSGA_COUNT %0d under traffic", data));
+                count = data;
+              end
+              default: begin
+                program_config(1'b0);
+                commit();
+              end
+            endcase
+          end
+        end
+      join
+      wait_drained(300000);
+      wait_commit_done();
+      done_before += msga_count;
+      expect_msga_count(done_before);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // Main
+
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    int seed_value;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
+    random_samples ^= seed * 32'h9E37_79B9;
+    random_symbols ^= seed * 32'h85EB_CA6B;
+    random_reports ^= seed * 32'hC2B2_AE35;
+    random_misc ^= seed * 32'h27D4_EB2F;
+    if (random_samples == 0) random_samples = 1;
+    if (random_symbols == 0) random_symbols = 1;
+    if (random_reports == 0) random_reports = 1;
+    if (random_misc == 0) random_misc = 1;
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    bus_idle();
+    reset_all();
+    case (test_name)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "outcomes":     run_outcomes();
+      "ready":        run_ready();
+      "windows":      run_case("windows", GapNone);
+      "ncs13":        run_case("ncs13", GapRandom);
+      "framing":      run_case("framing", GapNone);
+      "slow_payload": run_slow_payload();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "ahb":          run_ahb();
+      "stress":       run_stress();
+      default:        end_run($sformatf("unknown test %s", test_name));
+    endcase
+    if (symbol_expect.size() != 0 || report_expect.size() != 0) fail("expected output left over at the end");
+    note($sformatf("%0d symbols and %0d reports checked, %0d beats sent, %0d core cycles", symbols_checked,
+                   reports_checked, beats_taken, core_cycle));
+    note($sformatf("cycles waiting: symbols %0d, reports %0d (longest %0d), samples %0d", symbol_waits, report_waits,
+                   report_longest_wait, sample_waits));
+    end_run("");
+  end
+
+  // Watchdog
+  initial begin
+    #(1.0);
+    wait (core_cycle >= watchdog_cycles);
+    fail($sformatf("run still going after %0d core cycles", watchdog_cycles));
+    end_run("watchdog");
+  end
+
+endmodule
