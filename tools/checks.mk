@@ -1,0 +1,134 @@
+# Project checks of the targets that sign-off does not measure, and their self-test on bad inputs
+
+DESIGN ?= sedge_rad
+BUILD ?= build/$(DESIGN)
+MACROS ?= fakeram_256x128 fakeregfile_128x64
+CHECKS := build/checks
+CHECK_SIM := poppy
+CHECK_SIM_OPTIONS := --seed 1 --threads 2 --build-threads 2
+LAYOUT_CHECK := openroad -exit -no_splash
+CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Layouts and netlists that the checks read
+PLACED_DEF ?= $(BUILD)/3_place.def
+ROUTED_DEF ?= $(BUILD)/7_final.def
+ROUTED_NETLIST ?= $(BUILD)/7_final.v
+
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_MACRO_LEFS := $(foreach macro,$(MACROS),$(CHECK_LEF_DIR)/$(macro).lef)
+CHECK_LIBS ?= $(SLOW_LIBS)
+CHECK_MACRO_MODELS := $(foreach macro,$(MACROS),rtl/macros/$(macro).v)
+CHECK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: checks check-placed check-routed check-fourstate check-scan-shift check-selftest run-layout run-reset run-shift
+
+checks: check-placed check-fourstate
+
+# One layout check: make run-layout RUN_CHECK=NAME RUN_DEF=FILE [RUN_CHAINS=FILE]
+run-layout:
+	@CHECK_DEF=$(RUN_DEF) CHECK_CHAINS=$(RUN_CHAINS) $(LAYOUT_CHECK) scripts/check_$(RUN_CHECK).tcl \
+	  > $(CHECKS)/$(RUN_CHECK).log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/$(RUN_CHECK).log; exit $$status
+
+# Placed layout: floorplan, scan chains, combiner fanout and SLVT share
+check-placed: $(PLACED_DEF)
+	@mkdir -p $(CHECKS)/placed
+	@status=0; for check in floorplan scan fanout vt; do \
+	  $(CHECKS_MAKE) run-layout RUN_CHECK=$$check RUN_DEF=$(PLACED_DEF) \
+	    RUN_CHAINS=$(CHECKS)/placed/chains.txt CHECKS=$(CHECKS)/placed || status=1; \
+	done; exit $$status
+
+# Routed database: combiner fanout and SLVT share, then the shift through every chain of its netlist
+check-routed: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS)/routed
+	@status=0; for check in fanout vt; do \
+	  $(CHECKS_MAKE) run-layout RUN_CHECK=$$check RUN_DEF=$(ROUTED_DEF) CHECKS=$(CHECKS)/routed \
+	    || status=1; \
+	done; $(CHECKS_MAKE) check-scan-shift || status=1; exit $$status
+
+# Zero-delay cell models for netlist simulation
+$(CHECKS)/cells.v: scripts/cell_models.py $(CHECK_LIBS)
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --out $@ $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) $(CHECK_LIBS)
+
+# Shift through every chain: make run-shift RUN_DIR=DIR RUN_DEF=FILE RUN_NETLIST=FILE
+# The chain list comes from the chain trace of the layout, written even where a chain misses a target.
+run-shift: $(CHECKS)/cells.v
+	@mkdir -p $(RUN_DIR)
+	@rm -f $(RUN_DIR)/chains.txt
+	@CHECK_DEF=$(RUN_DEF) CHECK_CHAINS=$(RUN_DIR)/chains.txt $(LAYOUT_CHECK) scripts/check_scan.tcl \
+	  > $(RUN_DIR)/trace.log 2>&1 || true
+	@test -s $(RUN_DIR)/chains.txt || (tail -1 $(RUN_DIR)/trace.log; echo "scan_shift: FAIL (cannot run) no chain list"; exit 1)
+	@printf '%s\n' $(CHECKS)/cells.v $(CHECK_MACRO_MODELS) $(RUN_NETLIST) tools/fourstate/scan_tb.sv > $(RUN_DIR)/files.f
+	@$(CHECK_SIM) sim -f $(RUN_DIR)/files.f --top scan_tb $(CHECK_SIM_OPTIONS) +chains=$(RUN_DIR)/chains.txt \
+	  > $(RUN_DIR)/sim.log 2>&1; status=$$?; grep -v '^PASS  chain' $(RUN_DIR)/sim.log | tail -5; \
+	  test $$status -eq 0 && tail -1 $(RUN_DIR)/sim.log | grep -q 'scan_shift: PASS'
+
+check-scan-shift: $(ROUTED_DEF) $(ROUTED_NETLIST)
+	@$(CHECKS_MAKE) run-shift RUN_DIR=$(CHECKS)/scan_shift RUN_DEF=$(ROUTED_DEF) RUN_NETLIST=$(ROUTED_NETLIST)
+
+# Four-state reset simulation: make run-reset RUN_DIR=DIR RUN_FILES="FILES" [RUN_OPTIONS=...]
+run-reset:
+	@mkdir -p $(RUN_DIR)
+	@printf '%s\n' $(RUN_FILES) tools/fourstate/reset_tb.sv > $(RUN_DIR)/files.f
+	@$(CHECK_SIM) sim -f $(RUN_DIR)/files.f $(RUN_OPTIONS) -nospecify --top reset_tb $(CHECK_SIM_OPTIONS) \
+	  > $(RUN_DIR)/sim.log 2>&1; status=$$?; grep '^PASS\|^FAIL\|^ERROR' $(RUN_DIR)/sim.log | head -20; \
+	  tail -1 $(RUN_DIR)/sim.log; test $$status -eq 0 && tail -1 $(RUN_DIR)/sim.log | grep -q 'fourstate_reset: PASS'
+
+check-fourstate:
+	@test -n "$(RTL_FILES)" || (echo "fourstate_reset: FAIL (cannot run) no RTL files"; exit 1)
+	@$(CHECKS_MAKE) run-reset RUN_DIR=$(CHECKS)/fourstate \
+	  RUN_FILES="$(RTL_FILES) $(CHECK_MACRO_MODELS) $(CHECK_GATE_MODEL)"
+
+# Self-test: every check passes on a stand-in layout and fails, for the expected reason, on each bad copy
+SELFTEST := $(CHECKS)/selftest
+STANDIN := python3 tests/cases/checks/make_layout.py --targets scripts/targets.tcl \
+  $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef))
+BAD := python3 tests/cases/checks/make_bad.py
+
+# case, check, item named in the check's closing line
+SELFTEST_CASES := \
+  aspect,floorplan,outline utilization,floorplan,utilization orientation,floorplan,macros \
+  bank_order,floorplan,grid_row not_flush,floorplan,grid_row keepout,floorplan,keepout \
+  pin_side,floorplan,pin_sides pin_layer,floorplan,pin_layers supply_layer,floorplan,supply_pins \
+  long_chain,scan,chain_0 mixed_clocks,scan,chain_0 unchained,scan,coverage scan_enable,scan,scan_enable \
+  fanout,fanout,combiner_fanout slvt,vt,slvt_share truncated,scan,reading
+
+check-selftest: $(CHECKS)/cells.v
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@$(STANDIN) --def $(SELFTEST)/standin.def
+	@$(STANDIN) --def $(SELFTEST)/small.def --verilog $(SELFTEST)/small.v --flops-per-chain 9 --no-filler
+	@passed=0; failed=0; \
+	expect() { \
+	  want=$$1; name=$$2; pattern=$$3; shift 3; \
+	  "$$@" > $(SELFTEST)/$$name.log 2>&1; status=$$?; \
+	  reason=$$(grep '^[a-z_]*: \(PASS\|FAIL\)' $(SELFTEST)/$$name.log | tail -1); \
+	  [ -n "$$reason" ] || reason=$$(tail -1 $(SELFTEST)/$$name.log); \
+	  if { [ $$want = pass ] && [ $$status -eq 0 ]; } || { [ $$want = fail ] && [ $$status -ne 0 ]; }; then \
+	    if echo "$$reason" | grep -q -- "$$pattern"; then \
+	      passed=$$((passed + 1)); echo "selftest $$name: $$reason"; return; \
+	    fi; \
+	  fi; \
+	  failed=$$((failed + 1)); echo "selftest $$name: WRONG (exit $$status): $$reason"; \
+	}; \
+	for check in floorplan scan fanout vt; do \
+	  expect pass good_$$check ": PASS" env CHECK_DEF=$(SELFTEST)/standin.def $(LAYOUT_CHECK) scripts/check_$$check.tcl; \
+	done; \
+	for entry in $(SELFTEST_CASES); do \
+	  case=$$(echo $$entry | cut -d, -f1); check=$$(echo $$entry | cut -d, -f2); item=$$(echo $$entry | cut -d, -f3); \
+	  $(BAD) $$case $(SELFTEST)/standin.def $(SELFTEST)/$$case.def; \
+	  expect fail $$case "FAIL ([^)]*) $$item" env CHECK_DEF=$(SELFTEST)/$$case.def $(LAYOUT_CHECK) scripts/check_$$check.tcl; \
+	done; \
+	expect fail missing_def "FAIL (cannot run) cannot read" \
+	  env CHECK_DEF=$(SELFTEST)/missing.def $(LAYOUT_CHECK) scripts/check_vt.tcl; \
+	expect pass reset_good "fourstate_reset: PASS" $(CHECKS_MAKE) run-reset \
+	  RUN_DIR=$(SELFTEST)/reset_good RUN_FILES=tests/cases/checks/reset_stub.sv; \
+	expect fail reset_unreset_irq "FAIL (1 outputs) irq unknown" $(CHECKS_MAKE) run-reset \
+	  RUN_DIR=$(SELFTEST)/reset_bad RUN_FILES=tests/cases/checks/reset_stub.sv RUN_OPTIONS=+define+UNRESET_IRQ; \
+	expect pass shift_good "scan_shift: PASS" $(CHECKS_MAKE) run-shift \
+	  RUN_DIR=$(SELFTEST)/shift_good RUN_DEF=$(SELFTEST)/small.def RUN_NETLIST=$(SELFTEST)/small.v; \
+	$(BAD) scan_enable_low $(SELFTEST)/small.v $(SELFTEST)/small_bad.v; \
+	expect fail shift_scan_enable_low "FAIL (1 chains) chain 3:" $(CHECKS_MAKE) run-shift \
+	  RUN_DIR=$(SELFTEST)/shift_bad RUN_DEF=$(SELFTEST)/small.def RUN_NETLIST=$(SELFTEST)/small_bad.v; \
+	echo "check-selftest: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
