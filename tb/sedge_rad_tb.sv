@@ -145,8 +145,8 @@ module sedge_rad_tb;
   real         core_drive;
   real         fabric_drive;
 
-  // Inputs change a fraction of a period after the rising edge, so no gated clock inside the block
-  // can race them in a zero-delay simulation
+  // Core clock. Inputs change 0.2 of a period after the rising edge, so no gated clock inside the block can race
+  // them in a zero-delay simulation.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     core_drive = 0.2 * core_period;
@@ -174,9 +174,8 @@ module sedge_rad_tb;
   // ------------------------------------------------------------------------------------------------------------------
   // Failure handling
 
-  int    error_count = 0;
+  int     error_count = 0;
   longint core_cycle = 0;
-  longint fabric_cycle = 0;
 
   bit run_ended = 1'b0;
 
@@ -417,10 +416,7 @@ module sedge_rad_tb;
   bit         symbol_fired = 1'b0;
   bit         report_valid_seen = 1'b0;
   bit         report_fired = 1'b0;
-  bit         symbol_port_used = 1'b0;
-  bit         report_port_used = 1'b0;
   int         driven_beat = -1;
-  int         driven_msga = -1;
 
   // A reset reaches the port flops through the two-flop synchronizer, so outputs of a lost msgA may still move
   // in the three edges after the pin falls; those transfers are dropped, not checked
@@ -462,7 +458,7 @@ module sedge_rad_tb;
         fail($sformatf("output valid %0d cycles after the core reset ended: a lost msgA's output",
                        core_cycle - reset_rise_edge));
 
-      // ready falls after sample_last
+      // no configuration, no beat
       if (sample_ready_must_be_low && sample_ready && rst_core_n)
         fail("sample_ready high while the core has no configuration");
     end
@@ -517,7 +513,6 @@ module sedge_rad_tb;
           symbol_expect[0].index == msga_first_symbol[symbol_expect[0].msga])
         symbol_first_valid_edge[symbol_expect[0].msga] = core_cycle;
       if (sym_valid && sym_ready) begin
-        symbol_port_used <= 1'b1;
         if (symbol_expect.size() == 0) begin
           fail($sformatf("symbol %h arrived with none expected", {sym_last, sym_data}));
         end else begin
@@ -550,7 +545,6 @@ module sedge_rad_tb;
       end
       if (rpt_valid && $isunknown(rpt_data)) fail("rpt_data unknown while rpt_valid");
       if (rpt_valid && rpt_ready) begin
-        report_port_used <= 1'b1;
         if (report_expect.size() == 0) begin
           fail($sformatf("report %h arrived with none expected", rpt_data));
         end else begin
@@ -606,12 +600,11 @@ module sedge_rad_tb;
     repeat (count) core_step();
   endtask
 
-  function automatic void present_beat(int beat, int m);
+  function automatic void present_beat(int beat);
     sample_valid = 1'b1;
     sample_last = beat_memory[beat][128];
     sample_data = beat_memory[beat][127:0];
     driven_beat = beat;
-    driven_msga = m;
   endfunction
 
   function automatic void present_nothing();
@@ -669,7 +662,7 @@ module sedge_rad_tb;
           present_nothing();
           core_steps(gap);
         end
-        present_beat(msga_first_beat[m] + b, m);
+        present_beat(msga_first_beat[m] + b);
         if (m == first + count - 1 && b == stop_beat) return;
         wait_taken($sformatf("msgA %0d", m));
       end
@@ -700,7 +693,6 @@ module sedge_rad_tb;
   bit          fabric_checks_on = 1'b0;
 
   always @(posedge clk_fabric) begin
-    fabric_cycle <= fabric_cycle + 1;
     seen_hreadyout <= ahb_hreadyout;
     seen_hresp <= ahb_hresp;
     seen_hrdata <= ahb_hrdata;
@@ -901,6 +893,10 @@ module sedge_rad_tb;
     int     last_detection;
     // payload: the first symbol's port register was loaded one edge before it was seen valid, and its grid read
     // 15 edges before that
+    if (msga_symbols[last_msga] == 0 || symbol_first_valid_edge[last_msga] < 0) begin
+      fail("the last msgA has no symbols to time the payload by");
+      return;
+    end
     payload = symbol_taken_edge[msga_first_symbol[last_msga] + msga_symbols[last_msga] - 1] -
               (symbol_first_valid_edge[last_msga] - 1 - CombLatency);
     note($sformatf("FIGURE payload_cycles %0d", payload));
@@ -960,7 +956,8 @@ module sedge_rad_tb;
     expect_msga_count(msga_count);
   endtask
 
-  // Sinks held low, then ready a cycle after valid, then random
+  // Sinks held low, then ready a cycle after valid, then random. The 17 reports of the case outnumber the report
+  // FIFO, so the last association report waits for space and a fourth msgA waits for the grid
   task automatic run_ready();
     symbol_ready_mode = ReadyLow;
     report_ready_mode = ReadyLow;
@@ -977,13 +974,14 @@ module sedge_rad_tb;
       end
       begin
         wait (rpt_valid === 1'b1 && core_checks_on);
-        core_steps(25000);
+        core_steps(40000);
         report_ready_mode = ReadyLag;
         wait (reports_checked >= 20);
         report_ready_mode = ReadyRandom;
       end
     join_none
     send_msgas(0, msga_count);
+    send_msgas(0, 1);
     wait_drained(300000);
   endtask
 
