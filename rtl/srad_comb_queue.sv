@@ -63,8 +63,11 @@ module srad_comb_queue #(
     end
   end
 
+  // the port register is reset so that sym_last is known from reset on
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (pop) begin
       out_data <= entry[read_pointer];
     end
   end
