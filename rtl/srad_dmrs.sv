@@ -382,7 +382,7 @@ module srad_dmrs #(
   assign prb_accumulated = power_tag[2].valid && power_tag[2].last;
 
   // per-PRB table
-  logic [7:0][127:0]        h_table;
+  logic [7:0][3:0][31:0]    h_table;
   logic [7:0][15:0]         mantissa_table;
   logic [7:0][5:0]          exponent_table;
   logic [7:0][7:0]          weight_table;
@@ -419,7 +419,7 @@ module srad_dmrs #(
   logic                 quality_go;
 
   logic [31:0] h_entry;
-  assign h_entry = h_table[prb][32*step[1:0] +: 32];
+  assign h_entry = h_table[prb][step[1:0]];
 
   always_comb begin
     issue_tag.valid   = 1'b0;
@@ -544,7 +544,7 @@ module srad_dmrs #(
 
   always_ff @(posedge clk) begin
     if (result_tag.valid && result_tag.kind == KIND_H) begin
-      h_table[prb][32*result_tag.antenna +: 32] <= {sat16(rne(64'(product_re), 16)), sat16(rne(64'(product_im), 16))};
+      h_table[prb][result_tag.antenna] <= {sat16(rne(64'(product_re), 16)), sat16(rne(64'(product_im), 16))};
     end
     if (result_tag.valid && result_tag.kind == KIND_WEIGHT) begin
       weight_table[prb] <= weight_upper[8] ? 8'hff : weight_upper[7:0];
