@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases/ from the stimulus and the reference model."""
+import contextlib
 import pathlib
 import sys
 from dataclasses import dataclass
@@ -37,6 +38,8 @@ class MsgaPlan:
     estimates: int = None
     payload_amplitude: float = PAYLOAD_AMPLITUDE
     payload_noise: float = NOISE
+    data_gain: float = 1.0
+    clip: bool = False
 
 
 def root_and_window(cfg, preamble):
@@ -54,7 +57,7 @@ def build_msga(cfg, sequence_numbers, plan):
         assert r < model.ROOTS
         gains[s.preamble] = stimulus.random_gains(rng)
         preambles.append(stimulus.Preamble(sequence_numbers[r], v, cfg.ncs, s.tau, s.amplitude, gains[s.preamble]))
-    preamble_samples = stimulus.quantize(stimulus.preamble_part(preambles, NOISE, rng))
+    preamble_samples = stimulus.quantize(stimulus.preamble_part(preambles, NOISE, rng), plan.clip)
 
     if plan.payload_from is None:
         payload, data = stimulus.payload_part(cfg, 0, np.zeros(stimulus.ANTENNAS), 0.0, 0.0, plan.payload_noise, rng)
@@ -62,8 +65,9 @@ def build_msga(cfg, sequence_numbers, plan):
         sender = next(s for s in plan.sent if s.preamble == plan.payload_from)
         port = model.resource_of(cfg, sender.preamble)[1]
         payload, data = stimulus.payload_part(cfg, port, gains[sender.preamble], sender.tau, plan.payload_amplitude,
-                                              plan.payload_noise, rng, with_dmrs=plan.with_dmrs)
-    samples = preamble_samples + stimulus.quantize(payload)
+                                              plan.payload_noise, rng, with_dmrs=plan.with_dmrs,
+                                              data_gain=plan.data_gain)
+    samples = preamble_samples + stimulus.quantize(payload, plan.clip)
 
     # framing errors cut the msgA short or run it past its end
     if plan.last_beat > len(samples):
@@ -107,13 +111,15 @@ def hex_lines(values, digits):
     return "".join(f"{v:0{digits}x}\n" for v in values)
 
 
-def write_case(name, cfg, sequence_numbers, plans, summary, rejections=()):
+def write_case(name, cfg, sequence_numbers, plans, summary, rejections=(), inspect=None):
     beats, symbols, reports, table = [], [], [], []
     seen = set()
     for index, plan in enumerate(plans):
         msga_beats, data = build_msga(cfg, sequence_numbers, plan)
         result = model.process_msga(cfg, msga_beats)
         check_msga(name, index, cfg, plan, result, data)
+        if inspect is not None:
+            inspect(index, msga_beats, result)
         seen |= {side for root in result.roots for _, side, above in root.rejected if above}
         table.append((len(beats), len(msga_beats), len(symbols), len(result.symbols),
                       len(reports), len(result.reports)))
@@ -136,6 +142,77 @@ def write_case(name, cfg, sequence_numbers, plans, summary, rejections=()):
     rows = [sum(f << (16 * (5 - i)) for i, f in enumerate(row)) for row in table]
     (folder / "msga.hex").write_text(hex_lines(rows, 24))
     (folder / "counts.hex").write_text(hex_lines([len(writes), len(beats), len(symbols), len(reports), len(plans)], 8))
+
+
+# saturation and table reach, measured on the model
+
+@contextlib.contextmanager
+def clamped_values():
+    """Collects every value that the model's sat() clamps while the block runs."""
+    values = []
+    original = model.sat
+
+    def counting_sat(x, width):
+        top = (1 << (width - 1)) - 1
+        if x > top or x < -top - 1:
+            values.append(x)
+        return original(x, width)
+
+    model.sat = counting_sat
+    try:
+        yield values
+    finally:
+        model.sat = original
+
+
+def transform_clamps(cfg, preamble):
+    """Values clamped in despreading and in the butterflies, over every root and antenna."""
+    despread, butterfly = [], []
+    for u_reg, v_reg in cfg.roots:
+        reference = model.root_reference(u_reg, v_reg)
+        for a in range(model.ANTENNAS):
+            with clamped_values() as values:
+                d = model.despread([preamble[m][a] for m in range(model.ZC_LENGTH)], reference)
+            despread += values
+            with clamped_values() as values:
+                model.inverse_dft(d)
+            butterfly += values
+    return despread, butterfly
+
+
+def combiner_clamps(cfg, payload, channel):
+    with clamped_values() as values:
+        model.combine(cfg, payload, channel)
+    return values
+
+
+def phase_entries(port, ta):
+    """Phase table entries that the estimator and the combiner read for one timing advance."""
+    estimator = {(ta * (2 * m + (port >> 1))) % model.BINS for m in range(model.DMRS_PER_SYMBOL)}
+    combiner = {(ta * k) % model.BINS for k in range(model.SUBCARRIERS)}
+    return estimator | combiner
+
+
+def last_stage_twiddle_matters(cfg, preamble, detection):
+    """True if bit 0 or bit 1 of I or of Q of the last-stage twiddle at the detection's peak, each inverted alone,
+    changes its report."""
+    index = detection.bin % (model.BINS // 2)
+    original_plan = model.STAGE_PLAN
+    u_reg, v_reg = cfg.roots[detection.root]
+    base = detection.preamble - detection.window
+    try:
+        for flip_real, flip_imag in ((1, 0), (2, 0), (0, 1), (0, 2)):
+            real, imag = model.TWIDDLE[index]
+            changed = (real ^ flip_real, imag ^ flip_imag)
+            last = [(p, q, changed if n == index else w) for n, (p, q, w) in enumerate(original_plan[-1])]
+            model.STAGE_PLAN = original_plan[:-1] + [last]
+            bins = model.correlate_root(preamble, u_reg, v_reg)
+            found = model.detect_root(cfg, detection.root, bins, base)[2]
+            if [d.report() for d in found if d.preamble == detection.preamble] == [detection.report()]:
+                return False
+    finally:
+        model.STAGE_PLAN = original_plan
+    return True
 
 
 def configure(sequence_numbers, **settings):
@@ -226,6 +303,74 @@ def case_framing(summary):
     write_case("framing", cfg, roots, plans, summary)
 
 
+def crowd(cfg, seed, strongest, per_root, amplitudes=(2000, 3000)):
+    """The strongest preamble and per_root weaker ones in every root, at random windows, delays and amplitudes."""
+    rng = np.random.default_rng(seed)
+    windows = model.ZC_LENGTH // cfg.ncs
+    sent = [strongest]
+    for r in range(model.ROOTS):
+        chosen = [v for v in rng.permutation(windows) if windows * r + v != strongest.preamble][:per_root]
+        sent += [Sent(windows * r + int(v), float(rng.uniform(0.5, 9.0)), float(rng.uniform(*amplitudes)))
+                 for v in chosen]
+    return sent
+
+
+def case_extremes(summary):
+    roots = (7, 132, 8, 131)
+    cfg = configure(roots, ncs=13, nppr_log2=3, ndmrs_log2=2, grid_occasion=0, dmrs_mask=0x0410,
+                    n_id=4321, slot=77, threshold=0x0400)
+
+    # Preamble 13 arrives at about twice full scale, so the front end clips and despreading saturates; its peak
+    # lies in bin 187. Its data REs are 2 to 64 times stronger than its DMRS from symbol to symbol, so the
+    # combiner output goes from in range to beyond 18 bits.
+    data_gain = np.geomspace(2, 64, model.SYMBOLS)
+
+    # Five loud preambles share the clipped input, so their peak powers reach bits 24 to 28; the fallback's noise
+    # total reaches bit 32. Then four msgAs of 17 preambles each, equalized at widely spread timing advances.
+    loud = (18000, 26000)
+    plans = [
+        MsgaPlan(702, [Sent(13, 1.54, 45000), Sent(25, 4.0, 20000)], model.EQUALIZED, payload_from=13,
+                 payload_amplitude=500, payload_noise=1.0, data_gain=data_gain, clip=True),
+        MsgaPlan(730, crowd(cfg, 730, Sent(27, 6.3, 30000), 1, loud), model.EQUALIZED, payload_from=27,
+                 payload_amplitude=9000, payload_noise=1500, clip=True),
+        MsgaPlan(753, crowd(cfg, 753, Sent(17, 3.3, 30000), 1, loud), model.FALLBACK, payload_from=17,
+                 with_dmrs=False, payload_amplitude=9000, payload_noise=12000, estimates=2, clip=True),
+        MsgaPlan(740, crowd(cfg, 740, Sent(2, 9.6, 30000), 1, loud), model.EQUALIZED, payload_from=2,
+                 payload_amplitude=9000, payload_noise=1500, clip=True),
+        MsgaPlan(711, crowd(cfg, 711, Sent(6, 11.4, 4500), 4), model.EQUALIZED, payload_from=6),
+        MsgaPlan(713, crowd(cfg, 713, Sent(20, 8.1, 4500), 4), model.EQUALIZED, payload_from=20),
+        MsgaPlan(720, crowd(cfg, 720, Sent(29, 4.9, 4500), 4), model.EQUALIZED, payload_from=29),
+        MsgaPlan(721, crowd(cfg, 721, Sent(10, 10.3, 4500), 4), model.EQUALIZED, payload_from=10),
+    ]
+
+    despread, butterfly, combiner, entries = [], [], [], set()
+
+    def inspect(index, beats, result):
+        preamble = [beats[m][0] for m in range(model.PREAMBLE_BEATS)]
+        payload = [beats[model.PREAMBLE_BEATS + g][0] for g in range(model.PAYLOAD_BEATS)]
+        clamped = transform_clamps(cfg, preamble)
+        despread.extend(clamped[0])
+        butterfly.extend(clamped[1])
+        if result.symbols:
+            combiner.extend(combiner_clamps(cfg, payload, result.estimates[-1]))
+            entries.update(phase_entries(result.estimates[-1].port, result.taken.ta))
+        if index == 0 and not last_stage_twiddle_matters(cfg, preamble, result.taken):
+            raise SystemExit(f"extremes msgA 0: the last-stage twiddle of bin {result.taken.bin} does not show")
+
+    write_case("extremes", cfg, roots, plans, summary, inspect=inspect)
+
+    beyond_18_bits = [x for x in combiner if not -(1 << 17) <= x < (1 << 17)]
+    saturated = {"despreading": despread, "combiner": combiner, "combiner beyond 18 bits": beyond_18_bits}
+    for what, values in saturated.items():
+        if not any(x > 0 for x in values) or not any(x < 0 for x in values):
+            raise SystemExit(f"extremes: {what} does not saturate both ways")
+    if len(entries) < 230:
+        raise SystemExit(f"extremes: only {len(entries)} phase table entries reached")
+    if "--quiet" not in sys.argv:
+        print(f"extremes  saturated: despreading {len(despread)}, butterflies {len(butterfly)}, combiner "
+              f"{len(combiner)} ({len(beyond_18_bits)} beyond 18 bits); phase table entries {len(entries)}")
+
+
 def describe(name, index, result):
     detections = ", ".join(f"{d.preamble} (root {d.root}, ta {d.ta})" for d in result.detections) or "none"
     return (f"{name:9s} {index}  {model.OUTCOME_NAMES[result.outcome]:19s} symbols {len(result.symbols):4d}  "
@@ -234,7 +379,7 @@ def describe(name, index, result):
 
 def main():
     summary = []
-    for case in (case_basic, case_workload, case_outcomes, case_windows, case_ncs13, case_framing):
+    for case in (case_basic, case_workload, case_outcomes, case_windows, case_ncs13, case_framing, case_extremes):
         case(summary)
     if "--quiet" not in sys.argv:
         for line in summary:

@@ -68,8 +68,9 @@ def preamble_part(preambles, noise, rng):
     return y + noise * (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape))
 
 
-def payload_part(cfg, port, gains, tau, amplitude, noise, rng, with_dmrs=True, with_data=True):
-    """Received payload grid (1344, 4) and the transmitted data symbols (None where DMRS)."""
+def payload_part(cfg, port, gains, tau, amplitude, noise, rng, with_dmrs=True, with_data=True, data_gain=1.0):
+    """Received payload grid (1344, 4) and the transmitted data symbols (None where DMRS). data_gain scales the
+    data REs against the DMRS, one factor or one per symbol."""
     dmrs = [l for l in range(SYMBOLS) if (cfg.dmrs_mask >> l) & 1]
     sent = np.zeros((SYMBOLS, SUBCARRIERS), dtype=complex)
     data = np.zeros((SYMBOLS, SUBCARRIERS), dtype=complex)
@@ -84,7 +85,7 @@ def payload_part(cfg, port, gains, tau, amplitude, noise, rng, with_dmrs=True, w
             symbols = (1 - 2 * rng.integers(0, 2, SUBCARRIERS)) + 1j * (1 - 2 * rng.integers(0, 2, SUBCARRIERS))
             data[l] = symbols
             if with_data:
-                sent[l] = symbols
+                sent[l] = np.broadcast_to(data_gain, SYMBOLS)[l] * symbols
     k = np.arange(SUBCARRIERS)
     ramp = np.exp(-2j * np.pi * k * tau / ZC_LENGTH)
     y = amplitude * (sent * ramp[None, :])[:, :, None] * gains[None, None, :]
@@ -93,12 +94,15 @@ def payload_part(cfg, port, gains, tau, amplitude, noise, rng, with_dmrs=True, w
     return y, data
 
 
-def quantize(y):
-    """Rounds to 16-bit I and Q; refuses anything that would clip."""
+def quantize(y, clip=False):
+    """Rounds to 16-bit I and Q; refuses anything that would clip unless clip asks for saturation."""
     real = np.rint(y.real).astype(np.int64)
     imag = np.rint(y.imag).astype(np.int64)
     peak = max(np.abs(real).max(), np.abs(imag).max())
-    if peak > FULL_SCALE:
+    if clip:
+        real = np.clip(real, -FULL_SCALE - 1, FULL_SCALE)
+        imag = np.clip(imag, -FULL_SCALE - 1, FULL_SCALE)
+    elif peak > FULL_SCALE:
         raise ValueError(f"stimulus clips: {peak}")
     return [tuple((int(real[i, a]), int(imag[i, a])) for a in range(ANTENNAS)) for i in range(y.shape[0])]
 

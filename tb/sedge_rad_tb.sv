@@ -471,6 +471,15 @@ module sedge_rad_tb;
   longint report_longest_wait = 0;
   longint report_wait_run = 0;
 
+  // Reports taken on consecutive edges; a run as long as the FIFO depth and the port register shows a full FIFO
+  int report_burst = 0;
+  int report_longest_burst = 0;
+
+  always @(posedge clk_core) begin
+    report_burst <= (rst_core_n && rpt_valid && rpt_ready) ? report_burst + 1 : 0;
+    if (report_burst > report_longest_burst) report_longest_burst <= report_burst;
+  end
+
   always @(posedge clk_core) begin
     if (core_checks_on && rst_core_n) begin
       if (sym_valid && !sym_ready) symbol_waits <= symbol_waits + 1;
@@ -985,6 +994,27 @@ module sedge_rad_tb;
     wait_drained(300000);
   endtask
 
+  // Window edges, then the full-scale case with the report sink held low until the report FIFO and the port
+  // register are full, so the detector waits; the 17 waiting reports must then leave on consecutive edges
+  task automatic run_windows();
+    run_case("windows", GapNone);
+    load_case("extremes");
+    program_and_commit();
+    report_ready_mode = ReadyLow;
+    send_in_background(0, msga_count);
+    wait (rpt_valid === 1'b1 && core_checks_on);
+    core_steps(50000);
+    report_longest_burst = 0;
+    report_ready_mode = ReadyHigh;
+    wait (sending_done);
+    wait_drained(300000);
+    note($sformatf("longest run of reports on consecutive edges: %0d", report_longest_burst));
+    if (report_longest_burst < 17)
+      fail($sformatf("%0d reports on consecutive edges after the sink was held low, expected 17 or more",
+                     report_longest_burst));
+    expect_msga_count(3 + msga_count);
+  endtask
+
   task automatic run_case(string name, int gaps);
     gap_mode = gaps;
     load_case(name);
@@ -1041,6 +1071,32 @@ module sedge_rad_tb;
     send_msgas(0, 1, 400);
     core_reset_then_send(1, 1);
     wait_drained(100000);
+
+    // two cycles of reset while the estimator runs: every detection report is out, but no symbol and no
+    // association report yet
+    send_msgas(2, 1);
+    wait (report_expect.size() == 1 && report_expect[0].msga == 2);
+    core_steps(20);
+    if (report_expect.size() != 1 || symbol_expect.size() != msga_symbols[2])
+      fail("the estimator had finished before the reset");
+    core_reset_then_send(2, 3);
+    wait_drained(100000);
+
+    // In scan mode the pin drives the core reset directly, so a reset can last a single edge. One such reset
+    // while symbols leave, with the detector idle but holding the occasion's result, must clear every unit.
+    send_msgas(0, 1);
+    wait (symbol_expect.size() > 0 && symbol_expect[0].msga == 0 &&
+          symbol_expect[0].index - msga_first_symbol[0] >= 200);
+    #(core_drive);
+    scan_mode = 1'b1;
+    fork
+      begin
+        core_steps(6);
+        scan_mode = 1'b0;
+      end
+    join_none
+    core_reset_then_send(1, 1);
+    wait_drained(100000);
   endtask
 
   task automatic run_fabric_reset();
@@ -1077,6 +1133,19 @@ module sedge_rad_tb;
     wait (sending_done);
     wait_drained(100000);
     expect_msga_count(2);
+
+    // both resets together after an odd number of msgAs: the count starts again from zero
+    send_msgas(2, 1);
+    wait_drained(100000);
+    expect_msga_count(3);
+    reset_all();
+    expect_msga_count(0);
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS after both resets");
+    program_and_commit();
+    expect_msga_count(0);
+    send_msgas(3, 1);
+    wait_drained(100000);
+    expect_msga_count(1);
   endtask
 
   // Register map, responses, interrupts and commits in flight
@@ -1320,7 +1389,7 @@ module sedge_rad_tb;
       "backpressure": run_backpressure();
       "outcomes":     run_outcomes();
       "ready":        run_ready();
-      "windows":      run_case("windows", GapNone);
+      "windows":      run_windows();
       "ncs13":        run_case("ncs13", GapRandom);
       "framing":      run_case("framing", GapNone);
       "slow_payload": run_slow_payload();
