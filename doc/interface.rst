@@ -47,6 +47,9 @@ port               dir  width  clock       description
 ``scan_out``       out  40     --          scan chain outputs, 0 in the RTL
 =================  ===  =====  ==========  ======================================================
 
+``rst_fabric_n`` must be held low for at least four ``clk_fabric`` cycles, with ``clk_core`` running, so that the
+core side of the registers sees it; ``rst_core_n`` may be a pulse of any width.
+
 The streams follow the usual valid/ready rule: a transfer happens on a rising edge of ``clk_core`` where valid and
 ready are both high. Once valid is high, the block holds its data stable until the transfer; the block never waits for
 ready before raising valid. The block never accepts a beat while ``sample_ready`` is low.
