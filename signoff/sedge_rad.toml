@@ -32,3 +32,57 @@ reason = "scan chains are stitched after the first placement; the RTL ties scan_
 
 [power]
 workload = "test=workload"
+
+# Inputs that the block takes and ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]"]
+reason = "AHB-Lite burst and protection signals are accepted and ignored, NONSEQ and SEQ are told apart by htrans[1] alone, and no register has bits 17 to 23 of a write"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_sync.meta_n", "u_rst_core_sync.rst_sync_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and reaches only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fabric_n"]
+reason = "HRESETn is seen by the core through a two-flop synchronizer; inside the fabric domain it is a synchronous input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.u_cfg_rx.acknowledge", "u_regs.u_cfg_rx.cfg_valid", "u_regs.u_cfg_rx.msga_toggle"]
+reason = "configuration request and acknowledge toggles, the core's configuration flag and the msgA-done toggle, each a single level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+to = ["u_regs.u_cfg_rx.cfg"]
+reason = "the snapshot is held stable from the request toggle until the acknowledge returns, and the core loads it only on the synchronized request"
+
+# Port budgets that the specification leaves to the project
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
