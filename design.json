@@ -15,7 +15,6 @@
     "rtl/srad_gold.sv",
     "rtl/srad_grid.sv",
     "rtl/srad_ingress.sv",
-    "rtl/srad_lifo.sv",
     "rtl/srad_peak.sv",
     "rtl/srad_power.sv",
     "rtl/srad_prof.sv",

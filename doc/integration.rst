@@ -60,8 +60,8 @@ Test
 ----
 
 Full scan with 40 chains of at most 400 flops, SDFH flops (QN only, so each chain inverts an odd or even number of
-times, as the scan description in ``runs/`` states per chain). Hold ``scan_mode`` at 1 for the whole test; it also
-passes ``rst_core_n`` straight to the core registers. Shift at 100 MHz with ``scan_en`` at 1. Chains are clocked by one
+times, as the scan description in ``runs/`` states per chain). Hold ``scan_mode`` at 1 for the whole test. The core
+reset is synchronous in every scanned register; only the two stages of its synchronizer are not on a chain. Shift at 100 MHz with ``scan_en`` at 1. Chains are clocked by one
 clock each; ``clk_fabric`` chains are separate. The SRAMs have no built-in self-test in this block.
 
 Views

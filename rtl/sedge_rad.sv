@@ -58,16 +58,11 @@ module sedge_rad #(
   // core reset synchronizer
   logic rst_core_sync_n;
 
-  logic rst_core_meta_n;
-
   srad_reset_sync u_rst_core_sync (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
-    .rst_sync_n  (rst_core_meta_n)
+    .rst_sync_n  (rst_core_sync_n)
   );
-
-  // the tester drives the core reset directly in scan mode
-  assign rst_core_sync_n = scan_mode ? rst_core_n : rst_core_meta_n;
 
   // configuration
   cfg_t cfg;
@@ -116,6 +111,9 @@ module sedge_rad #(
   logic [127:0] peak_in_low;
   logic [127:0] peak_in_high;
   logic         peak_in_ready;
+  logic         peak_replay_valid;
+  logic [6:0]   peak_replay_pair;
+  logic         peak_replay_done;
 
   // peak detector to association
   logic       occasion_done;
@@ -254,7 +252,10 @@ module sedge_rad #(
     .peak_bin          (peak_in_bin),
     .peak_low          (peak_in_low),
     .peak_high         (peak_in_high),
-    .peak_ready        (peak_in_ready)
+    .peak_ready        (peak_in_ready),
+    .replay_valid      (peak_replay_valid),
+    .replay_pair       (peak_replay_pair),
+    .replay_done       (peak_replay_done)
   );
 
   srad_prof u_prof (
@@ -279,6 +280,9 @@ module sedge_rad #(
     .in_low              (peak_in_low),
     .in_high             (peak_in_high),
     .in_ready            (peak_in_ready),
+    .replay_valid        (peak_replay_valid),
+    .replay_pair         (peak_replay_pair),
+    .replay_done         (peak_replay_done),
     .rpt_valid           (det_rpt_valid),
     .rpt_data            (det_rpt_data),
     .rpt_ready           (det_rpt_ready),

@@ -3,7 +3,8 @@
 // 256-point inverse transform in place, one butterfly of one antenna pair a cycle on LANES complex
 // multipliers. With two lanes the pairs alternate stage by stage, so a stage never waits for the
 // previous one; with four lanes both pairs run together and each stage waits for the pipeline to
-// drain. Stage 8 streams bins n and n + 128 of all four antennas to the peak detector.
+// drain. Stage 8 streams bins n and n + 128 of all four antennas to the peak detector, which then
+// reads the final bins back through the replay port before the next root overwrites them.
 module srad_corr
   import srad_pkg::*;
 #(
@@ -39,7 +40,12 @@ module srad_corr
   output logic [6:0]                               peak_bin,
   output logic [127:0]                             peak_low,
   output logic [127:0]                             peak_high,
-  input  logic                                     peak_ready
+  input  logic                                     peak_ready,
+
+  // replay of the final bins: pair j (bins 2j and 2j+1) on peak_low and peak_high four cycles later
+  input  logic                                     replay_valid,
+  input  logic [PROF_ADDR_BITS-1:0]                replay_pair,
+  input  logic                                     replay_done
 );
 
   if (!(LANES == 2 || LANES == 4)) begin : bad_lanes
@@ -50,10 +56,11 @@ module srad_corr
   localparam int PASSES      = 16 / GROUPS;
   localparam int LAST_WORD   = PREAMBLE_WORD + PREAMBLE_BEATS;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DESPREAD,
     TRANSFORM,
+    JUDGE,
     FINISHED
   } state_t;
 
@@ -126,7 +133,7 @@ module srad_corr
   assign issue         = state == TRANSFORM && pass_start_ok;
   assign root_end      = issue && butterfly == 7'd127 && last_pass;
   assign despread_end  = state == DESPREAD && receive_count == 8'(PREAMBLE_BEATS) && !half_pending;
-  assign root_start    = (state == IDLE && preamble_complete) || (root_end && root != 2'd3);
+  assign root_start    = (state == IDLE && preamble_complete) || (state == JUDGE && replay_done && root != 2'd3);
   assign start_root    = state == IDLE ? 2'd0 : root + 2'd1;
 
   assign issue_low    = low_address(butterfly, issue_stage);
@@ -140,7 +147,7 @@ module srad_corr
       pass      <= '0;
       butterfly <= '0;
     end else begin
-      case (state)
+      unique case (state)
         IDLE: begin
           if (preamble_complete)
             state <= DESPREAD;
@@ -155,7 +162,11 @@ module srad_corr
             if (butterfly == 7'd127)
               pass <= last_pass ? 4'd0 : pass + 4'd1;
           end
-          if (root_end) begin
+          if (root_end)
+            state <= JUDGE;
+        end
+        JUDGE: begin
+          if (replay_done) begin
             root  <= root + 2'd1;
             state <= root == 2'd3 ? FINISHED : DESPREAD;
           end
@@ -282,7 +293,7 @@ module srad_corr
         read_enable[bank] <= 1'b0;
         read_done[bank]   <= 1'b0;
       end else begin
-        read_enable[bank] <= issue_hit || readback_hit;
+        read_enable[bank] <= issue_hit || readback_hit || replay_valid;
         read_done[bank]   <= read_enable[bank];
       end
     end
@@ -292,6 +303,8 @@ module srad_corr
         read_address[bank] <= PARITY == issue_parity ? issue_low : issue_high;
       else if (readback_hit)
         read_address[bank] <= {PARITY != ^readback_bin, readback_bin[6:1]};
+      else if (replay_valid)
+        read_address[bank] <= replay_pair;
       if (read_done[bank])
         capture[bank] <= prof_rd_data[bank];
     end
@@ -534,6 +547,26 @@ module srad_corr
     assign prof_wr_data[bank] = write_data[GROUP][PARITY];
   end
 
+  // replayed pairs: bin 2j lies in the banks of j's parity
+  logic [2:0]   replay_delay;
+  logic [2:0]   replay_parity;
+  logic [127:0] replay_even;
+  logic [127:0] replay_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      replay_delay <= '0;
+    else
+      replay_delay <= {replay_delay[1:0], replay_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    replay_parity <= {replay_parity[1:0], ^replay_pair};
+  end
+
+  assign replay_even = replay_parity[2] ? {capture[3], capture[1]} : {capture[2], capture[0]};
+  assign replay_odd  = replay_parity[2] ? {capture[2], capture[0]} : {capture[3], capture[1]};
+
   // stream to the peak detector
   logic         stream_result;
   logic [127:0] stream_low;
@@ -565,6 +598,9 @@ module srad_corr
       peak_bin  <= result_index;
       peak_low  <= stream_low;
       peak_high <= stream_high;
+    end else if (replay_delay[2]) begin
+      peak_low  <= replay_even;
+      peak_high <= replay_odd;
     end
   end
 
@@ -572,8 +608,8 @@ module srad_corr
                      || tag_product[0].valid || tag_product[1].valid || tag_product[2].valid
                      || |write_enable);
 
-  assign clock_request = state == DESPREAD || state == TRANSFORM || !drained || peak_valid
-                         || |read_enable || |read_done || msga_done
+  assign clock_request = state == DESPREAD || state == TRANSFORM || state == JUDGE || !drained || peak_valid
+                         || |read_enable || |read_done || |replay_delay || msga_done
                          || (state == IDLE && preamble_complete);
 
   // despread data arrive at most once a lane group's worth of cycles
@@ -582,5 +618,12 @@ module srad_corr
 
   operand_sources : assert property (@(posedge clk) disable iff (!rst_n)
     !(transform_load && despread_load));
+
+  // the detector reads the final bins only after the transform, and releases them before the next root
+  replay_when_judging : assert property (@(posedge clk) disable iff (!rst_n)
+    !(replay_valid || replay_done) || (state == JUDGE && !readback));
+
+  replay_before_writes : assert property (@(posedge clk) disable iff (!rst_n)
+    !(replay_valid || |replay_delay) || !(|write_enable || readback || issue));
 
 endmodule

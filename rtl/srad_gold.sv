@@ -30,8 +30,7 @@ module srad_gold (
     return {state[3] ^ state[2] ^ state[1] ^ state[0], state[30:1]};
   endfunction
 
-  // the constant functions run at elaboration only
-  /* verilator coverage_off */
+  // constant functions, run at elaboration only
   function automatic logic [30:0] x1_start_state();
     logic [30:0] state;
     state = 31'd1;
@@ -58,7 +57,6 @@ module srad_gold (
     return rows;
   endfunction
 
-  /* verilator coverage_on */
 
   localparam logic [30:0]       X1_START = x1_start_state();
   localparam logic [30:0][30:0] X2_JUMP  = x2_jump_rows();

@@ -36,8 +36,8 @@ workload = "test=workload"
 # Inputs that the block takes and ignores
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]"]
-reason = "AHB-Lite burst and protection signals are accepted and ignored, NONSEQ and SEQ are told apart by htrans[1] alone, and no register has bits 17 to 23 of a write"
+names = ["scan_mode", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]", "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]"]
+reason = "scan_mode only selects the shift mode's case analysis, since every core register has a synchronous reset that the chains control; AHB-Lite burst and protection signals are accepted and ignored, NONSEQ and SEQ are told apart by htrans[1] alone, and no register has bits 17 to 23 of a write"
 
 # Clock-domain crossings
 [[crossing]]
