@@ -290,6 +290,22 @@ def case_ncs13(summary):
     write_case("ncs13", cfg, roots, plans, summary)
 
 
+def case_ncs2(summary):
+    roots = (5, 134, 6, 133)
+    cfg = configure(roots, ncs=2, nppr_log2=4, ndmrs_log2=2, grid_occasion=0, n_id=99, slot=21, threshold=0x0200)
+
+    # Root 0 carries 69 windows of under four bins, of which only 0 to 63 are numbered, and the other roots none.
+    # Detections two to seven windows apart keep the detector's queue busy, so the judging pass waits with the
+    # next window closing in the pair at hand. Preamble 66 (window 66 of root 0) and 70 (root 1) are not judged.
+    numbered = [0, 2, 3, 7, 9, 12, 14, 15, 16, 21, 26, 30, 33, 34, 40, 47, 52, 55, 58, 60, 62, 63]
+    rng = np.random.default_rng(801)
+    sent = [Sent(v, float(rng.uniform(0.0, 0.4)), 4500 if v == 21 else float(rng.uniform(2000, 3000)))
+            for v in numbered]
+    sent += [Sent(66, 0.2, 3000), Sent(70, 0.3, 3000)]
+    plans = [MsgaPlan(801, sent, model.EQUALIZED, payload_from=21, detected=numbered)]
+    write_case("ncs2", cfg, roots, plans, summary)
+
+
 def case_framing(summary):
     roots = (3, 136, 4, 135)
     cfg = configure(roots, ncs=6, nppr_log2=1, ndmrs_log2=1, grid_occasion=5, dmrs_mask=0x0001,
@@ -379,7 +395,8 @@ def describe(name, index, result):
 
 def main():
     summary = []
-    for case in (case_basic, case_workload, case_outcomes, case_windows, case_ncs13, case_framing, case_extremes):
+    for case in (case_basic, case_workload, case_outcomes, case_windows, case_ncs13, case_ncs2, case_framing,
+                 case_extremes):
         case(summary)
     if "--quiet" not in sys.argv:
         for line in summary:

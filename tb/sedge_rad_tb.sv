@@ -895,6 +895,8 @@ module sedge_rad_tb;
     ahb_expect(RegMsgaCount, 32'hFFFF_FFFF, 32'(value), "MSGA_COUNT");
   endtask
 
+  longint occasion_cycles [MaxMsgas];
+
   function automatic void print_figures(int last_msga);
     longint payload;
     longint occasion;
@@ -914,6 +916,7 @@ module sedge_rad_tb;
       if (msga_reports[m] < 2) continue;
       last_detection = msga_first_report[m] + msga_reports[m] - 2;
       occasion = report_taken_edge[last_detection] - beat_taken_edge[msga_first_beat[m] + PreambleBeats - 1];
+      occasion_cycles[m] = occasion;
       note($sformatf("msgA %0d: occasion %0d cycles", m, occasion));
       if (occasion > worst) worst = occasion;
     end
@@ -924,7 +927,11 @@ module sedge_rad_tb;
   // ------------------------------------------------------------------------------------------------------------------
   // Runs
 
-  // Sustained stream, every port ready
+  // Sustained stream, every port ready. The specification gives the correlator's schedule only roughly, so the
+  // occasion latencies of this case are held at the design's present values: a schedule that moves by a single
+  // cycle, faster or slower, fails here until the values are updated on purpose.
+  localparam int WorkloadOccasionCycles [4] = '{2440, 9878, 9934, 9924};
+
   task automatic run_workload();
     load_case("workload");
     program_and_commit();
@@ -932,6 +939,12 @@ module sedge_rad_tb;
     wait_drained(200000);
     print_figures(msga_count - 1);
     expect_msga_count(msga_count);
+    if (msga_count != 4) fail("the workload case no longer has the four msgAs whose latencies are held");
+    for (int m = 0; m < 4 && m < msga_count; m++) begin
+      if (occasion_cycles[m] != WorkloadOccasionCycles[m])
+        fail($sformatf("msgA %0d: occasion took %0d cycles, the held value is %0d", m, occasion_cycles[m],
+                       WorkloadOccasionCycles[m]));
+    end
   endtask
 
   // Random sinks and a gapped sender
@@ -1013,6 +1026,18 @@ module sedge_rad_tb;
       fail($sformatf("%0d reports on consecutive edges after the sink was held low, expected 17 or more",
                      report_longest_burst));
     expect_msga_count(3 + msga_count);
+  endtask
+
+  // Ncs = 13 with a gapped sender, then Ncs = 2: one root with 64 judged windows of under four bins and
+  // detections close enough to keep the detector's queue busy while the next window closes
+  task automatic run_ncs13();
+    run_case("ncs13", GapRandom);
+    gap_mode = GapNone;
+    load_case("ncs2");
+    program_and_commit();
+    send_msgas(0, msga_count);
+    wait_drained(200000);
+    expect_msga_count(3);
   endtask
 
   task automatic run_case(string name, int gaps);
@@ -1390,7 +1415,7 @@ module sedge_rad_tb;
       "outcomes":     run_outcomes();
       "ready":        run_ready();
       "windows":      run_windows();
-      "ncs13":        run_case("ncs13", GapRandom);
+      "ncs13":        run_ncs13();
       "framing":      run_case("framing", GapNone);
       "slow_payload": run_slow_payload();
       "core_reset":   run_core_reset();
