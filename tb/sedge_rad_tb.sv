@@ -1107,8 +1107,8 @@ module sedge_rad_tb;
     core_reset_then_send(2, 3);
     wait_drained(100000);
 
-    // In scan mode the pin drives the core reset directly, so a reset can last a single edge. One such reset
-    // while symbols leave, with the detector idle but holding the occasion's result, must clear every unit.
+    // A reset of a single edge, with scan_mode high as a tester would hold it, while symbols leave and the
+    // detector idles holding the occasion's result: the synchronizer stretches it and every unit must clear.
     send_msgas(0, 1);
     wait (symbol_expect.size() > 0 && symbol_expect[0].msga == 0 &&
           symbol_expect[0].index - msga_first_symbol[0] >= 200);
