@@ -48,9 +48,10 @@ modes = ["func"]
 reason = "the core reset pin is asynchronous and reaches only its two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_fabric_n"]
-reason = "HRESETn is seen by the core through a two-flop synchronizer; inside the fabric domain it is a synchronous input"
+to = ["u_regs.u_cfg_rx.u_fabric_reset_sync.meta"]
+reason = "HRESETn is seen by the core through a two-flop synchronizer; inside the fabric domain it is a synchronous input timed like the AHB inputs"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,188 @@
+# Sedge-RAD build
+#
+# Results go to build/sedge_rad/ (BUILD). 1_synth.v is the netlist, and synth/ holds the register hints,
+# stages and report of synthesis; reference/ holds the RTL reference and eqcheck/ the equivalence run.
+# Each layout stage leaves its database as N_stage.odb and N_stage.def, from 2_1_floorplan to 6_final
+# (with 6_final.gds and 6_final.v), its log in logs/ and its reports in reports/.
+# A stage is redone when the content of its inputs changes: stamps/ keeps a hash of them, rewritten
+# only when it differs, and each stage depends on its stamp.
+
+DESIGN := sedge_rad
+BUILD := build/$(DESIGN)
+FLOW_BLOCK_DIR := flow/$(DESIGN)
+MACROS := fakeram_256x128 fakeregfile_128x64
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_FILES := $(SDC_FUNC) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_interface.sdc
+DESIGN_JSON := design.json
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include tools/checks.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+REFERENCE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+FLOW_LIB := flow/lib/common.tcl flow/lib/checks.tcl
+BLOCK_SETUP := $(FLOW_BLOCK_DIR)/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
+STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts grt route final picture ci ci-flow equivalence early signoff views model-check signoff-function clean FORCE
+
+all: final picture
+
+# Content stamp of a stage's inputs: $(call stamp,NAME,FILES)
+define stamp
+$(BUILD)/stamps/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# A stage writes its DEF beside its database
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# Synthesis
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(BLOCK_SETUP) $(SDC_FILES)))
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.hash
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	cp $(BUILD)/synth/$(DESIGN).v $@
+	cat $(BUILD)/synth/synth_report.txt
+synth: $(SYNTH_NETLIST)
+
+# Floorplan: outline, macros, pins, taps and power grid
+$(eval $(call stamp,2_1_floorplan,$(SYNTH_NETLIST) flow/lib/floorplan.tcl $(FLOW_LIB) $(BLOCK_SETUP) \
+  $(FLOW_BLOCK_DIR)/floorplan.tcl $(FLOW_BLOCK_DIR)/pdn.tcl $(SDC_FILES)))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1_floorplan.hash
+	@mkdir -p $(BUILD)/logs
+	$(STAGE_ENV) FLOW_NETLIST=$(SYNTH_NETLIST) $(call run_stage,flow/lib/floorplan.tcl) > $(BUILD)/logs/2_1_floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/2_1_floorplan.log; exit 1)
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+# Scan flops in place of plain flops
+$(eval $(call stamp,2_2_scan_swap,$(BUILD)/2_1_floorplan.def flow/lib/scan_swap.tcl $(FLOW_LIB) $(BLOCK_SETUP)))
+$(BUILD)/2_2_scan_swap.odb: $(BUILD)/stamps/2_2_scan_swap.hash
+	$(STAGE_ENV) $(call run_stage,flow/lib/scan_swap.tcl) > $(BUILD)/logs/2_2_scan_swap.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/2_2_scan_swap.log; exit 1)
+
+# First placement, which orders the scan chains
+$(eval $(call stamp,3_1_prestitch,$(BUILD)/2_2_scan_swap.def flow/lib/place.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/3_1_prestitch.odb: $(BUILD)/stamps/3_1_prestitch.hash
+	$(STAGE_ENV) FLOW_PLACE_PASS=first $(call run_stage,flow/lib/place.tcl) > $(BUILD)/logs/3_1_prestitch.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/3_1_prestitch.log; exit 1)
+
+# Scan chains by location
+$(eval $(call stamp,3_2_stitch,$(BUILD)/3_1_prestitch.def flow/lib/scan_stitch.tcl $(FLOW_LIB) $(BLOCK_SETUP)))
+$(BUILD)/3_2_stitch.odb: $(BUILD)/stamps/3_2_stitch.hash
+	$(STAGE_ENV) $(call run_stage,flow/lib/scan_stitch.tcl) > $(BUILD)/logs/3_2_stitch.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/3_2_stitch.log; exit 1)
+
+# Timing-driven placement, port buffers, design repair and legal places
+$(eval $(call stamp,3_place,$(BUILD)/3_2_stitch.def flow/lib/place.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/3_place.odb: $(BUILD)/stamps/3_place.hash
+	$(STAGE_ENV) FLOW_PLACE_PASS=final $(call run_stage,flow/lib/place.tcl) > $(BUILD)/logs/3_place.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/3_place.log; exit 1)
+	head -1 $(BUILD)/reports/3_place.timing.txt
+place: $(BUILD)/3_place.odb
+
+# Clock tree, with the memory clock pins on the register tree
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_place.def flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1_cts.hash
+	$(STAGE_ENV) FLOW_CTS_PASS=tree $(call run_stage,flow/lib/cts.tcl) > $(BUILD)/logs/4_1_cts.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/4_1_cts.log; exit 1)
+
+# Setup and hold repair behind the tree
+$(eval $(call stamp,4_cts,$(BUILD)/4_1_cts.def flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/4_cts.hash
+	$(STAGE_ENV) FLOW_CTS_PASS=repair $(call run_stage,flow/lib/cts.tcl) > $(BUILD)/logs/4_cts.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
+	head -1 $(BUILD)/reports/4_cts.timing.txt
+cts: $(BUILD)/4_cts.odb
+
+# Global route, with repair on its wires
+$(eval $(call stamp,5_1_grt,$(BUILD)/4_cts.def flow/lib/grt.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt.hash
+	$(STAGE_ENV) $(call run_stage,flow/lib/grt.tcl) > $(BUILD)/logs/5_1_grt.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/5_1_grt.log; exit 1)
+	head -1 $(BUILD)/reports/5_1_grt.timing.txt
+grt: $(BUILD)/5_1_grt.odb
+
+# Detailed route
+$(eval $(call stamp,5_route,$(BUILD)/5_1_grt.def flow/lib/route.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/5_route.odb: $(BUILD)/stamps/5_route.hash
+	$(STAGE_ENV) $(call run_stage,flow/lib/route.tcl) > $(BUILD)/logs/5_route.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
+route: $(BUILD)/5_route.odb
+
+# Fill and the final views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(eval $(call stamp,6_final,$(BUILD)/5_route.def flow/lib/finish.tcl flow/lib/gds_merge.py $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
+	$(STAGE_ENV) $(call run_stage,flow/lib/finish.tcl) > $(BUILD)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+	klayout -zz -r flow/lib/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/6_final.def \
+	  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" -rd output=$(BUILD)/6_final.gds -rd top=$(DESIGN) \
+	  > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+final: $(BUILD)/6_final.odb
+
+# Picture of the placed layout
+$(eval $(call stamp,picture,$(BUILD)/3_place.def flow/lib/picture.tcl))
+$(BUILD)/layout.png: $(BUILD)/stamps/picture.hash
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_PICTURE_DEF=$(BUILD)/3_place.def FLOW_PICTURE=$@ \
+	  openroad -exit flow/lib/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/layout.png
+
+# Checks of continuous integration: the flow through placement stops on an unconstrained endpoint, a
+# name that matches nothing, an illegal macro or an unconnected supply; then the placed netlist is
+# proved equal to the RTL, and the placed layout's constraints and taps go to sign-off's early run.
+ci-flow: place equivalence early
+
+# Equivalence of the placed netlist and the RTL
+REFERENCE := $(BUILD)/reference/$(DESIGN).v
+$(eval $(call stamp,reference,$(DESIGN_JSON) $(RTL_FILES) tools/tools.mk))
+$(REFERENCE): $(BUILD)/stamps/reference.hash
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call reference,$@,$(RTL_FILES)) > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
+equivalence: $(REFERENCE) $(BUILD)/3_place.odb
+	$(call prove,$(BUILD)/eqcheck,$(REFERENCE),$(BUILD)/3_place.v,$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+# Model self-checks
+model-check:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# Sign-off of the sources alone: lock, design, bench, coverage and mutants
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Continuous integration, the README's test command
+ci: model-check signoff-function ci-flow check-placed check-fourstate check-selftest
+
+# Whole sign-off of the routed block, with the own checks of the routed database and netlist
+signoff: final check-routed check-fourstate
+	signoff run signoff/$(DESIGN).toml
+
+# Hand-off views
+VIEWS := $(BUILD)/views
+views: final
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(VIEWS)/
+	$(STAGE_ENV) FLOW_VIEWS=$(VIEWS) $(call run_stage,flow/lib/views.tcl) > $(BUILD)/logs/views.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views.log; exit 1)
+	for corner in slow fast; do \
+	  $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CORNER=$$corner $(call run_stage,flow/lib/views.tcl) \
+	    > $(BUILD)/logs/views_$$corner.log 2>&1 || (tail -20 $(BUILD)/logs/views_$$corner.log; exit 1); \
+	done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,137 @@
+# Shared steps of the flow stages
+
+set block_dir $::env(FLOW_BLOCK_DIR)
+set results $::env(FLOW_RESULTS)
+source $block_dir/setup.tcl
+
+proc flow_setup {} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs dont_use_cells
+  set_thread_count 8
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
+  foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+  if {[info exists ::env(FLOW_TOOL_HOOK)]} { source $::env(FLOW_TOOL_HOOK) }
+}
+
+proc flow_load {stage} {
+  global results
+  read_db $results/$stage.odb
+}
+
+# Constraints of the main mode, with a check that each name in them matches something
+proc flow_read_constraints {} {
+  global block_dir platform_dir
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} { error "constraints: $message" }
+  set unmatched [lsearch -all -inline -regexp [split $text "\n"] {not found|matches no}]
+  if {[llength $unmatched]} {
+    error "constraints: [llength $unmatched] names match nothing: [join $unmatched {; }]"
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc flow_save {stage} {
+  global results
+  write_db $results/$stage.odb
+  write_def $results/$stage.def
+}
+
+# Sum of the cell areas in um2, macros apart
+proc flow_cell_area {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+  return $area
+}
+
+proc flow_master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $units / $units}
+}
+
+proc flow_instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Tie cells that no longer drive anything
+proc flow_remove_idle_ties {} {
+  foreach inst [flow_instances_of TIE*] {
+    set output [$inst getFirstOutput]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc flow_hook {name} {
+  if {[info procs ::hook_$name] ne ""} { ::hook_$name }
+}
+
+# Timing of the main mode, into the stage's report and the log
+proc flow_report_timing {stage} {
+  global results
+  file mkdir $results/reports
+  set path $results/reports/$stage.timing.txt
+  sta::redirect_file_begin $path
+  puts "$stage: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, total negative [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps (setup at the slow corner, hold at both)"
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end -digits 1
+  report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  flow_report_cells $stage
+  puts [lindex [split [read [set file [open $path]]] "\n"] 0]
+  close $file
+}
+
+# Cells, threshold flavours and utilization, into the stage's report
+proc flow_report_cells {stage} {
+  global results
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+  set counts {}
+  set area 0.0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    set used [expr {$used + $size}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    set area [expr {$area + $size}]
+    dict incr counts all
+    if {[regexp {_75t_(SL|L|R)$} $name -> flavor]} { dict incr counts $flavor }
+    if {[string match SDF* $name]} { dict incr counts flops }
+  }
+  set all [dict get $counts all]
+  set file [open $results/reports/$stage.cells.txt w]
+  puts $file [format "%s: %d placed cells, %.1f um2, %d flops; utilization %.1f%% of %.1f um2 (cells, taps and macros)" \
+    $stage $all $area [dict get $counts flops] [expr {100 * $used / $core_area}] $core_area]
+  foreach flavor {R L SL} {
+    set count [expr {[dict exists $counts $flavor] ? [dict get $counts $flavor] : 0}]
+    puts $file [format "  %-4s %6d cells, %5.1f%%" ${flavor}VT $count [expr {100.0 * $count / $all}]]
+  }
+  close $file
+  set file [open $results/reports/$stage.cells.txt]
+  puts [read $file]
+  close $file
+}

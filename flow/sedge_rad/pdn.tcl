@@ -1,0 +1,34 @@
+# Sedge-RAD power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M1 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+# M7 carries signals only, and M6 and M8 both run east-west, so the vertical M5 straps join M8
+# through stacked vias.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default cut arrays break the V6 and V8 spacing rules of the kit's deck
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grids
+# M5 straps cross the horizontal M4 supply pins of each memory and join the core grid's M6. They keep
+# 2 um from both side edges, since vias onto the supply pins beside the signal pins block their access.
+foreach {master straps} {fakeram_256x128 5 fakeregfile_128x64 2} {
+  define_pdn_grid -macro -name $master -cells $master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $master -layer M5 -width 0.12 -pitch 2.7 -offset 2.0 -number_of_straps $straps
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+}
+
+pdngen
