@@ -11,8 +11,8 @@ CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Layouts and netlists that the checks read
 PLACED_DEF ?= $(BUILD)/3_place.def
-ROUTED_DEF ?= $(BUILD)/7_final.def
-ROUTED_NETLIST ?= $(BUILD)/7_final.v
+ROUTED_DEF ?= $(BUILD)/6_final.def
+ROUTED_NETLIST ?= $(BUILD)/6_final.v
 
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_CELL_LEFS := $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
