@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default cut arrays break the V6 and V8 spacing rules of the kit's deck
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Default cut arrays break the V6 and V8 spacing rules of the kit's deck. Two rows of cuts keep the
+# stack's M6 and M7 landings under M6's largest width (0.64 um) across the 1.6 um M8 straps.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
