@@ -10,6 +10,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Scan enable in sign-off
+# The flow leaves scan_en free so that its repairs see the shift paths; sign-off times those in the
+# shift mode and holds scan_en low here, so that only real port paths count as port registers.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Mission mode holds scan enable low
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Test mode off
 # The tester holds scan_mode low in mission mode.
 set_case_analysis 0 [get_ports scan_mode]

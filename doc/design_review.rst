@@ -133,3 +133,48 @@ Second review
      - medium
      - The select is merged combinationally along the row into one register at the east end, in cycle 3.
      - Latency assertion in ``u_comb``; grid read path in the placed timing record.
+
+Changes after the reviews
+-------------------------
+
+Three changes to the plan came from tests and runs rather than from the reviews. They were worked through in the
+same way, and one weakness found on the way is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With a plain two-flop synchronizer on ``rst_core_n``, a one-cycle reset pulse reached the core two edges
+       late: ``sample_ready`` stayed high in the first cycle after the pin rose, and the beat taken there was lost
+       when the reset arrived.
+     - high
+     - The synchronizer's two stages clear asynchronously and stay out of the scan chains; every other register
+       keeps its synchronous reset. The scan-mode reset bypass was removed, since synthesis merged it into every
+       register's reset logic and the pin then reached core flops outside the synchronizer.
+     - ``core_reset`` (one-cycle resets in mid-traffic, a beat in the first cycle after each); sign-off crossings.
+   * - C2
+     - The detector kept every window's strongest bin until the root's total power was known: 20,811 flops, where
+       40 chains of 400 hold 16,000.
+     - high
+     - The detector sums the total power during the last stage, then reads the final bins back from the profile
+       banks and judges one window at a time; no report changes.
+     - Every bench run; ``occasion_cycles`` goal; ``runs/r01-size.rst``; the scan check on the placed design.
+   * - C3
+     - A fabric reset of one to three fabric cycles could end before the core side had cleared its msgA-done
+       toggle, so ``MSGA_COUNT`` restarted at 1.
+     - low
+     - The interface asks for a fabric reset of at least four fabric cycles.
+     - ``fabric_reset`` (both resets together, ``MSGA_COUNT`` read back).
+   * - O1
+     - Open: a legal four-cycle fabric reset followed within three core cycles by a core reset pulse leaves the
+       msgA-done toggle uncleared, and ``MSGA_COUNT`` reads 1 with no msgA done. Found by a surviving mutant; the
+       RTL is not fixed yet.
+     - low
+     - None yet; the fabric side could ignore toggle changes for a few cycles after its reset.
+     - A reproduction outside the bench; listed in ``signoff/pending``.

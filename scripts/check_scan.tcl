@@ -109,8 +109,13 @@ if {[catch {
 # Registers
 set registers {}
 set non_scan {}
+set exempt {}
 foreach inst [$block getInsts] {
   if {[is_register $inst]} {
+    if {[match_any [$inst getName] $scan_exempt_registers]} {
+      lappend exempt [$inst getName]
+      continue
+    }
     lappend registers $inst
     if {![match_any [[$inst getMaster] getName] $scan_flop_masters]} {
       lappend non_scan $inst
@@ -222,7 +227,7 @@ if {[llength $non_scan] > 0} {
 } elseif {[llength $missing] > 0} {
   check_fail coverage "[llength $missing] of [llength $registers] registers are on no chain, first [lindex $missing 0]"
 } else {
-  check_pass coverage "all [llength $registers] registers on one chain each"
+  check_pass coverage "all [llength $registers] registers on one chain each, [llength $exempt] exempt by name"
 }
 if {[llength $enable_faults] > 0} {
   check_fail scan_enable "[llength $enable_faults] flops, first [lindex $enable_faults 0]"
@@ -231,7 +236,10 @@ if {[llength $enable_faults] > 0} {
 }
 
 # The flow's scan settings
-set flow_count [flow_setting scan_chain_count]
+set flow_count 0
+foreach {clock count} [flow_setting scan_chains_per_clock] {
+  incr flow_count $count
+}
 set flow_limit [flow_setting scan_chain_limit]
 if {$flow_count != $scan_chain_count || $flow_limit > $scan_chain_max_flops} {
   check_fail flow_scan "the flow stitches $flow_count chains of up to $flow_limit flops"

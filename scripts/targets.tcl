@@ -42,6 +42,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set clock_ports {clk_core clk_fabric}
+# The core reset synchronizer's two stages clear asynchronously and stay off the chains
+set scan_exempt_registers {u_rst_core_sync.*}
 
 # Cells by master name
 set scan_flop_masters {SDFH*}

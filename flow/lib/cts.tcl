@@ -49,6 +49,9 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     }
     return $leaves
   }
+  # Each memory pin takes a leaf of its own: two 25 fF pins on one leaf slowed its edges past the
+  # clock slew limit at the typical corner.
+  set taken {}
   foreach entry $detached {
     lassign $entry iterm net_name
     set leaves [leaf_nets [$block findNet $net_name]]
@@ -56,6 +59,7 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     lassign [$iterm getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
+      if {[lsearch -exact $taken [$leaf getName]] >= 0} continue
       foreach driver [$leaf getITerms] {
         if {![$driver isOutputSignal]} continue
         lassign [$driver getAvgXY] found dx dy
@@ -63,7 +67,9 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
       }
     }
+    if {$best eq ""} { error "cts: no free register leaf on $net_name for [[$iterm getInst] getName]" }
     $iterm connect [lindex $best 1]
+    lappend taken [[lindex $best 1] getName]
   }
 
   # A gated clock of a few registers can be left with no buffer; give it one
