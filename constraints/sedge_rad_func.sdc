@@ -45,6 +45,8 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
 # releases the reset on core_clk. The input delay only gives its paths a start, and the bound below, one
 # core period, replaces their recovery and setup checks.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+# One core period bounds the reset pin's paths in place of recovery and setup
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+
 # No hold or removal check on the asynchronous reset pin: the synchronizer resolves an edge at any time.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -70,6 +70,13 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     if {$best eq ""} { error "cts: no free register leaf on $net_name for [[$iterm getInst] getName]" }
     $iterm connect [lindex $best 1]
     lappend taken [[lindex $best 1] getName]
+
+    # A buffer of its own keeps the memory pin's load off the leaf; a bare pin on a leaf still slowed
+    # that leaf's register clocks to 77 ps at the typical corner.
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set label [regsub -all {[^A-Za-z0-9_]} $pin_name _]
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list $pin_name] \
+      -buffer_name ${label}_clock_buffer -net_name ${label}_clock
   }
 
   # A gated clock of a few registers can be left with no buffer; give it one

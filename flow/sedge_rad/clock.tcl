@@ -12,6 +12,7 @@ set clock_max_skew 40
 # hold buffers on every macro input. The fourteen memory clock pins are taken off before the tree is
 # built and hung on the nearest leaf of the register tree of their own clock afterwards.
 set memory_clock_pins {fakeram_256x128 {clk} fakeregfile_128x64 {wclk rclk}}
+set memory_clock_buffer BUFx4_ASAP7_75t_SL
 
 # Hold
 set hold_margin 10
