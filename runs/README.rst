@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something; the records beside this file give the paths or report lines, the
+diagnosis and the fix. Timing is the flow's own at the slow corner (setup) and at both corners (hold) unless the stage
+says sign-off. Overflow is the global router's count of tracks over its adjusted capacity after the reroute (every
+such edge still had free tracks); DRC counts the router's markers, and the
+kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,356 um2). Runs
+r05 to r07 were made in build folders of their own on the same RTL as r04 (commit 99787a2).
+
+=====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
+run    change                stage       WNS ps    TNS ps   hold ps   overflow  DRC                          cell um2
+=====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
+r01    first complete RTL    synthesis   --        --       --        --        --                           13,941
+r02    first complete RTL    placement   -62.8     -931     +6.0      --        --                           --
+r02    flow brought up       placement   +22.2     0        +18.5     --        --                           --
+r03    first complete RTL    routed      +16.5     0        +10.1     19        router 0                     --
+r03    first complete RTL    sign-off    +38.7     0        +12.0     --        not run                      17,160
+r04    detector rework       routed      +16.1     0        +11.2     5         router 0                     13,486
+r04    detector rework       sign-off    +24.0     0        +10.8     --        4 classes, 254 markers       13,486
+r05    r04's fixes           routed      +17.5     0        +12.6     36        router 0                     13,406
+r05    r04's fixes           sign-off    +25.7     0        +11.7     --        2 classes, 75 markers        13,406
+r06    denser M8/M9 mesh     sign-off    --        --       --        --        1 class, 71 markers          --
+r07    memory clock buffers  routed      +22.0     0        +12.4     2         router 0                     13,526
+=====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
+
+Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
+figures above, all on edges with free tracks, and detailed routing left no router marker.
+
+``layout.png`` is the placed layout of r05 from ``make picture`` (``flow/lib/picture.tcl``), scaled to 900 pixels
+wide.
