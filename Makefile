@@ -32,7 +32,7 @@ BLOCK_SETUP := $(FLOW_BLOCK_DIR)/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final picture ci ci-flow equivalence early signoff views model-check signoff-function clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff views model-check signoff-function clean FORCE
 
 all: final picture
 
@@ -132,6 +132,14 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
 	  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" -rd output=$(BUILD)/6_final.gds -rd top=$(DESIGN) \
 	  > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 final: $(BUILD)/6_final.odb
+
+# ECO round on the routed database: the block's edits, repair and an incremental route
+$(eval $(call stamp,7_eco,$(BUILD)/6_final.def flow/lib/eco.tcl $(FLOW_BLOCK_DIR)/eco.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/7_eco.odb: $(BUILD)/stamps/7_eco.hash
+	$(STAGE_ENV) $(call run_stage,flow/lib/eco.tcl) > $(BUILD)/logs/7_eco.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/7_eco.log; exit 1)
+	head -1 $(BUILD)/reports/7_eco.timing.txt
+eco: $(BUILD)/7_eco.odb
 
 # Picture of the placed layout
 $(eval $(call stamp,picture,$(BUILD)/3_place.def flow/lib/picture.tcl))
