@@ -22,6 +22,7 @@ r05    r04's fixes           routed      +17.5     0        +12.6     36        
 r05    r04's fixes           sign-off    +25.7     0        +11.7     --        2 classes, 75 markers        13,406
 r06    denser M8/M9 mesh     sign-off    --        --       --        --        1 class, 71 markers          --
 r07    memory clock buffers  routed      +22.0     0        +12.4     2         router 0                     13,526
+r07    memory clock buffers  sign-off    +26.6     0        +12.2     --        2 classes, 86 markers        13,526
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the

@@ -12,7 +12,7 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 in about eight minutes. The last whole sign-off run (`runs/r04-first-signoff.rst`) passed the bench, coverage,
 mutants, gate-level simulation, equivalence, the RTL comparison, structure, placement, routing, LVS, power and slack
 in both modes; the runs after it (`runs/r05-fixes.rst`, `runs/r07-clock-buffers.rst`) cleared its crossing, port
-buffer, exception and port-skew misses. Still open: static IR drop (6.0% against 3%), two DRC rule classes of the
+buffer, exception, port-skew and clock-slew misses. Still open: static IR drop (6.0% against 3%), two DRC rule classes of the
 kit's deck (V1.S.3 and V0.M1.AUX.3), and the recorded figures. Every open item stands in `signoff/pending` with its
 figure. The design is about 75% above the plan's 50,000 placed cells.
 
@@ -22,7 +22,7 @@ Figures from the sign-off run r04 unless a run is named; `runs/README.rst` has e
 
 | target (specification) | measured | run |
 |---|---|---|
-| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | setup +25.7 ps (func, SS), hold +11.7 ps (func, FF); shift setup +775 ps | r05, r04 |
+| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | setup +26.6 ps (func, SS), hold +12.2 ps (func, FF); shift setup +775 ps; clock slew 32 ps, skew 42 ps | r07, r04 |
 | uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | r04 |
 | port budgets 650 / 450 / 900 ps | from the mean clock arrival; `sdc`, `constrained`, `clocks` port skew pass | r04, r05 |
 | full scan, chains of at most 400 flops | 40 chains, 376 flops at most (38 on core_clk, 2 on fabric_clk); a shift through every chain of the routed netlist passes | r07 |
