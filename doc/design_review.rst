@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice against the requirements by engineers who had no part in writing it. Each finding was
 worked through as a concrete case. The table keeps the failing case, its severity, what changed in the plan, and the
-testbench run (``tb/README.rst``) or layout run (``runs/``) that covers it. Bench runs are named by their ``+test``
+testbench run (described in the testbench's notes) or layout run (in the run records) that covers it. Bench runs are named by their ``+test``
 plusarg.
 
 First review
@@ -164,7 +164,7 @@ same way, and one weakness found on the way is still open.
      - high
      - The detector sums the total power during the last stage, then reads the final bins back from the profile
        banks and judges one window at a time; no report changes.
-     - Every bench run; ``occasion_cycles`` goal; ``runs/r01-size.rst``; the scan check on the placed design.
+     - Every bench run; ``occasion_cycles`` goal; run r01; the scan check on the placed design.
    * - C3
      - A fabric reset of one to three fabric cycles could end before the core side had cleared its msgA-done
        toggle, so ``MSGA_COUNT`` restarted at 1.

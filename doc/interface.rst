@@ -3,7 +3,7 @@ Sedge-RAD interface
 
 This is what ``sedge_rad`` shows at its ports and registers. It is written to verify from: every behaviour a testbench
 may check is stated here, and where two requests meet on one resource the outcome is given. The computation itself is
-specified in the plan (``doc/plan.rst``).
+specified in the Sedge-RAD specification.
 
 Ports
 -----
