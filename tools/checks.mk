@@ -13,6 +13,7 @@ CHECKS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 PLACED_DEF ?= $(BUILD)/3_place.def
 ROUTED_DEF ?= $(BUILD)/6_final.def
 ROUTED_NETLIST ?= $(BUILD)/6_final.v
+PLACED_NETLIST ?= $(BUILD)/3_place.v
 
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_CELL_LEFS := $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -21,7 +22,8 @@ CHECK_LIBS ?= $(SLOW_LIBS)
 CHECK_MACRO_MODELS := $(foreach macro,$(MACROS),rtl/macros/$(macro).v)
 CHECK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: checks check-placed check-routed check-fourstate check-scan-shift check-selftest run-layout run-reset run-shift
+.PHONY: checks check-placed check-routed check-fourstate check-scan-shift check-latency check-selftest run-layout \
+  run-reset run-shift run-latency
 
 checks: check-placed check-fourstate
 
@@ -38,13 +40,14 @@ check-placed: $(PLACED_DEF)
 	    RUN_CHAINS=$(CHECKS)/placed/chains.txt CHECKS=$(CHECKS)/placed || status=1; \
 	done; exit $$status
 
-# Routed database: combiner fanout and SLVT share, then the shift through every chain of its netlist
+# Routed database: combiner fanout and SLVT share, then the shift through every chain and the combiner latency
+# on its netlist
 check-routed: $(ROUTED_DEF)
 	@mkdir -p $(CHECKS)/routed
 	@status=0; for check in fanout vt; do \
 	  $(CHECKS_MAKE) run-layout RUN_CHECK=$$check RUN_DEF=$(ROUTED_DEF) CHECKS=$(CHECKS)/routed \
 	    || status=1; \
-	done; $(CHECKS_MAKE) check-scan-shift || status=1; exit $$status
+	done; $(CHECKS_MAKE) check-scan-shift || status=1; $(CHECKS_MAKE) check-latency || status=1; exit $$status
 
 # Zero-delay cell models for netlist simulation
 $(CHECKS)/cells.v: scripts/cell_models.py $(CHECK_LIBS)
@@ -66,6 +69,31 @@ run-shift: $(CHECKS)/cells.v
 
 check-scan-shift: $(ROUTED_DEF) $(ROUTED_NETLIST)
 	@$(CHECKS_MAKE) run-shift RUN_DIR=$(CHECKS)/scan_shift RUN_DEF=$(ROUTED_DEF) RUN_NETLIST=$(ROUTED_NETLIST)
+
+# Combiner latency, grid memory reads against symbols at the port: make run-latency RUN_DIR=DIR RUN_NETLIST=FILE
+# A simulator that hangs or dies leaves no closing line of its own, so one is written here.
+LATENCY_CASE := basic
+LATENCY_SECONDS := 600
+
+run-latency: $(CHECKS)/cells.v
+	@mkdir -p $(RUN_DIR)
+	@test -s "$(RUN_NETLIST)" || (echo "combiner_latency: FAIL (cannot run) no netlist $(RUN_NETLIST)"; exit 1)
+	@printf '%s\n' $(CHECKS)/cells.v $(CHECK_MACRO_MODELS) $(RUN_NETLIST) tb/combiner_latency_tb.sv > $(RUN_DIR)/files.f
+	@timeout --kill-after=30 $(LATENCY_SECONDS) $(CHECK_SIM) sim -f $(RUN_DIR)/files.f -nospecify \
+	  --top combiner_latency_tb $(CHECK_SIM_OPTIONS) +case=$(LATENCY_CASE) > $(RUN_DIR)/sim.log 2>&1; status=$$?; \
+	  grep '^ERROR \|^case ' $(RUN_DIR)/sim.log; \
+	  closing=$$(grep '^combiner_latency: ' $(RUN_DIR)/sim.log | tail -1); \
+	  if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	    closing="combiner_latency: FAIL (cannot run) time-out after $(LATENCY_SECONDS) s"; \
+	  elif [ -z "$$closing" ]; then \
+	    tail -3 $(RUN_DIR)/sim.log; closing="combiner_latency: FAIL (cannot run) no closing line, exit $$status"; \
+	  elif [ $$status -ne 0 ] && echo "$$closing" | grep -q ': PASS'; then \
+	    closing="combiner_latency: FAIL (cannot run) exit $$status after the closing line"; \
+	  fi; \
+	  echo "$$closing"; test $$status -eq 0 && echo "$$closing" | grep -q '^combiner_latency: PASS'
+
+check-latency:
+	@$(CHECKS_MAKE) run-latency RUN_DIR=$(CHECKS)/latency RUN_NETLIST=$(ROUTED_NETLIST)
 
 # Four-state reset simulation: make run-reset RUN_DIR=DIR RUN_FILES="FILES" [RUN_OPTIONS=...]
 run-reset:
@@ -130,5 +158,12 @@ check-selftest: $(CHECKS)/cells.v
 	$(BAD) scan_enable_low $(SELFTEST)/small.v $(SELFTEST)/small_bad.v; \
 	expect fail shift_scan_enable_low "FAIL (1 chains) chain 3:" $(CHECKS_MAKE) run-shift \
 	  RUN_DIR=$(SELFTEST)/shift_bad RUN_DEF=$(SELFTEST)/small.def RUN_NETLIST=$(SELFTEST)/small_bad.v; \
+	expect pass latency_good "combiner_latency: PASS" $(CHECKS_MAKE) run-latency \
+	  RUN_DIR=$(SELFTEST)/latency_good RUN_NETLIST=$(PLACED_NETLIST); \
+	python3 tests/cases/checks/delay_symbols.py $(PLACED_NETLIST) $(SELFTEST)/late_symbols.v; \
+	expect fail latency_late_symbols "FAIL ([0-9]* failures) symbol 0, .* 16 cycles apart, expected 15" \
+	  $(CHECKS_MAKE) run-latency RUN_DIR=$(SELFTEST)/latency_late RUN_NETLIST=$(SELFTEST)/late_symbols.v; \
+	expect fail latency_missing_netlist "FAIL (cannot run) no netlist" $(CHECKS_MAKE) run-latency \
+	  RUN_DIR=$(SELFTEST)/latency_missing RUN_NETLIST=$(SELFTEST)/missing.v; \
 	echo "check-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
