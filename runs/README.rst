@@ -6,7 +6,7 @@ diagnosis and the fix. Timing is the flow's own at the slow corner (setup) and a
 says sign-off. Overflow is the global router's count of tracks over its adjusted capacity after the reroute (every
 such edge still had free tracks); DRC counts the router's markers, and the
 kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,356 um2). Runs
-r05 to r07 were made in build folders of their own on the same RTL as r04 (commit 99787a2).
+r05 to r08 were made in build folders of their own on the same RTL as r04 (commit 99787a2).
 
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 run    change                stage       WNS ps    TNS ps   hold ps   overflow  DRC                          cell um2
@@ -23,6 +23,8 @@ r05    r04's fixes           sign-off    +25.7     0        +11.7     --        
 r06    denser M8/M9 mesh     sign-off    --        --       --        --        1 class, 71 markers          --
 r07    memory clock buffers  routed      +22.0     0        +12.4     2         router 0                     13,526
 r07    memory clock buffers  sign-off    +26.6     0        +12.2     --        2 classes, 86 markers        13,526
+r08    memory straps to M8   final       +18.9     0        +12.5     3         router 0                     13,372
+r08    memory straps to M8   sign-off    --        --       --        --        2 classes, 66 markers        13,372
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the

@@ -13,8 +13,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default cut arrays break the V6 and V8 spacing rules of the kit's deck. Two rows of cuts keep the
@@ -23,13 +23,16 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# M5 straps cross the horizontal M4 supply pins of each memory and join the core grid's M6. They keep
-# 2 um from both side edges, since vias onto the supply pins beside the signal pins block their access.
-foreach {master straps} {fakeram_256x128 5 fakeregfile_128x64 2} {
+# M5 straps cross the horizontal M4 supply pins of each memory, join the core grid's M6 and rise straight
+# to the M8 mesh. A memory draws several milliwatts from a small area, and the two-cut stacks of the core
+# grid in the channels beside it could not carry that within the drop limit. The straps keep 2 um from the
+# pin edge, since vias onto the supply pins beside the signal pins block their access.
+foreach {master pitch} {fakeram_256x128 3.24 fakeregfile_128x64 1.62} {
   define_pdn_grid -macro -name $master -cells $master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-  add_pdn_stripe -grid $master -layer M5 -width 0.12 -pitch 2.7 -offset 2.0 -number_of_straps $straps
+  add_pdn_stripe -grid $master -layer M5 -width 0.216 -pitch $pitch -offset 2.0 -number_of_straps 4
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
+  add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 }
 
 pdngen
