@@ -177,8 +177,10 @@ signoff-function:
 ci: model-check signoff-function ci-flow check-placed check-fourstate check-selftest
 
 # Whole sign-off of the routed block, with the own checks of the routed database and netlist
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: final check-routed check-fourstate
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views
 VIEWS := $(BUILD)/views
