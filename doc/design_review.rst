@@ -137,8 +137,8 @@ Second review
 Changes after the reviews
 -------------------------
 
-Three changes to the plan came from tests and runs rather than from the reviews. They were worked through in the
-same way, and one weakness found on the way is still open.
+Four changes to the plan came from tests and runs rather than from the reviews. They were worked through in the
+same way. C4 changed the RTL after its freeze, with the failing bench run as the reason.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +171,13 @@ same way, and one weakness found on the way is still open.
      - low
      - The interface asks for a fabric reset of at least four fabric cycles.
      - ``fabric_reset`` (both resets together, ``MSGA_COUNT`` read back).
-   * - O1
-     - Open: a legal four-cycle fabric reset followed within three core cycles by a core reset pulse leaves the
-       msgA-done toggle uncleared, and ``MSGA_COUNT`` reads 1 with no msgA done. Found by a surviving mutant; the
-       RTL is not fixed yet.
+   * - C4
+     - A legal four-cycle fabric reset with a core reset pulse that starts from six core cycles before
+       ``rst_fabric_n`` rises to two cycles after it cleared the msgA-done toggle after the fabric side had left its
+       reset. After an odd number of msgAs, ``MSGA_COUNT`` then read 1 and ``IRQ_STATUS[1]`` was set with no msgA
+       done. Found by a surviving mutant.
      - low
-     - None yet; the fabric side could ignore toggle changes for a few cycles after its reset.
-     - A reproduction outside the bench; listed in ``signoff/pending``.
+     - The fabric side takes toggle changes as seen without counting them for its first seven cycles after reset.
+       The core holds a msgA done back for 16 cycles after it sees the fabric reset end, so that event is counted
+       late rather than lost.
+     - ``fabric_reset`` (second part: 63 trials over the core reset's start and width).

@@ -166,36 +166,43 @@ completes after that msgA is done. Completion sets ``IRQ_STATUS.commit_done``.
 Resets
 ^^^^^^
 
-=====================  ====================================================================================
-event                  outcome
-=====================  ====================================================================================
-core reset alone       Core units and the core's configuration cleared; ``sample_ready``, ``sym_valid`` and
-                       ``rpt_valid`` low. Registers unchanged. The registers resend the last snapshot; the
-                       first beat taken afterwards starts a new msgA. Reports and symbols of the interrupted msgA
-                       are lost.
-fabric reset alone     Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
-                       then drops its configuration and waits for a commit (``sample_ready`` low).
-                       ``MSGA_COUNT`` restarts at 0.
-first AHB cycle after  A transfer whose address phase is in the first cycle after ``rst_fabric_n`` rises is
-``rst_fabric_n`` rises taken normally.
-first core cycle after ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
-``rst_core_n`` rises    the first cycle.
-=====================  ====================================================================================
+========================  ====================================================================================
+event                     outcome
+========================  ====================================================================================
+core reset alone          Core units and the core's configuration cleared; ``sample_ready``, ``sym_valid`` and
+                          ``rpt_valid`` low. Registers unchanged. The registers resend the last snapshot; the
+                          first beat taken afterwards starts a new msgA. Reports and symbols of the interrupted msgA
+                          are lost.
+fabric reset alone        Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
+                          then drops its configuration and waits for a commit (``sample_ready`` low).
+                          ``MSGA_COUNT`` restarts at 0 and counts every msgA done after ``rst_fabric_n`` rises. A
+                          msgA done while ``rst_fabric_n`` is low may or may not be counted, and one done shortly
+                          after the rise can take up to 16 fabric cycles from the rise to show in ``MSGA_COUNT`` and
+                          ``IRQ_STATUS[1]``.
+both resets together      As at power-up: ``MSGA_COUNT`` reads 0 and nothing is committed. The resets count as
+                          together when ``rst_core_n`` is low at any time from the fall of ``rst_fabric_n`` until
+                          five core cycles after it rises. A msgA done between the rise and such a core reset may
+                          be left out of ``MSGA_COUNT``, and no reset ever sets ``IRQ_STATUS[1]``.
+first AHB cycle after     A transfer whose address phase is in the first cycle after ``rst_fabric_n`` rises is
+``rst_fabric_n`` rises    taken normally.
+first core cycle after    ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
+``rst_core_n`` rises      the first cycle.
+========================  ====================================================================================
 
 Where requests meet
 -------------------
 
-=================================================  ===========================================================
-case                                               outcome
-=================================================  ===========================================================
-ingress write and correlator read on bank 5         the write wins; the read is retried the next cycle; results
-                                                   are unchanged
-shadow write while a commit is in flight           only the shadow changes
-``COMMIT`` while a commit is in flight             sent after the current one
-report FIFO full                                   detector and association wait; no report lost
-``sym_ready`` low                                  symbol held; reads stop on credits; none lost or repeated
-``rpt_ready`` low                                  report held; none lost or repeated
-sample beat in the first cycle after a core reset  not taken (``sample_ready`` low)
-sample beat while ``sample_ready`` falls           taken, first beat of the next msgA
-AHB transfer in the first cycle after fabric reset taken
-=================================================  ===========================================================
+====================================================  ===========================================================
+case                                                  outcome
+====================================================  ===========================================================
+ingress write and correlator read on bank 5           the write wins; the read is retried the next cycle; results
+                                                      are unchanged
+shadow write while a commit is in flight              only the shadow changes
+``COMMIT`` while a commit is in flight                sent after the current one
+report FIFO full                                      detector and association wait; no report lost
+``sym_ready`` low                                     symbol held; reads stop on credits; none lost or repeated
+``rpt_ready`` low                                     report held; none lost or repeated
+sample beat in the first cycle after a core reset     not taken (``sample_ready`` low)
+sample beat while ``sample_ready`` falls              taken, first beat of the next msgA
+AHB transfer in the first cycle after fabric reset    taken
+====================================================  ===========================================================

@@ -85,12 +85,36 @@ module srad_cfg_rx (
 
   // msgA done events for the fabric's counter. Neither reset alone may flip the toggle, or the counter would
   // see an event; it starts from zero when both are asserted together at power-up.
+  // A core reset at the end of a fabric reset can still clear the toggle after the fabric has left its reset,
+  // so the fabric ignores toggle changes for its first seven cycles. We hold a msgA done back for 16 cycles
+  // after the fabric reset ends here, so that it is counted late rather than ignored.
+  logic [3:0] msga_hold;
+  logic       msga_release;
+  logic       msga_pending;
+
+  assign msga_release = &msga_hold;
+
+  // hold after a fabric reset
   always_ff @(posedge clk) begin
-    if (!rst_n && fabric_reset) begin
-      msga_toggle <= 1'b0;
-    end else begin
-      msga_toggle <= msga_toggle ^ msga_done;
+    if (fabric_reset) begin
+      msga_hold <= '0;
+    end else if (!msga_release) begin
+      msga_hold <= msga_hold + 4'd1;
     end
   end
+
+  // done toggle
+  always_ff @(posedge clk) begin
+    if (!rst_n && fabric_reset) begin
+      msga_pending <= 1'b0;
+      msga_toggle  <= 1'b0;
+    end else begin
+      msga_pending <= (msga_pending | msga_done) & ~msga_release;
+      msga_toggle  <= msga_toggle ^ (msga_release & (msga_pending | msga_done));
+    end
+  end
+
+  // msgAs are over a thousand cycles apart, so one held event is enough
+  single_pending : assert property (@(posedge clk) disable iff (!rst_n) !(msga_pending && msga_done));
 
 endmodule

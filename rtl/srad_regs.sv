@@ -236,8 +236,24 @@ module srad_regs (
   logic        msga_event;
   logic [15:0] msga_count;
   logic [15:0] msga_count_next;
+  logic [2:0]  msga_settle;
+  logic        msga_settled;
 
-  assign msga_event      = msga_toggle_sync ^ msga_seen;
+  // A core reset near the end of our reset can clear the core's toggle, and the change may arrive up to six
+  // cycles after we leave reset. Toggle changes are therefore taken as seen without counting for seven cycles;
+  // the core holds real msgA done events back for longer than that.
+  assign msga_settled = &msga_settle;
+
+  // settle count after reset
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      msga_settle <= '0;
+    end else if (!msga_settled) begin
+      msga_settle <= msga_settle + 3'd1;
+    end
+  end
+
+  assign msga_event      = msga_settled & (msga_toggle_sync ^ msga_seen);
   assign msga_count_next = msga_count + 16'(msga_event);
 
   always_ff @(posedge clk_fabric) begin

@@ -1173,6 +1173,181 @@ module sedge_rad_tb;
     expect_msga_count(1);
   endtask
 
+  // msgA done close to the end of a fabric reset. The port register and the 20-entry symbol queue hold 21
+  // symbols between them, so with 23 still to come when sym_ready falls, the combiner stops at least two REs
+  // short of its last grid read. That read waits for a credit, which only a symbol taken with sym_ready high
+  // returns, and the msgA done follows it. A raise of sym_ready at offset 0 or later therefore puts the done
+  // after rst_fabric_n rises, where it must be counted; an earlier raise may or may not be.
+  localparam int StallSymbols = 23;
+  localparam int DoneOffsets [8] = '{-4, 0, 3, 6, 9, 10, 20, 40};
+
+  // One msgA of basic with its last reads held back by sym_ready, which rises at the given offset in core cycles
+  // from the first one after rst_fabric_n rises. MSGA_COUNT is read from the first AHB cycle after the reset
+  // until 100 fabric cycles after the last symbol.
+  task automatic done_after_fabric_reset(input int wanted);
+    longint      rise_cycle;
+    longint      raise_cycle;
+    longint      last_symbol_cycle;
+    int          offset;
+    int          target;
+    int          reads;
+    int          bad_read;
+    bit          polling;
+    logic [31:0] count;
+    logic [31:0] previous;
+    logic [31:0] bad_value;
+    logic [31:0] bad_previous;
+    logic [31:0] status;
+    string       trial;
+
+    program_and_commit();
+    target = symbols_checked + msga_symbols[0] - StallSymbols;
+    send_in_background(0, 1);
+    wait (symbols_checked >= target);
+    #(core_drive);
+    symbol_ready_mode = ReadyLow;
+    sym_ready = 1'b0;
+    core_steps(100);
+
+    // The fabric reset spans eight core cycles at the bench's clocks, so its rise is seen at the ninth core
+    // edge after the fall. The offset itself is measured.
+    fabric_step();
+    polling = 1'b1;
+    reads = 0;
+    bad_read = -1;
+    previous = '0;
+    fork
+      begin
+        rst_fabric_n = 1'b0;
+        fabric_steps(4);
+        rst_fabric_n = 1'b1;
+        fork
+          begin
+            core_step();
+            rise_cycle = core_cycle;
+          end
+          while (polling) begin
+            ahb_read(RegMsgaCount, count);
+            if (bad_read < 0 && ((count !== 32'd0 && count !== 32'd1) || count < previous)) begin
+              bad_read = reads;
+              bad_value = count;
+              bad_previous = previous;
+            end
+            previous = count;
+            reads++;
+          end
+        join
+      end
+      begin
+        core_steps(wanted + 9);
+        symbol_ready_mode = ReadyHigh;
+        sym_ready = 1'b1;
+        raise_cycle = core_cycle;
+        wait_drained(100000, 0);
+        last_symbol_cycle = symbol_taken_edge[msga_first_symbol[0] + msga_symbols[0] - 1];
+        fabric_steps(100);
+        polling = 1'b0;
+      end
+    join
+
+    offset = int'(raise_cycle - rise_cycle);
+    trial = $sformatf("sym_ready raised at offset %0d from the fabric reset's end", offset);
+    if (bad_read >= 0)
+      fail($sformatf("MSGA_COUNT read %0d after %0d at read %0d of %0d, expected 0 or 1 and never falling, %s",
+                     bad_value, bad_previous, bad_read + 1, reads, trial));
+    ahb_read(RegMsgaCount, count);
+    ahb_read(RegIrqStatus, status);
+    if (offset >= 0 && count !== 32'd1)
+      fail($sformatf("MSGA_COUNT %0d, expected 1 for a msgA done after the fabric reset, %s", count, trial));
+    if (offset < 0 && count !== 32'd0 && count !== 32'd1)
+      fail($sformatf("MSGA_COUNT %0d, expected 0 or 1, %s", count, trial));
+    if (status[1] !== (count == 32'd1))
+      fail($sformatf("IRQ_STATUS.1 %b with MSGA_COUNT %0d, %s", status[1], count, trial));
+    note($sformatf("offset %0d: last symbol %0d cycles after the reset's end, MSGA_COUNT %0d, %0d reads", offset,
+                   last_symbol_cycle - rise_cycle, count, reads));
+  endtask
+
+  task automatic run_done_after_reset();
+    load_case("basic");
+    foreach (DoneOffsets[i]) done_after_fabric_reset(DoneOffsets[i]);
+  endtask
+
+  // A four-cycle fabric reset and a core reset pulse of the given width, asserted at the given core drive time
+  // after rst_fabric_n falls. The offset returned counts core cycles from the first one after rst_fabric_n rises,
+  // negative while the fabric reset still holds.
+  task automatic fabric_then_core_reset(input int start, input int width, output int offset);
+    longint fabric_rise_cycle;
+    longint core_fall_cycle;
+    fabric_step();
+    fork
+      begin
+        rst_fabric_n = 1'b0;
+        fabric_steps(4);
+        rst_fabric_n = 1'b1;
+        core_step();
+        fabric_rise_cycle = core_cycle;
+      end
+      begin
+        core_steps(start);
+        rst_core_n = 1'b0;
+        core_fall_cycle = core_cycle;
+        core_steps(width);
+        rst_core_n = 1'b1;
+      end
+    join
+    offset = int'(core_fall_cycle - fabric_rise_cycle);
+  endtask
+
+  // Fabric and core resets close together, swept over the core reset's start and width. With no msgA done since
+  // the fabric reset, MSGA_COUNT must read 0 and IRQ_STATUS.1 must stay clear whatever the core reset does.
+  task automatic run_reset_overlap();
+    int    offset;
+    int    trials;
+    string trial;
+
+    load_case("basic");
+    program_and_commit();
+    send_msgas(0, 1);
+    wait_drained(100000);
+    expect_msga_count(1);
+
+    // The msgA done event reaches the fabric as a toggle, and a reset that clears it late reads as a false event
+    // only while it is set, that is after an odd number of msgAs. Both resets held together clear it, so every
+    // trial after the first starts from both resets and exactly one short msgA (a framing error at beat 100).
+    load_case("framing");
+    offset = -100;
+    trials = 0;
+    for (int start = 1; offset < 12; start++) begin
+      for (int width = 1; width <= 3; width++) begin
+        if (trials > 0) begin
+          reset_all();
+          program_and_commit();
+          send_msgas(0, 1);
+          wait_drained(10000, 50);
+          expect_msga_count(1);
+        end
+
+        fabric_then_core_reset(start, width, offset);
+        trial = $sformatf("core reset of %0d cycle(s) at offset %0d from the fabric reset's end", width, offset);
+        sample_ready_must_be_low = 1'b1;
+        core_steps(50);
+        sample_ready_must_be_low = 1'b0;
+        ahb_expect(RegMsgaCount, 32'hFFFF_FFFF, 32'h0, $sformatf("MSGA_COUNT after a %s", trial));
+        ahb_expect(RegIrqStatus, 32'h2, 32'h0, $sformatf("IRQ_STATUS.1 after a %s", trial));
+        ahb_expect(RegStatus, 32'h7, 32'h2, $sformatf("STATUS after a %s", trial));
+        trials++;
+      end
+    end
+    note($sformatf("%0d trials, core reset offsets up to %0d", trials, offset));
+
+    // the count moves again from zero
+    load_case("basic");
+    program_and_commit();
+    send_msgas(0, 1);
+    wait_drained(100000);
+    expect_msga_count(1);
+  endtask
+
   // Register map, responses, interrupts and commits in flight
   task automatic run_ahb();
     logic [11:0] addresses [12] = '{RegIrqEnable, RegNcs, RegThreshold, RegRoot0, 12'h02C, 12'h030, 12'h034, RegAssoc,
@@ -1410,19 +1585,24 @@ module sedge_rad_tb;
     bus_idle();
     reset_all();
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "outcomes":     run_outcomes();
-      "ready":        run_ready();
-      "windows":      run_windows();
-      "ncs13":        run_ncs13();
-      "framing":      run_case("framing", GapNone);
-      "slow_payload": run_slow_payload();
-      "core_reset":   run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "ahb":          run_ahb();
-      "stress":       run_stress();
-      default:        end_run($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "backpressure":  run_backpressure();
+      "outcomes":      run_outcomes();
+      "ready":         run_ready();
+      "windows":       run_windows();
+      "ncs13":         run_ncs13();
+      "framing":       run_case("framing", GapNone);
+      "slow_payload":  run_slow_payload();
+      "core_reset":    run_core_reset();
+      "fabric_reset":  begin
+        run_fabric_reset();
+        run_done_after_reset();
+        reset_all();
+        run_reset_overlap();
+      end
+      "ahb":           run_ahb();
+      "stress":        run_stress();
+      default:         end_run($sformatf("unknown test %s", test_name));
     endcase
     if (symbol_expect.size() != 0 || report_expect.size() != 0) fail("expected output left over at the end");
     note($sformatf("%0d symbols and %0d reports checked, %0d beats sent, %0d core cycles", symbols_checked,
