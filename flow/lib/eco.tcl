@@ -37,7 +37,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-detailed_route -output_drc $results/reports/7_eco.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $results/reports/7_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 filler_placement $fill_cells
 global_connect

@@ -14,14 +14,14 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
-detailed_route -output_drc $results/reports/5_route.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $results/reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # Timing on extracted wires, with repair where it still misses
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
 
 # The repair's own routing can leave a marker or two; a last pass goes on from the wires as they are
-detailed_route -output_drc $results/reports/5_route.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $results/reports/5_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 flow_report_timing 5_route

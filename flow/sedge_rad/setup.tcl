@@ -55,7 +55,9 @@ set scan_chain_limit 400
 set asynchronous_inputs {rst_core_n}
 
 # Layers
-set signal_layers M1-M7
+# Signal wires start on M2, as on the platform. Router wire on M1 widened the M1 around a pin's V0,
+# which the kit's deck does not allow (V0.M1.AUX.3).
+set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
