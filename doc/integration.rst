@@ -2,9 +2,9 @@ Integration notes
 =================
 
 ``sedge_rad`` is one hard block per sector; the SoC places four copies. Each is a rectangle of about 1.6:1, long side
-east-west, with signal pins on M4 to M7 along all four edges and its supplies on M9 straps. This page lists what the
-chip needs to know to place, connect, time and test it. Figures that come from a layout run name that run in
-``runs/``.
+east-west, with signal pins on M4 (east and west edges) and M5 (north and south edges) and its supplies on M9 straps.
+This page lists what the chip needs to know to place, connect, time and test it. Figures that come from a layout run
+name that run in ``runs/``.
 
 Placement and pins
 ------------------
@@ -18,8 +18,9 @@ north      ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   AHB fabric
 south      ``scan_*``, ``clk_core``, ``rst_core_n``               clock and reset tree, test controller
 =========  =====================================================  ===========================================
 
-The block uses M1 to M7 for signals and M8 and M9 for its grid. Chip routing may cross the block on M8 and M9 only
-between its supply straps; nothing of the chip may be routed over the block on M1 to M7.
+The block routes its signals on M2 to M7 (M1 carries cell pins and supply rails only) and uses M8 and M9 for its
+grid. Chip routing may cross the block on M8 and M9 only between its supply straps; nothing of the chip may be routed
+over the block on M1 to M7.
 
 Clocks and resets
 -----------------

@@ -23,16 +23,16 @@ Before the flow run, the options were compared on r07's routed layout by rebuild
 session and running OpenROAD's analyze_power_grid with sign-off's layer resistances and r07's instance power plus
 the specification's memory figures. These are scratch figures, not sign-off's:
 
-===========================================================  =========  =========
-grid on r07's layout                                          VDD        VSS
-===========================================================  =========  =========
-as in r07 (10.8 um mesh, 2 thin straps a memory)              5.94%      6.62%
-the same with a 21.6 um mesh                                  9.39%      8.80%
-core M5 0.216 um wide, six-row stacks, memory grid unchanged  5.36%      5.18%
-memory straps joined to M8, 21.6 um mesh                      1.42%      3.01%
-memory straps joined to M8, 10.8 um mesh (kept)               1.48%      2.01%
-the same with wider core M5 and six-row stacks                1.28%      1.76%
-===========================================================  =========  =========
+=============================================================  =========  =========
+grid on r07's layout                                           VDD        VSS
+=============================================================  =========  =========
+as in r07 (10.8 um mesh, 2 thin straps a memory)               5.94%      6.62%
+the same with a 21.6 um mesh                                   9.39%      8.80%
+core M5 0.216 um wide, six-row stacks, memory grid unchanged   5.36%      5.18%
+memory straps joined to M8, 21.6 um mesh                       1.42%      3.01%
+memory straps joined to M8, 10.8 um mesh (kept)                1.48%      2.01%
+the same with wider core M5 and six-row stacks                 1.28%      1.76%
+=============================================================  =========  =========
 
 The core grid changes were left out, since the drop was already within the limit without them and they would have
 changed every M1 rail via. The number of memory straps made no difference between four and twelve pairs.

@@ -1,4 +1,4 @@
-# Stage: detailed route on M1 to M7
+# Stage: detailed route on M2 to M7
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source $block_dir/clock.tcl
