@@ -1179,7 +1179,7 @@ module sedge_rad_tb;
   // returns, and the msgA done follows it. A raise of sym_ready at offset 0 or later therefore puts the done
   // after rst_fabric_n rises, where it must be counted; an earlier raise may or may not be.
   localparam int StallSymbols = 23;
-  localparam int DoneOffsets [8] = '{-4, 0, 3, 6, 9, 10, 20, 40};
+  localparam int DoneOffsets [7] = '{-4, 0, 5, 9, 10, 16, 40};
 
   // One msgA of basic with its last reads held back by sym_ready, which rises at the given offset in core cycles
   // from the first one after rst_fabric_n rises. MSGA_COUNT is read from the first AHB cycle after the reset
@@ -1252,6 +1252,12 @@ module sedge_rad_tb;
 
     offset = int'(raise_cycle - rise_cycle);
     trial = $sformatf("sym_ready raised at offset %0d from the fabric reset's end", offset);
+
+    // The last read needs a credit from a symbol taken at the first edge after the raise or later, and reaches
+    // the port register at least 15 edges after that, so an earlier last symbol means the trial missed its aim.
+    if (last_symbol_cycle - raise_cycle + 1 <= CombLatency)
+      fail($sformatf("last symbol taken at edge %0d after the raise, too soon for a read made after it, %s",
+                     last_symbol_cycle - raise_cycle + 1, trial));
     if (bad_read >= 0)
       fail($sformatf("MSGA_COUNT read %0d after %0d at read %0d of %0d, expected 0 or 1 and never falling, %s",
                      bad_value, bad_previous, bad_read + 1, reads, trial));
@@ -1263,8 +1269,8 @@ module sedge_rad_tb;
       fail($sformatf("MSGA_COUNT %0d, expected 0 or 1, %s", count, trial));
     if (status[1] !== (count == 32'd1))
       fail($sformatf("IRQ_STATUS.1 %b with MSGA_COUNT %0d, %s", status[1], count, trial));
-    note($sformatf("offset %0d: last symbol %0d cycles after the reset's end, MSGA_COUNT %0d, %0d reads", offset,
-                   last_symbol_cycle - rise_cycle, count, reads));
+    note($sformatf("offset %0d: last symbol at edge %0d after the raise, MSGA_COUNT %0d, %0d reads", offset,
+                   last_symbol_cycle - raise_cycle + 1, count, reads));
   endtask
 
   task automatic run_done_after_reset();
