@@ -44,8 +44,9 @@ involve the memories rest on their typical-only Liberty views and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 99787a2. Later RTL changes need a reason from a report, a review or a failing test; one
-such reason is already known (design review O1, `signoff/pending`).
+The RTL is frozen at commit 1488cb4. It was first frozen at 99787a2; the one change since fixes `MSGA_COUNT` when a
+core reset meets the end of a fabric reset, for a failing bench run (design review, change C4). Later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Using the repository
 
