@@ -75,10 +75,11 @@ Symbol output
 ^^^^^^^^^^^^^
 
 One symbol per data RE (symbols not in ``DMRS_MASK``), in grid order (symbol, then subcarrier), only for a msgA whose
-association outcome is *equalized* or *equalized on retry*. ``sym_last`` marks the last. The two output ports are independent, so
-the order between a msgA's symbols and its association report is free. While ``sym_ready`` is low the port holds its symbol and the block stops reading the grid once its
-20-entry queue is committed; no symbol is lost or repeated. With ``sym_ready`` high the sink sees at most one symbol
-every ``4 / LANES`` cycles.
+association outcome is *equalized* or *equalized on retry*. ``sym_last`` marks the last. The two output ports are
+independent, so the order between a msgA's symbols and its association report is free. While ``sym_ready`` is low the
+port holds its symbol and the block stops reading the grid once its 20-entry queue is committed; no symbol is lost or
+repeated. With ``sym_ready`` high and the queue empty the sink sees at most one symbol every ``4 / LANES`` cycles.
+After a stall the queued symbols leave on consecutive cycles.
 
 Reports
 ^^^^^^^
