@@ -6,7 +6,9 @@ diagnosis and the fix. Timing is the flow's own at the slow corner (setup) and a
 says sign-off. Overflow is the global router's count of tracks over its adjusted capacity after the reroute (every
 such edge still had free tracks); DRC counts the router's markers, and the
 kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,356 um2). Runs
-r05 to r08 were made in build folders of their own on the same RTL as r04 (commit 99787a2).
+r05 to r09 were made in build folders of their own on the same RTL as r04 (commit 99787a2); r10 on a clean clone
+with the RTL frozen at 1488cb4, by ``make signoff``, which also wrote ``signoff.csv`` (sign-off's record of the main
+figures, written by ``signoff run --record``).
 
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 run    change                stage       WNS ps    TNS ps   hold ps   overflow  DRC                          cell um2
@@ -25,6 +27,10 @@ r07    memory clock buffers  routed      +22.0     0        +12.4     2         
 r07    memory clock buffers  sign-off    +26.6     0        +12.2     --        2 classes, 86 markers        13,526
 r08    memory straps to M8   final       +18.9     0        +12.5     3         router 0                     13,372
 r08    memory straps to M8   sign-off    --        --       --        --        2 classes, 66 markers        13,372
+r09    M2 rails, M2 to M7    final       +14.8     0        +11.5     --        router 0                     --
+r09    M2 rails, M2 to M7    sign-off    --        --       --        --        0 extra markers              --
+r10    RTL 1488cb4, clean    final       +15.9     0        +12.8     5         router 0                     13,580
+r10    RTL 1488cb4, clean    sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
