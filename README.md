@@ -8,39 +8,40 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 
 ![layout](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit 99787a2. The flow takes it from RTL to a routed, filled GDS
-in about eight minutes. The last whole sign-off run (`runs/r04-first-signoff.rst`) passed the bench, coverage,
-mutants, gate-level simulation, equivalence, the RTL comparison, structure, placement, routing, LVS, power and slack
-in both modes; the runs after it (`runs/r05-fixes.rst`, `runs/r07-clock-buffers.rst`) cleared its crossing, port
-buffer, exception, port-skew and clock-slew misses. Still open: static IR drop (6.0% against 3%), two DRC rule classes of the
-kit's deck (V1.S.3 and V0.M1.AUX.3), and the recorded figures. Every open item stands in `signoff/pending` with its
-figure. The design is about 75% above the plan's 50,000 placed cells.
+**Status: not signed off.** The RTL is frozen at commit 1488cb4. The flow takes it from RTL to a routed, filled GDS
+in about six minutes. The last whole sign-off run, `make signoff` on a clean checkout (`runs/r10-whole-signoff.rst`),
+passed every check of the layout, timing, power, IR drop, DRC and LVS, the bench, coverage, mutants, gate-level
+simulation and equivalence, and failed only on rows of `signoff/pending` that had nothing left to fail under them;
+those rows are gone. The own checks passed in the same run. Still open: the design is about 78% above the plan's
+50,000 placed cells (`signoff/pending`).
 
 ## Targets and results
 
-Figures from the sign-off run r04 unless a run is named; `runs/README.rst` has every run.
+Figures from the whole sign-off run r10 unless a run is named; `runs/README.rst` has every run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | setup +26.6 ps (func, SS), hold +12.2 ps (func, FF); shift setup +775 ps; clock slew 32 ps, skew 42 ps | r07, r04 |
-| uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | r04 |
-| port budgets 650 / 450 / 900 ps | from the mean clock arrival; `sdc`, `constrained`, `clocks` port skew pass | r04, r05 |
-| full scan, chains of at most 400 flops | 40 chains, 376 flops at most (38 on core_clk, 2 on fabric_clk); a shift through every chain of the routed netlist passes | r07 |
+| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | setup +24.2 ps (func, SS), hold +9.4 ps (func, FF); shift setup +774 ps; clock slew 29 ps, skew 41 ps | r10 |
+| uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | r10 |
+| port budgets 650 / 450 / 900 ps | from the mean clock arrival; `sdc`, `constrained`, `clocks` port skew (19 ps) pass | r10 |
+| full scan, chains of at most 400 flops | 40 chains, 376 flops at most (38 on core_clk, 2 on fabric_clk); a shift through every chain of the routed netlist passes | r10 |
 | clock gating throughout | 4 unit gates and 819 gates from synthesis | r01 |
-| outline 1.6:1, long side east-west, 53% starting utilization | die 263.52 x 166.32 um (1.584:1), 53.4% after placement | r05 |
-| signals M1 to M7, power M8 and M9 | supply pins on M9; sign-off `routing` passes with top layer M7 | r04 |
-| SLVT at most 35% of cells | 6.1% placed, 10.4% routed | r05, r07 |
-| static IR drop at most 3% per rail | 6.03% (VSS), 5.97% (VDD): open | r04 |
-| combiner latency at most 16 cycles, equal for every RE | 15 cycles, asserted for every RE in every bench run (RTL only) | bench |
-| combiner registers at most 32 sinks after placement | 15 at most, placed and routed | r05, r07 |
-| payload at most 2,800 cycles | 2,510 | bench |
-| four-root occasion at most 10,500 cycles | 9,934 | bench |
-| about 50,000 placed cells | 72,887 synthesized, 87,952 placed: open | r01, r04 |
-| DRC: no class of error beyond a stock block's | V1.S.3 (74), V0.M1.AUX.3 (1): open | r05 |
-| coverage 90% of lines and branches; mutants | 100% and 98.9%; 26 of 30 and 19 of 20 caught | r04 |
+| outline 1.6:1, long side east-west, 53% starting utilization | die 263.52 x 166.32 um (1.584:1), 53.5% after placement, 55.5% routed | r10 |
+| signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; sign-off `routing` passes with top layer M7 | r10 |
+| SLVT at most 35% of cells | 12.0% routed | r10 |
+| static IR drop at most 3% per rail | 1.42% (9.9 mV) | r10 |
+| combiner latency at most 16 cycles, equal for every RE | 15 cycles for every RE: asserted in every bench run on the RTL, and checked for 1,248 symbols in a simulation of the routed netlist | r10 |
+| combiner registers at most 32 sinks after placement | 25 at most, routed | r10 |
+| payload at most 2,800 cycles | 2,510 | r10 |
+| four-root occasion at most 10,500 cycles | 9,934 | r10 |
+| about 50,000 placed cells | 73,159 synthesized, 88,839 placed: open | r10 |
+| DRC: no class of error beyond a stock block's | none; router violations 0; LVS passes | r10 |
+| coverage 90% of lines and branches; mutants | 100% and 98.9%; 27 of 30 and 19 of 20 caught | r10 |
 
-Bench figures come from the sign-off bench check's workload run on the RTL at commit 99787a2 and later. Figures that
-involve the memories rest on their typical-only Liberty views and are estimates.
+Bench figures come from the sign-off bench check's workload run on the RTL. Figures that involve the memories rest on
+their typical-only Liberty views and are estimates, and sign-off counts each memory at its Liberty power plus the
+specification's 1.2 or 0.5 mW, so the IR drop is computed at 42.5 mW in the memories against the 9.2 mW that the
+specification states. The DRC deck samples 92 of the die's 459 windows in each run.
 
 ## RTL freeze
 
