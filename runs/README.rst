@@ -31,6 +31,7 @@ r09    M2 rails, M2 to M7    final       +14.8     0        +11.5     --        
 r09    M2 rails, M2 to M7    sign-off    --        --       --        --        0 extra markers              --
 r10    RTL 1488cb4, clean    final       +15.9     0        +12.8     5         router 0                     13,580
 r10    RTL 1488cb4, clean    sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
+r11    stale rows removed    sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
