@@ -5,7 +5,7 @@ Each row is a run that decided something; the records beside this file give the 
 diagnosis and the fix. Timing is the flow's own at the slow corner (setup) and at both corners (hold) unless the stage
 says sign-off. Overflow is the global router's count of tracks over its adjusted capacity after the reroute (every
 such edge still had free tracks); DRC counts the router's markers, and the
-kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,356 um2). Runs
+kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,550 um2). Runs
 r05 to r09 were made in build folders of their own on the same RTL as r04 (commit 99787a2); r10 on a clean clone
 with the RTL frozen at 1488cb4, by ``make signoff``, which also wrote ``signoff.csv`` (sign-off's record of the main
 figures, written by ``signoff run --record``).

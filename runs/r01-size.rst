@@ -11,7 +11,7 @@ project's synthesis script (``make synth``; the lane count set on the top's para
 4           111,276   17,373     23,495  1,274        14.5%
 ==========  ========  =========  ======  ===========  =====
 
-Areas are in um2, macros (9,356 um2) left out. Both counts lie above the plan's 50,000 placed cells; two lanes come
+Areas are in um2, macros (9,550 um2) left out. Both counts lie above the plan's 50,000 placed cells; two lanes come
 nearest, and are also the least that meets the throughput goals, so ``LANES`` stays at 2.
 
 The flop count decided more than the cell count. The specification fixes 40 scan chains of at most 400 flops, so the
