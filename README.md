@@ -55,7 +55,7 @@ a reason from a report, a review or a failing test.
 | `make ci` | the test command: model self-checks, sign-off of the lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off and the own checks |
 | `make` | synthesis and the layout flow through placement, with a picture |
 | `make final` | the flow through routing, fill and the merged GDS |
-| `make signoff` | the whole flow from a clean checkout and the whole sign-off run, with the own checks |
+| `make signoff` | the whole flow from a clean checkout and the whole sign-off run, with the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from committed files.
