@@ -1,7 +1,7 @@
 # Sedge-RAD build
 #
 # Results go to build/sedge_rad/ (BUILD). 1_synth.v is the netlist, and synth/ holds the register hints,
-# stages and report of synthesis; reference/ holds the RTL reference and eqcheck/ the equivalence run.
+# stages and report of synthesis; reference/ holds the RTL reference and equivalence/ the equivalence run.
 # Each layout stage leaves its database as N_stage.odb and N_stage.def, from 2_1_floorplan to 6_final
 # (with 6_final.gds and 6_final.v), its log in logs/ and its reports in reports/.
 # A stage is redone when the content of its inputs changes: stamps/ keeps a hash of them, rewritten
@@ -160,7 +160,7 @@ $(REFERENCE): $(BUILD)/stamps/reference.hash
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call reference,$@,$(RTL_FILES)) > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
 equivalence: $(REFERENCE) $(BUILD)/3_place.odb
-	$(call prove,$(BUILD)/eqcheck,$(REFERENCE),$(BUILD)/3_place.v,$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(BUILD)/3_place.v,$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
