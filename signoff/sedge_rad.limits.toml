@@ -80,3 +80,8 @@ max = 2800
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 10500
+
+# Outline at RTL freeze: 53% starting utilization, 1.6:1, die 263.52 x 166.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 43829
