@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by engineers who had no part in writing it. Each finding was
-worked through as a concrete case. The table keeps the failing case, its severity, what changed in the plan, and the
-testbench run (described in the testbench's notes) or layout run (in the run records) that covers it. Bench runs are named by their ``+test``
-plusarg.
+The plan was reviewed twice against the requirements by reviewers who had no part in writing it and were given only
+the requirements and the plan. Each finding was worked through as a concrete case. The table keeps the failing case,
+its severity, what changed in the plan, and the testbench run (described in the testbench's notes) or layout run (in
+the run records) that covers it. Bench runs are named by their ``+test`` plusarg.
 
 First review
 ------------
