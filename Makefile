@@ -141,11 +141,12 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/7_eco.hash
 	head -1 $(BUILD)/reports/7_eco.timing.txt
 eco: $(BUILD)/7_eco.odb
 
-# Picture of the placed layout
-$(eval $(call stamp,picture,$(BUILD)/3_place.def flow/lib/picture.tcl))
+# Picture of the routed layout
+$(eval $(call stamp,picture,$(BUILD)/6_final.def flow/lib/picture.py))
 $(BUILD)/layout.png: $(BUILD)/stamps/picture.hash
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_PICTURE_DEF=$(BUILD)/3_place.def FLOW_PICTURE=$@ \
-	  openroad -exit flow/lib/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/6_final.def -rd output=$@ \
+	  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
 picture: $(BUILD)/layout.png
 
 # Checks of continuous integration: the flow through placement stops on an unconstrained endpoint, a
