@@ -32,7 +32,8 @@ BLOCK_SETUP := $(FLOW_BLOCK_DIR)/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff views model-check signoff-function clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff cell-classes \
+  views model-check signoff-function clean FORCE
 
 all: final picture
 
@@ -177,10 +178,20 @@ signoff-function:
 # Continuous integration, the README's test command
 ci: model-check signoff-function ci-flow check-placed check-fourstate check-selftest
 
-# Whole sign-off of the routed block, with the own checks of the routed database and netlist
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# Placed cells of the routed database by class and unit, checked against the stage logs' own counts
+CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
+STAGE_LOGS := $(foreach stage,2_1_floorplan 2_2_scan_swap 3_1_prestitch 3_2_stitch 3_place 4_1_cts 4_cts 5_1_grt \
+  5_route 6_final,$(BUILD)/logs/$(stage).log)
+cell-classes: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/reports
+	@CHECK_DEF=$(BUILD)/6_final.def CHECK_LOGS="$(STAGE_LOGS)" CHECK_REPORT=$(CELL_CLASSES) \
+	  openroad -exit -no_splash scripts/cell_classes.tcl > $(BUILD)/logs/cell_classes.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(BUILD)/logs/cell_classes.log; exit $$status
+
+# Whole sign-off of the routed block, with the own checks of the routed database and netlist and its
+# cells by class (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-signoff: final check-routed check-fourstate
+signoff: final check-routed check-fourstate cell-classes
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views

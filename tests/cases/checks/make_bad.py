@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Make one deliberately bad layout or netlist from the stand-in that make_layout.py writes."""
+"""Make one deliberately bad layout or netlist from the stand-in that make_layout.py writes, or from a flow layout."""
 import argparse
 import re
 import sys
@@ -61,7 +61,7 @@ class Def:
 
     def recount(self, name):
         start, end = self.section(name)
-        count = sum(1 for line in self.lines[start + 1:end] if line.startswith("- "))
+        count = sum(1 for line in self.lines[start + 1:end] if line.lstrip().startswith("- "))
         self.lines[start] = f"{name} {count} ;"
 
     def pin(self, name):
@@ -212,6 +212,11 @@ def case_fanout(layout):
 
 def case_slvt(layout):
     layout.rename_masters(r"u_\w+/load_", "_R", "_SL")
+
+
+def case_unnamed_cell(layout):
+    # a buffer under a name that no step of the flow gives; works on the placed layout as well
+    layout.add_component("spare_buffer_0", "BUFx2_ASAP7_75t_R", 0, 0)
 
 
 def case_truncated(layout):
