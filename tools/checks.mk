@@ -14,6 +14,7 @@ PLACED_DEF ?= $(BUILD)/3_place.def
 ROUTED_DEF ?= $(BUILD)/6_final.def
 ROUTED_NETLIST ?= $(BUILD)/6_final.v
 PLACED_NETLIST ?= $(BUILD)/3_place.v
+PLACED_LOGS ?= $(BUILD)/logs/2_1_floorplan.log $(BUILD)/logs/3_place.log
 
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_CELL_LEFS := $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -165,5 +166,14 @@ check-selftest: $(CHECKS)/cells.v
 	  $(CHECKS_MAKE) run-latency RUN_DIR=$(SELFTEST)/latency_late RUN_NETLIST=$(SELFTEST)/late_symbols.v; \
 	expect fail latency_missing_netlist "FAIL (cannot run) no netlist" $(CHECKS_MAKE) run-latency \
 	  RUN_DIR=$(SELFTEST)/latency_missing RUN_NETLIST=$(SELFTEST)/missing.v; \
+	expect pass classes_good "cell_classes: PASS" env CHECK_DEF=$(PLACED_DEF) CHECK_LOGS="$(PLACED_LOGS)" \
+	  CHECK_REPORT=$(SELFTEST)/classes_good.txt $(LAYOUT_CHECK) scripts/cell_classes.tcl; \
+	$(BAD) unnamed_cell $(PLACED_DEF) $(SELFTEST)/unnamed_cell.def; \
+	expect fail classes_unnamed_cell "FAIL ([^)]*) classes: 1 cells in no class, first spare_buffer_0" \
+	  env CHECK_DEF=$(SELFTEST)/unnamed_cell.def CHECK_LOGS="$(PLACED_LOGS)" CHECK_REPORT=$(SELFTEST)/classes_bad.txt \
+	  $(LAYOUT_CHECK) scripts/cell_classes.tcl; \
+	expect fail classes_missing_log "FAIL (cannot run) cannot read" env CHECK_DEF=$(PLACED_DEF) \
+	  CHECK_LOGS=$(SELFTEST)/missing.log CHECK_REPORT=$(SELFTEST)/classes_missing.txt \
+	  $(LAYOUT_CHECK) scripts/cell_classes.tcl; \
 	echo "check-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
