@@ -33,7 +33,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff cell-classes \
-  views model-check signoff-function clean FORCE
+  views clock-figures model-check signoff-function clean FORCE
 
 all: final picture
 
@@ -205,6 +205,25 @@ views: final
 	  $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CORNER=$$corner $(call run_stage,flow/lib/views.tcl) \
 	    > $(BUILD)/logs/views_$$corner.log 2>&1 || (tail -20 $(BUILD)/logs/views_$$corner.log; exit 1); \
 	done
+
+# Clock insertion delay and skew of the routed block at each corner, on the parasitics that sign-off
+# extracted (make signoff leaves both). Each corner is timed in a session of its own, since a session
+# with both loaded mixes their latencies.
+CLOCK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+CLOCK_FIGURES := $(BUILD)/clocks
+clock-figures:
+	@mkdir -p $(CLOCK_FIGURES)
+	@rm -f $(CLOCK_FIGURES)/*.txt
+	@for corner in slow:SS fast:FF; do \
+	  name=$${corner%:*}; \
+	  CLOCK_DEF=$(ROUTED_DEF) CLOCK_CORNER=$$name CLOCK_SPEF=$(CLOCK_PARASITICS)/$${corner#*:}.spef \
+	    CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(CLOCK_FIGURES)/$$name.txt \
+	    $(LAYOUT_CHECK) -threads 3 scripts/clock_figures.tcl > $(CLOCK_FIGURES)/$$name.log 2>&1; status=$$?; \
+	  closing=$$(grep '^clock_figures: ' $(CLOCK_FIGURES)/$$name.log | tail -1); \
+	  echo "$${closing:-clock_figures: FAIL (cannot run) no closing line, exit $$status}"; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	@{ cat $(CLOCK_FIGURES)/slow.txt; echo; cat $(CLOCK_FIGURES)/fast.txt; } > $(CLOCK_FIGURES)/clock_figures.txt
 
 clean:
 	rm -rf $(BUILD)
