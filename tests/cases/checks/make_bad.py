@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Make one deliberately bad layout or netlist from the stand-in that make_layout.py writes, or from a flow layout."""
+"""Make one deliberately bad layout, netlist or SPEF from the stand-in that make_layout.py writes, or from a flow layout."""
 import argparse
 import re
 import sys
@@ -219,6 +219,11 @@ def case_unnamed_cell(layout):
     layout.add_component("spare_buffer_0", "BUFx2_ASAP7_75t_R", 0, 0)
 
 
+def case_unclocked_fabric(layout):
+    # the fabric clock's root buffer is left driving nothing
+    layout.set_terms("clk_u_regs", [term for term in layout.terms("clk_u_regs") if term[0] == "cts_fabric_root"])
+
+
 def case_truncated(layout):
     start, end = layout.section("NETS")
     layout.lines = layout.lines[: (start + end) // 2] + ["- broken_net ( u_comb/data_reg_6_0"]
@@ -233,18 +238,26 @@ def netlist_scan_enable_low(text):
     return changed
 
 
+def parasitics_bare_clock_net(text):
+    # the combiner's clock net loses its parasitics, as with a SPEF of another layout
+    changed, count = re.subn(r"\*D_NET clk_u_comb .*?\*END\n", "", text, flags=re.S)
+    if count != 1:
+        sys.exit("make_bad: no clk_u_comb in the parasitics")
+    return changed
+
+
 CASES = {name[5:]: function for name, function in globals().items() if name.startswith("case_")}
-NETLIST_CASES = {"scan_enable_low": netlist_scan_enable_low}
+TEXT_CASES = {"scan_enable_low": netlist_scan_enable_low, "bare_clock_net": parasitics_bare_clock_net}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=sorted(CASES) + sorted(NETLIST_CASES))
+    parser.add_argument("case", choices=sorted(CASES) + sorted(TEXT_CASES))
     parser.add_argument("good")
     parser.add_argument("bad")
     args = parser.parse_args()
-    if args.case in NETLIST_CASES:
-        open(args.bad, "w").write(NETLIST_CASES[args.case](open(args.good).read()))
+    if args.case in TEXT_CASES:
+        open(args.bad, "w").write(TEXT_CASES[args.case](open(args.good).read()))
         return
     layout = Def(args.good)
     CASES[args.case](layout)

@@ -69,6 +69,19 @@ class Design:
         self.nets.setdefault(net, []).append((inst, pin))
 
 
+def flat(name):
+    return name.replace("/", ".")
+
+
+def flatten_names(design):
+    # levels joined by dots, as in the routed layout, so that a SPEF written from the stand-in reads back onto it
+    design.insts = {flat(name): master for name, master in design.insts.items()}
+    design.order = [flat(name) for name in design.order]
+    design.nets = {flat(net): [(None if inst is None else flat(inst), pin) for inst, pin in terms]
+                   for net, terms in design.nets.items()}
+    design.places = {flat(name): place for name, place in design.places.items()}
+
+
 def port_bits(name, width):
     return [name] if width == 0 else [f"{name}[{i}]" for i in range(width)]
 
@@ -379,11 +392,14 @@ def main():
     parser.add_argument("--flops-per-chain", type=int, default=200)
     parser.add_argument("--height", type=float, default=144.0)
     parser.add_argument("--no-filler", dest="filler", action="store_false")
+    parser.add_argument("--flat-names", action="store_true")
     args = parser.parse_args()
     targets = read_targets(args.targets)
     sizes = read_sizes(args.lef)
     design = build(args, targets, sizes)
     width, height, core, rows, sites = place(args, targets, sizes, design)
+    if args.flat_names:
+        flatten_names(design)
     write_def(args.def_path, design, width, height, core, rows, sites)
     if args.verilog:
         write_verilog(args.verilog, design)
