@@ -127,6 +127,9 @@ check-selftest: $(CHECKS)/cells.v
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@$(STANDIN) --def $(SELFTEST)/standin.def
 	@$(STANDIN) --def $(SELFTEST)/small.def --verilog $(SELFTEST)/small.v --flops-per-chain 9 --no-filler
+	@$(STANDIN) --def $(SELFTEST)/flat.def --flops-per-chain 9 --no-filler --flat-names
+	@STANDIN_DEF=$(SELFTEST)/flat.def STANDIN_SPEF=$(SELFTEST)/flat.spef $(LAYOUT_CHECK) \
+	  tests/cases/checks/standin_parasitics.tcl > $(SELFTEST)/flat_spef.log 2>&1 || (tail -3 $(SELFTEST)/flat_spef.log; exit 1)
 	@passed=0; failed=0; \
 	expect() { \
 	  want=$$1; name=$$2; pattern=$$3; shift 3; \
@@ -175,5 +178,14 @@ check-selftest: $(CHECKS)/cells.v
 	expect fail classes_missing_log "FAIL (cannot run) cannot read" env CHECK_DEF=$(PLACED_DEF) \
 	  CHECK_LOGS=$(SELFTEST)/missing.log CHECK_REPORT=$(SELFTEST)/classes_missing.txt \
 	  $(LAYOUT_CHECK) scripts/cell_classes.tcl; \
+	clocks() { env CLOCK_DEF=$(SELFTEST)/$$1.def CLOCK_SPEF=$(SELFTEST)/$$2.spef CLOCK_CORNER=$$3 CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_REPORT=$(SELFTEST)/clocks_$$1.txt $(LAYOUT_CHECK) scripts/clock_figures.tcl; }; \
+	expect pass clocks_good "clock_figures: done, slow corner" clocks flat flat slow; \
+	$(BAD) unclocked_fabric $(SELFTEST)/flat.def $(SELFTEST)/unclocked.def; \
+	expect fail clocks_unclocked_fabric "FAIL (1 clocks) fabric_clk (clk_fabric) has no register sinks" \
+	  clocks unclocked flat fast; \
+	$(BAD) bare_clock_net $(SELFTEST)/flat.spef $(SELFTEST)/bare.spef; \
+	expect fail clocks_bare_clock_net "FAIL (cannot run) no parasitics .* first clk_u_comb" clocks flat bare fast; \
+	expect fail clocks_missing_parasitics "FAIL (cannot run) cannot read" clocks flat missing slow; \
 	echo "check-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
