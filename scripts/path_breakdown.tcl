@@ -130,11 +130,12 @@ proc path_breakdown {side count {ends {}}} {
   set_cmd_units -time ps
   set to {}
   if {[llength $ends]} {
-    # Flattened names hold brackets, which a pattern would take as a character class
+    # Flattened instance names hold brackets, which a pattern would take as a character class, while a
+    # port's brackets select a bit of its bus
     set objects {}
     foreach name $ends {
       set pattern [string map {[ \\[ ] \\]} $name]
-      lappend objects {*}[get_pins -quiet $pattern] {*}[get_ports -quiet $pattern]
+      lappend objects {*}[get_pins -quiet $pattern] {*}[get_ports -quiet $name]
     }
     if {![llength $objects]} {
       error "path_breakdown: no pin or port named $ends"
