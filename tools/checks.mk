@@ -115,6 +115,11 @@ STANDIN := python3 tests/cases/checks/make_layout.py --targets scripts/targets.t
   $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef))
 BAD := python3 tests/cases/checks/make_bad.py
 
+# Reference of the block with two new x beside it, for the equivalence x account
+X_CASE := tests/cases/checks/x_new_sources.sv
+x_case_reference = $(SYNTH_TOOL) ref --top x_new_sources $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) \
+  $(foreach macro,$(MACROS),--blackbox $(macro)) --findings $(1).findings -o $(1) $(RTL_FILES) $(X_CASE)
+
 # case, check, item named in the check's closing line
 SELFTEST_CASES := \
   aspect,floorplan,outline utilization,floorplan,utilization orientation,floorplan,macros \
@@ -187,5 +192,13 @@ check-selftest: $(CHECKS)/cells.v
 	$(BAD) bare_clock_net $(SELFTEST)/flat.spef $(SELFTEST)/bare.spef; \
 	expect fail clocks_bare_clock_net "FAIL (cannot run) no parasitics .* first clk_u_comb" clocks flat bare fast; \
 	expect fail clocks_missing_parasitics "FAIL (cannot run) cannot read" clocks flat missing slow; \
+	mkdir -p $(SELFTEST)/x_sources; \
+	$(call reference,$(SELFTEST)/x_sources/$(DESIGN).v,$(RTL_FILES)) > $(SELFTEST)/x_sources/reference.log 2>&1; \
+	expect pass x_sources_good "x_sources: PASS" tools/prove.sh --sources-only $(SELFTEST)/x_sources/$(DESIGN).v; \
+	$(call x_case_reference,$(SELFTEST)/x_sources/x_new_sources.v) > $(SELFTEST)/x_sources/x_new_sources.log 2>&1; \
+	expect fail x_sources_new "FAIL (3 unaccounted) $(X_CASE):47 read past the end; $(X_CASE):50 written x" \
+	  tools/prove.sh --sources-only $(SELFTEST)/x_sources/x_new_sources.v; \
+	expect fail x_sources_missing "FAIL (cannot run) no findings" \
+	  tools/prove.sh --sources-only $(SELFTEST)/x_sources/missing.v; \
 	echo "check-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
