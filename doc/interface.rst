@@ -177,9 +177,8 @@ core reset alone          Core units and the core's configuration cleared; ``sam
 fabric reset alone        Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
                           then drops its configuration and waits for a commit (``sample_ready`` low).
                           ``MSGA_COUNT`` restarts at 0 and counts every msgA done after ``rst_fabric_n`` rises. A
-                          msgA done while ``rst_fabric_n`` is low may or may not be counted, and one done shortly
-                          after the rise can take up to 16 fabric cycles from the rise to show in ``MSGA_COUNT`` and
-                          ``IRQ_STATUS[1]``.
+                          msgA done while ``rst_fabric_n`` is low may or may not be counted. When a msgA is counted
+                          is given below the table.
 both resets together      As at power-up: ``MSGA_COUNT`` reads 0 and nothing is committed. The resets count as
                           together when ``rst_core_n`` is low at any time from the fall of ``rst_fabric_n`` until
                           five core cycles after it rises. A msgA done between the rise and such a core reset may
@@ -189,6 +188,20 @@ first AHB cycle after     A transfer whose address phase is in the first cycle a
 first core cycle after    ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
 ``rst_core_n`` rises      the first cycle.
 ========================  ====================================================================================
+
+A msgA is counted in ``MSGA_COUNT``, and sets ``IRQ_STATUS[1]``, by the third rising edge of ``clk_fabric`` after the
+later of two ``clk_core`` edges: the edge at which its last output (symbol or report) is taken, and the 20th edge after
+``rst_fabric_n`` rises. A read whose address phase ends at that edge or later returns the new count. At the specified
+clocks this is at most three ``clk_fabric`` cycles after the last output and at most 13 after the rise. The count can
+also come before the last output is taken, since a msgA is done once its reports are queued and its grid has been
+read.
+
+The figures follow from the crossings. The msgA done event leaves the core as a toggle, which the fabric takes through
+two flops and counts at the next edge. After a fabric reset, the core sees the rise through two flops, holds the reset
+for two more cycles and then holds msgA done events back for 16 cycles, so a held event toggles at the 20th
+``clk_core`` edge after the rise. The hold keeps the event clear of the fabric's first seven cycles after the reset, in
+which toggle changes are ignored because a core reset at the end of the fabric reset can clear the toggle. Each
+synchronizer is counted at two edges, as in simulation. In silicon either crossing can take one edge more.
 
 Where requests meet
 -------------------

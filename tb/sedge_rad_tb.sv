@@ -57,12 +57,14 @@ module sedge_rad_tb;
     logic [40:0] value;
     int          index;
     int          msga;
+    int          send_order;
   } symbol_item_t;
 
   typedef struct packed {
     logic [63:0] value;
     int          index;
     int          msga;
+    int          send_order;
   } report_item_t;
 
   // Ports
@@ -377,6 +379,10 @@ module sedge_rad_tb;
   longint symbol_taken_edge [MaxSymbols];
   longint symbol_first_valid_edge [MaxMsgas];
 
+  // Outputs still to come for each msgA sent, by the order it was sent in
+  int outputs_left [int];
+  int next_send_order = 0;
+
   function automatic void expect_msga(int m);
     symbol_item_t symbol_item;
     report_item_t report_item;
@@ -384,20 +390,113 @@ module sedge_rad_tb;
       symbol_item.value = symbol_memory[msga_first_symbol[m] + s][40:0];
       symbol_item.index = msga_first_symbol[m] + s;
       symbol_item.msga = m;
+      symbol_item.send_order = next_send_order;
       symbol_expect.push_back(symbol_item);
     end
     for (int r = 0; r < msga_reports[m]; r++) begin
       report_item.value = report_memory[msga_first_report[m] + r];
       report_item.index = msga_first_report[m] + r;
       report_item.msga = m;
+      report_item.send_order = next_send_order;
       report_expect.push_back(report_item);
     end
+    outputs_left[next_send_order] = msga_symbols[m] + msga_reports[m];
+    next_send_order++;
     symbol_first_valid_edge[m] = -1;
   endfunction
 
   function automatic void forget_expected();
     symbol_expect.delete();
     report_expect.delete();
+  endfunction
+
+  // ------------------------------------------------------------------------------------------------------------------
+  // MSGA_COUNT timing
+
+  // A msgA must be in MSGA_COUNT by the third fabric edge after the later of two core edges: the one that takes its
+  // last output, and the 20th after rst_fabric_n rises. Each msgA is timed from then, and every read of the register
+  // must include every msgA that is due at the edge ending its address phase. A fabric reset starts the count again;
+  // no run holds back the outputs of a msgA done before a fabric reset until after it.
+  localparam int CountFabricEdges = 3;
+  localparam int CountCoreEdges   = 20;
+
+  longint fabric_edge = 0;
+  int     fabric_edges_up = 0;
+  int     core_edges_up = 0;
+  longint fabric_rise_core_cycle = -1;
+  int     fabric_reset_number = 0;
+
+  int     count_events = 0;
+  int     count_untimed = 0;
+  int     count_timers [$];
+  int     count_due = 0;
+  int     count_read_max = 0;
+  longint count_due_edge = -1;
+  int     count_due_at_edge = 0;
+  int     count_reads = 0;
+  int     count_timed = 0;
+  int     count_timed_exactly = 0;
+
+  function automatic void output_taken(int send_order);
+    if (!outputs_left.exists(send_order)) return;
+    outputs_left[send_order]--;
+    if (outputs_left[send_order] > 0) return;
+    outputs_left.delete(send_order);
+    count_events++;
+    if (rst_fabric_n && core_edges_up >= CountCoreEdges - 1) count_timers.push_back(0);
+    else count_untimed++;
+  endfunction
+
+  // core edges since rst_fabric_n rose; msgAs taken before the 20th are timed from it
+  always @(posedge clk_core) begin
+    if (rst_fabric_n && core_edges_up >= CountCoreEdges - 1) begin
+      while (count_untimed > 0) begin
+        count_timers.push_back(0);
+        count_untimed--;
+      end
+    end
+    if (rst_fabric_n && core_edges_up == 0) fabric_rise_core_cycle <= core_cycle;
+    core_edges_up <= !rst_fabric_n ? 0 : (core_edges_up < CountCoreEdges ? core_edges_up + 1 : core_edges_up);
+  end
+
+  always @(posedge clk_fabric) begin
+    int due_now;
+    fabric_edge++;
+    due_now = 0;
+    foreach (count_timers[i]) count_timers[i]++;
+    while (count_timers.size() > 0 && count_timers[0] >= CountFabricEdges) begin
+      void'(count_timers.pop_front());
+      due_now++;
+    end
+    count_due += due_now;
+    count_timed += due_now;
+    if (due_now > 0) begin
+      count_due_edge = fabric_edge;
+      count_due_at_edge = due_now;
+    end
+    fabric_edges_up <= rst_fabric_n ? fabric_edges_up + 1 : 0;
+  end
+
+  always @(negedge rst_fabric_n) begin
+    fabric_reset_number++;
+    count_events = 0;
+    count_untimed = 0;
+    count_timers.delete();
+    count_due = 0;
+    count_read_max = 0;
+  end
+
+  // One read of MSGA_COUNT, its address phase ended at the given fabric edge with the given msgAs due. A read that
+  // meets a fabric reset is not judged.
+  function automatic void check_count_read(logic [31:0] value, longint sample_edge, int due, int reset_number,
+                                           bit fabric_up);
+    if (!fabric_up || reset_number != fabric_reset_number || !rst_fabric_n) return;
+    count_reads++;
+    if (sample_edge == count_due_edge) count_timed_exactly += count_due_at_edge;
+    if (value[31:16] != '0 || int'(value[15:0]) < due)
+      fail($sformatf("MSGA_COUNT read %0d at fabric edge %0d, but %0d msgA(s) were due in it by then", value,
+                     sample_edge, due));
+    if (int'(value[15:0]) > count_read_max) count_read_max = int'(value[15:0]);
   endfunction
 
   // ------------------------------------------------------------------------------------------------------------------
@@ -532,6 +631,7 @@ module sedge_rad_tb;
                            item.value[40], item.value[39:0], sym_last, sym_data));
           symbol_taken_edge[item.index] = core_cycle;
           symbols_checked++;
+          output_taken(item.send_order);
         end
       end
     end
@@ -563,6 +663,7 @@ module sedge_rad_tb;
                            item.index - msga_first_report[item.msga], item.index + 1, item.value, rpt_data));
           report_taken_edge[item.index] = core_cycle;
           reports_checked++;
+          output_taken(item.send_order);
         end
       end
     end
@@ -764,15 +865,39 @@ module sedge_rad_tb;
     read_data = seen_hrdata;
   endtask
 
+  // The background reader of MSGA_COUNT shares the bus, so every transfer holds it
+  bit bus_taken = 1'b0;
+
+  task automatic bus_acquire();
+    while (bus_taken) fabric_step();
+    bus_taken = 1'b1;
+  endtask
+
+  function automatic void bus_release();
+    bus_taken = 1'b0;
+  endfunction
+
   // One transfer with the bus idle before and after
   task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error,
                               input logic [2:0] size = SizeWord, input logic [1:0] trans = TransNonseq);
+    longint sample_edge;
+    int     due;
+    int     reset_number;
+    bit     fabric_up;
+    bus_acquire();
     bus_address(write, address, size, trans);
     fabric_step();
+    sample_edge = fabric_edge;
+    due = count_due;
+    reset_number = fabric_reset_number;
+    fabric_up = fabric_edges_up > 0;
     bus_idle();
     ahb_hwdata = write ? write_data : next_random(random_misc);
     bus_data_phase(read_data, error);
+    bus_release();
+    if (!write && address == RegMsgaCount && size == SizeWord && trans[1] && !error)
+      check_count_read(read_data, sample_edge, due, reset_number, fabric_up);
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
@@ -810,6 +935,7 @@ module sedge_rad_tb;
                                 input logic [11:0] read_address, output logic [31:0] read_data);
     bit error;
     logic [31:0] unused;
+    bus_acquire();
     bus_address(1'b1, write_address, SizeWord, TransNonseq);
     fabric_step();
     ahb_hwdata = write_data;
@@ -819,6 +945,7 @@ module sedge_rad_tb;
     bus_idle();
     ahb_hwdata = next_random(random_misc);
     bus_data_phase(read_data, error);
+    bus_release();
     if (error) fail("back-to-back read: ERROR response");
   endtask
 
@@ -855,6 +982,65 @@ module sedge_rad_tb;
     program_config(1'b0);
     commit();
     wait_commit_done();
+  endtask
+
+  // MSGA_COUNT read in back-to-back address phases, one for each of the given number of fabric edges
+  task automatic read_count_every_edge(input int reads, output logic [31:0] values [$]);
+    longint sample_edges [$];
+    int     dues [$];
+    int     reset_numbers [$];
+    bit     ups [$];
+    values.delete();
+    bus_acquire();
+    for (int i = 0; i <= reads; i++) begin
+      if (i < reads) begin
+        bus_address(1'b0, RegMsgaCount, SizeWord, TransNonseq);
+      end else begin
+        bus_idle();
+      end
+      ahb_hwdata = next_random(random_misc);
+      fabric_step();
+      if (i > 0) begin
+        if (!seen_hreadyout || seen_hresp) fail("MSGA_COUNT read back to back: not OKAY");
+        values.push_back(seen_hrdata);
+        check_count_read(seen_hrdata, sample_edges[i - 1], dues[i - 1], reset_numbers[i - 1], ups[i - 1]);
+      end
+      sample_edges.push_back(fabric_edge);
+      dues.push_back(count_due);
+      reset_numbers.push_back(fabric_reset_number);
+      ups.push_back(fabric_edges_up > 0);
+    end
+    bus_release();
+  endtask
+
+  // Background reader: a read at the last edge by which each msgA must be counted, and another whenever a msgA
+  // that is due has not been seen counted. It leaves the bus alone in the first cycles after a fabric reset, which
+  // runs use for their own accesses.
+  bit count_reader_on = 1'b0;
+
+  initial begin
+    logic [31:0] unused;
+    forever begin
+      fabric_step();
+      if (count_reader_on && !run_ended && !bus_taken && rst_fabric_n && fabric_edges_up >= 8 &&
+          ((count_timers.size() > 0 && count_timers[0] == CountFabricEdges - 1) || count_read_max < count_due))
+        ahb_read(RegMsgaCount, unused);
+    end
+  end
+
+  // Every msgA taken must have been seen counted by the end of a run
+  task automatic finish_count_reads();
+    int waited;
+    waited = 0;
+    while ((count_untimed > 0 || count_timers.size() > 0 || count_read_max < count_due) && waited < 100) begin
+      fabric_step();
+      waited++;
+    end
+    if (count_read_max < count_events)
+      fail($sformatf("MSGA_COUNT last read %0d, but %0d msgA(s) have had their last output taken since the reset",
+                     count_read_max, count_events));
+    note($sformatf("MSGA_COUNT: %0d msgA(s) timed, %0d of them read at the last edge allowed, %0d reads", count_timed,
+                   count_timed_exactly, count_reads));
   endtask
 
   // ------------------------------------------------------------------------------------------------------------------
@@ -1441,6 +1627,7 @@ module sedge_rad_tb;
     ahb_transfer(1'b1, RegNcs, 32'h55, unused, error, SizeWord, TransSeq);
     if (error) fail("SEQ transfer got ERROR");
     ahb_expect(RegNcs, 32'hFFFF_FFFF, 32'h55, "NCS after a SEQ write");
+    bus_acquire();
     ahb_hsel = 1'b0;
     ahb_htrans = TransNonseq;
     ahb_hwrite = 1'b1;
@@ -1449,6 +1636,7 @@ module sedge_rad_tb;
     bus_idle();
     ahb_hwdata = 32'h66;
     fabric_step();
+    bus_release();
     ahb_expect(RegNcs, 32'hFFFF_FFFF, 32'h55, "NCS after a write with HSEL low");
 
     // first commit, commit done interrupt and W1C
@@ -1590,6 +1778,7 @@ module sedge_rad_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     bus_idle();
     reset_all();
+    count_reader_on = 1'b1;
     case (test_name)
       "workload":      run_workload();
       "backpressure":  run_backpressure();
@@ -1611,6 +1800,7 @@ module sedge_rad_tb;
       default:         end_run($sformatf("unknown test %s", test_name));
     endcase
     if (symbol_expect.size() != 0 || report_expect.size() != 0) fail("expected output left over at the end");
+    finish_count_reads();
     note($sformatf("%0d symbols and %0d reports checked, %0d beats sent, %0d core cycles", symbols_checked,
                    reports_checked, beats_taken, core_cycle));
     note($sformatf("cycles waiting: symbols %0d, reports %0d (longest %0d), samples %0d", symbol_waits, report_waits,
