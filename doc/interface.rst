@@ -176,9 +176,15 @@ core reset alone          Core units and the core's configuration cleared; ``sam
                           are lost.
 fabric reset alone        Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
                           then drops its configuration and waits for a commit (``sample_ready`` low).
-                          ``MSGA_COUNT`` restarts at 0 and counts every msgA done after ``rst_fabric_n`` rises. A
-                          msgA done while ``rst_fabric_n`` is low may or may not be counted. When a msgA is counted
-                          is given below the table.
+                          ``MSGA_COUNT`` restarts at 0. It counts the msgA in flight, also when that msgA is done
+                          while ``rst_fabric_n`` is still low, and every later msgA. Only a msgA done within the
+                          first three ``clk_core`` cycles of the reset, before the reset has reached the core, is
+                          left out.
+msgA done while           Counted once the reset ends. Then ``MSGA_COUNT`` reads 1 (by the 13th ``clk_fabric``
+``rst_fabric_n`` is low   edge after the rise), ``STATUS`` reads 2 (configuration needed, nothing committed),
+                          ``IRQ_STATUS`` reads 6 (msgA done, configuration needed with nothing committed) and
+                          ``irq`` is low, because the reset has cleared ``IRQ_ENABLE``. Setting
+                          ``IRQ_ENABLE[1]`` raises ``irq`` at once.
 both resets together      As at power-up: ``MSGA_COUNT`` reads 0 and nothing is committed. The resets count as
                           together when ``rst_core_n`` is low at any time from the fall of ``rst_fabric_n`` until
                           five core cycles after it rises. A msgA done between the rise and such a core reset may

@@ -1363,7 +1363,8 @@ module sedge_rad_tb;
   // symbols between them, so with 23 still to come when sym_ready falls, the combiner stops at least two REs
   // short of its last grid read. That read waits for a credit, which only a symbol taken with sym_ready high
   // returns, and the msgA done follows it. A raise of sym_ready at offset 0 or later therefore puts the done
-  // after rst_fabric_n rises, where it must be counted; an earlier raise may or may not be.
+  // after rst_fabric_n rises. The raise at -4 puts it no earlier than four core cycles before the rise, long after
+  // the reset has reached the core. Either way the msgA must be counted.
   localparam int StallSymbols = 23;
   localparam int DoneOffsets [7] = '{-4, 0, 5, 9, 10, 16, 40};
 
@@ -1449,10 +1450,9 @@ module sedge_rad_tb;
                      bad_value, bad_previous, bad_read + 1, reads, trial));
     ahb_read(RegMsgaCount, count);
     ahb_read(RegIrqStatus, status);
-    if (offset >= 0 && count !== 32'd1)
-      fail($sformatf("MSGA_COUNT %0d, expected 1 for a msgA done after the fabric reset, %s", count, trial));
-    if (offset < 0 && count !== 32'd0 && count !== 32'd1)
-      fail($sformatf("MSGA_COUNT %0d, expected 0 or 1, %s", count, trial));
+    if (count !== 32'd1)
+      fail($sformatf("MSGA_COUNT %0d, expected 1 for a msgA done after the fabric reset reached the core, %s", count,
+                     trial));
     if (status[1] !== (count == 32'd1))
       fail($sformatf("IRQ_STATUS.1 %b with MSGA_COUNT %0d, %s", status[1], count, trial));
     note($sformatf("offset %0d: last symbol at edge %0d after the raise, MSGA_COUNT %0d, %0d reads", offset,
@@ -1462,6 +1462,93 @@ module sedge_rad_tb;
   task automatic run_done_after_reset();
     load_case("basic");
     foreach (DoneOffsets[i]) done_after_fabric_reset(DoneOffsets[i]);
+  endtask
+
+  // A msgA done while rst_fabric_n is low. As above, sym_ready holds back the end of a msgA of basic; here it rises
+  // 30 core cycles into a fabric reset of 40 fabric cycles, so the msgA is done and its last symbol taken inside the
+  // reset, long after the reset has reached the core. MSGA_COUNT is read at every fabric edge from the first after
+  // the reset, and must count the msgA by the 13th.
+  localparam int LongFabricReset = 40;
+  localparam int RaiseInReset    = 30;
+  localparam int CountAfterRise  = 13;
+
+  task automatic run_done_in_reset();
+    longint      fall_cycle;
+    longint      raise_cycle;
+    longint      last_symbol_cycle;
+    int          target;
+    int          first_counted;
+    logic [31:0] counts [$];
+    logic [31:0] previous;
+
+    load_case("basic");
+    program_and_commit();
+    ahb_write(RegIrqEnable, 32'h7);
+    target = symbols_checked + msga_symbols[0] - StallSymbols;
+    send_in_background(0, 1);
+    wait (symbols_checked >= target);
+    #(core_drive);
+    symbol_ready_mode = ReadyLow;
+    sym_ready = 1'b0;
+    core_steps(100);
+
+    fabric_step();
+    fork
+      begin
+        rst_fabric_n = 1'b0;
+        fabric_steps(LongFabricReset);
+        rst_fabric_n = 1'b1;
+        read_count_every_edge(40, counts);
+      end
+      begin
+        core_step();
+        fall_cycle = core_cycle;
+        core_steps(RaiseInReset - 1);
+        symbol_ready_mode = ReadyHigh;
+        sym_ready = 1'b1;
+        raise_cycle = core_cycle;
+        wait_drained(100000, 0);
+        last_symbol_cycle = symbol_taken_edge[msga_first_symbol[0] + msga_symbols[0] - 1];
+      end
+    join
+
+    // the aim: done and last symbol between the fall and the rise
+    if (last_symbol_cycle >= fabric_rise_core_cycle)
+      fail($sformatf("last symbol taken at core cycle %0d, not before the fabric reset ended at %0d",
+                     last_symbol_cycle, fabric_rise_core_cycle));
+    note($sformatf("msgA done in the fabric reset: sym_ready raised %0d core cycles after the fall, last symbol %0d %s",
+                   raise_cycle - fall_cycle + 1, fabric_rise_core_cycle - last_symbol_cycle,
+                   "core cycles before the rise"));
+
+    // counted once, by the 13th fabric edge after the reset
+    first_counted = -1;
+    previous = '0;
+    foreach (counts[i]) begin
+      if ((counts[i] !== 32'd0 && counts[i] !== 32'd1) || counts[i] < previous)
+        fail($sformatf("MSGA_COUNT read %0d after %0d at fabric edge %0d after the reset, expected 0 then 1",
+                       counts[i], previous, i + 1));
+      if (first_counted < 0 && counts[i] === 32'd1) first_counted = i + 1;
+      previous = counts[i];
+    end
+    if (first_counted < 0 || first_counted > CountAfterRise)
+      fail($sformatf("a msgA done in the fabric reset first counted at fabric edge %0d after it, expected by %0d",
+                     first_counted, CountAfterRise));
+    note($sformatf("msgA done in the fabric reset: MSGA_COUNT first reads 1 at fabric edge %0d after the reset",
+                   first_counted));
+
+    // registers after the reset
+    expect_msga_count(1);
+    ahb_expect(RegStatus, 32'h7, 32'h2, "STATUS after a msgA done in the fabric reset");
+    ahb_expect(RegIrqStatus, 32'h7, 32'h6, "IRQ_STATUS after a msgA done in the fabric reset");
+    ahb_expect(RegIrqEnable, 32'h7, 32'h0, "IRQ_ENABLE after a msgA done in the fabric reset");
+    if (seen_irq !== 1'b0) fail("irq high after a msgA done in the fabric reset, with IRQ_ENABLE clear");
+    ahb_write(RegIrqEnable, 32'h2);
+    fabric_steps(2);
+    if (seen_irq !== 1'b1) fail("irq low once msgA done is enabled after a msgA done in the fabric reset");
+    ahb_write(RegIrqStatus, 32'h2);
+    fabric_steps(2);
+    if (seen_irq !== 1'b0) fail("irq high after msgA done cleared");
+    ahb_write(RegIrqEnable, 32'h0);
   endtask
 
   // A four-cycle fabric reset and a core reset pulse of the given width, asserted at the given core drive time
@@ -1792,6 +1879,7 @@ module sedge_rad_tb;
       "fabric_reset":  begin
         run_fabric_reset();
         run_done_after_reset();
+        run_done_in_reset();
         reset_all();
         run_reset_overlap();
       end
