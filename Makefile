@@ -194,17 +194,28 @@ SIGNOFF_FLAGS ?=
 signoff: final check-routed check-fourstate cell-classes
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
-# Hand-off views
+# Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty
+# view of each corner and the constraints of each mode at each corner from sessions of their own
 VIEWS := $(BUILD)/views
+VIEW_THREADS ?= 8
+VIEW_MODES := func shift
+VIEW_ENV = $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_THREADS=$(VIEW_THREADS)
 views: final
-	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(VIEWS)/
-	$(STAGE_ENV) FLOW_VIEWS=$(VIEWS) $(call run_stage,flow/lib/views.tcl) > $(BUILD)/logs/views.log 2>&1 \
-	  || (tail -20 $(BUILD)/logs/views.log; exit 1)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	$(VIEW_ENV) FLOW_VIEW_PART=layout $(call run_stage,flow/lib/views.tcl) > $(BUILD)/logs/views_layout.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_layout.log; exit 1)
 	for corner in slow fast; do \
-	  $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_VIEW_CORNER=$$corner $(call run_stage,flow/lib/views.tcl) \
-	    > $(BUILD)/logs/views_$$corner.log 2>&1 || (tail -20 $(BUILD)/logs/views_$$corner.log; exit 1); \
+	  log=$(BUILD)/logs/views_model_$$corner.log; \
+	  $(VIEW_ENV) FLOW_VIEW_PART=model FLOW_VIEW_CORNER=$$corner $(call run_stage,flow/lib/views.tcl) > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(BUILD)/logs/views_$${mode}_$$corner.log; \
+	    $(VIEW_ENV) FLOW_VIEW_PART=sdc FLOW_VIEW_CORNER=$$corner FLOW_VIEW_MODE=$$mode \
+	      $(call run_stage,flow/lib/views.tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
+	ls -l $(VIEWS)
 
 # Clock insertion delay and skew of the routed block at each corner, on the parasitics that sign-off
 # extracted (make signoff leaves both). Each corner is timed in a session of its own, since a session

@@ -1,35 +1,235 @@
-# Stage: hand-off views of the routed block. With FLOW_VIEW_CORNER set, only that corner's Liberty view,
-# each in a session of its own, since a session with both corners loaded gives the fast view slow
-# clock-to-output times.
+# Stage: hand-off views of the routed block, one part a session (FLOW_VIEW_PART)
 source flow/lib/common.tcl
 set views $::env(FLOW_VIEWS)
+set part $::env(FLOW_VIEW_PART)
+set corner [expr {[info exists ::env(FLOW_VIEW_CORNER)] ? $::env(FLOW_VIEW_CORNER) : "slow"}]
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+# One corner a session: with both loaded, the fast model took the slow clock-to-output times.
+set libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
+foreach lib [concat $libs $macro_libs] { read_liberty $lib }
+flow_load 6_final
+set block [ord::get_db_block]
+set ::clock_tree_built 1
 
-if {[info exists ::env(FLOW_VIEW_CORNER)] && $::env(FLOW_VIEW_CORNER) ne ""} {
-  set corner $::env(FLOW_VIEW_CORNER)
-  set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
-  foreach lib [concat $libs $macro_libs] { read_liberty $lib }
-  flow_load 6_final
-  set ::clock_tree_built 1
-  flow_read_constraints
-  # Drivers at the ports belong to the chip's side, so the view counts none
-  set_drive 0 [all_inputs]
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# Masters that count as buffers or inverters on a scan or clock path, and scan flops
+set scan_masters [lmap {plain scan} $scan_flop_map { string cat $scan * }]
+proc master_kind {master} {
+  global scan_masters
+  set name [$master getName]
+  foreach pattern $scan_masters { if {[string match $pattern $name]} { return scan } }
+  if {[string match ICG* $name]} { return gate }
+  if {[regexp {^(BUF|HB|CKBUF)} $name]} { return buffer }
+  if {[regexp {^(INV|CKINV)} $name]} { return inverter }
+  return other
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc plain_name {name} { string map {\\ ""} $name }
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters, with the inversions on the way
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inverted] }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    switch [master_kind [$inst getMaster]] {
+      gate { set input [$inst findITerm CLK] }
+      buffer { set input [signal_input $inst] }
+      inverter { set input [signal_input $inst]; set inverted [expr {!$inverted}] }
+      default { error "views: [$inst getName] ([[$inst getMaster] getName]) drives a clock pin" }
+    }
+    set net [$input getNet]
+  }
+  error "views: no clock port behind [[$iterm getInst] getName]"
+}
+
+# Scan inputs and scan-out ports that a net reaches through buffers and inverters: {kind object inverted}
+proc chain_sinks {net inverted} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set kind [master_kind [$inst getMaster]]
+    if {$kind eq "scan" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst $inverted]
+    } elseif {$kind in {buffer inverter}} {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend found {*}[chain_sinks [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*} [$bterm getName]]} {
+      lappend found [list port $bterm $inverted]
+    }
+  }
+  return $found
+}
+
+# Layout part: LEF abstract, SPEF, netlist and scan chain description
+if {$part eq "layout"} {
+  # LEF abstract
+  # Every layer in use is blocked over the whole die, then M8 and M9 are given back between the supply
+  # straps: the chip may route across the block there, and an obstruction over the M9 supply pins would
+  # hide them from the chip's grid. M8 keeps its straps as obstructions; the M9 straps are the pins.
+  set abstract $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $abstract.full
+  set m8_straps {}
+  set units [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+        lappend m8_straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {double($value) / $units}
+        }]
+      }
+    }
+  }
+  if {![llength $m8_straps]} { error "views: no M8 supply straps found" }
+  set input [open $abstract.full]
+  set lines [split [read $input] "\n"]
+  close $input
+  set output [open $abstract w]
+  set in_obs 0
+  set skipping 0
+  set given_back 0
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} { set in_obs 1 }
+    if {$in_obs && [lindex $words 0] eq "LAYER"} {
+      set skipping [expr {[lindex $words 1] in {M8 M9}}]
+      if {$skipping} { incr given_back; continue }
+    }
+    if {$in_obs && [lindex $words 0] eq "END"} {
+      puts $output "    LAYER M8 ;"
+      foreach strap [lsort -real -index 1 [lsort -unique $m8_straps]] {
+        puts $output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$strap]
+      }
+      set in_obs 0
+      set skipping 0
+    }
+    if {$skipping} continue
+    puts $output $line
+  }
+  close $output
+  file delete $abstract.full
+  if {$given_back != 2} { error "views: the abstract blocked [expr {$given_back}] of M8 and M9, expected both" }
+
+  # Parasitics
+  # The kit has one set of extraction rules, so one SPEF serves both corners.
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/$design.spef
+
+  # Netlist without the cells that have no signal pins (fill, decap and taps)
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals [llength [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] { $mterm getSigType }] {POWER|GROUND}]]
+      if {$signals == 0} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $views/$design.v
+
+  # Scan chain description
+  set chains {}
+  set chain_count 0
+  foreach {clock count} $scan_chains_per_clock { incr chain_count $count }
+  set total 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { error "views: scan_in\[$index\] is not connected" }
+    set net [$scan_in getNet]
+    set inverted 0
+    set flops {}
+    set clocks {}
+    while {1} {
+      set sinks [chain_sinks $net $inverted]
+      if {[llength $sinks] != 1} {
+        error "views: chain $index reaches [llength $sinks] scan inputs or outputs after [llength $flops] flops"
+      }
+      lassign [lindex $sinks 0] kind object inverted
+      if {$kind eq "port"} break
+      lassign [clock_source [$object findITerm CLK]] clock clock_inverted
+      lappend clocks [list $clock [expr {$clock_inverted ? "fall" : "rise"}]]
+      lappend flops [list [plain_name [$object getName]] [[$object getMaster] getName] $inverted]
+      # The scan flops have only QN, so each one passes on the complement of what it holds
+      set inverted [expr {!$inverted}]
+      set net [[$object findITerm QN] getNet]
+      if {$net eq "NULL"} { error "views: [$object getName] on chain $index drives nothing" }
+    }
+    if {[$object getName] ne "scan_out\[$index\]"} { error "views: chain $index ends at [$object getName]" }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} { error "views: chain $index has flops on [join $clocks {, }]" }
+    lappend chains [list $index {*}[lindex $clocks 0] $inverted $flops]
+    incr total [llength $flops]
+  }
+  set file [open $views/${design}_scan_chains.txt w]
+  puts $file "# Scan chains of $design, traced on the routed database (6_final)"
+  puts $file "# Shift: scan_en and scan_mode at 1, rst_core_n and rst_fabric_n at 1, one active clock edge a bit."
+  puts $file "# chain INDEX clock PORT EDGE length FLOPS scan_in PORT scan_out PORT inverting 0|1"
+  puts $file "#   POSITION INSTANCE CELL INVERTED"
+  puts $file "# Position 1 is nearest scan_in. INVERTED is 1 where the flop holds the complement of the bit that"
+  puts $file "# entered scan_in, and the chain's inverting is 1 where scan_out gives the complement of that bit."
+  puts $file "scan_enable scan_en 1"
+  puts $file "test_mode scan_mode 1"
+  puts $file "chains $chain_count flops $total"
+  foreach chain $chains {
+    lassign $chain index clock edge inverted flops
+    puts $file ""
+    puts $file "chain $index clock $clock $edge length [llength $flops] scan_in scan_in\[$index\] scan_out scan_out\[$index\] inverting $inverted"
+    set position 0
+    foreach flop $flops {
+      puts $file "  [incr position] [join $flop { }]"
+    }
+  }
+  close $file
+  puts "views: LEF, SPEF, netlist and $chain_count scan chains of $total flops"
   exit
 }
 
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
-foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
-flow_load 6_final
-set ::clock_tree_built 1
+# Model part, the Liberty view of one corner, and SDC part, one mode's constraints at one corner
+# Sign-off times each mode with SIGNOFF_MODE set, which holds scan_en low in func, and the SDC views are
+# written the same way. The model is written from the flow's func constraints instead, where scan_en is
+# free, so that the scan ports keep their arcs. Drivers at the ports belong to the chip's side, so the
+# model's constraints are read with set_driving_cell switched off.
+if {$part eq "sdc"} {
+  set mode $::env(FLOW_VIEW_MODE)
+  set ::env(SIGNOFF_MODE) $mode
+  set ::env(FLOW_SDC) constraints/${design}_$mode.sdc
+} elseif {$part eq "model"} {
+  rename set_driving_cell port_driving_cell
+  proc set_driving_cell {args} {}
+} else {
+  error "views: unknown part $part"
+}
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 flow_read_constraints
 
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/$design.spef
-write_sdc $views/$design.sdc
+if {$part eq "sdc"} {
+  write_sdc $views/${design}_${mode}_$corner.sdc
+  exit
+}
+
+# Liberty view, with the constraints it was made from for the read-back
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+file mkdir $views/model
+write_sdc $views/model/${design}_$corner.sdc
