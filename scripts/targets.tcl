@@ -29,6 +29,8 @@ set pin_sides {
   south {scan_* clk_core rst_core_n}
 }
 set pin_edge_tolerance_um 0.1
+# Pin layers by die edge
+set pin_layers {west M4 east M4 north M5 south M5}
 
 # Layers
 set signal_top_layer M7
@@ -60,3 +62,16 @@ set combiner_fanout_max 32
 # Threshold voltage mix
 set slvt_suffix _SL
 set slvt_max_pct 35
+
+# Hand-off views: interfaces by port name, and how far a Liberty view's port arc may stand from flat timing,
+# on the optimistic side (a smaller check or late delay, a larger early delay) and on the pessimistic side
+set port_interfaces {
+  samples {sample_*}
+  symbols {sym_*}
+  reports {rpt_*}
+  AHB     {ahb_* irq}
+  scan    {scan_*}
+  resets  {rst_*}
+}
+set port_arc_optimism_ps 5
+set port_arc_pessimism_ps 15

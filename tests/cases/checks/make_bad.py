@@ -246,8 +246,48 @@ def parasitics_bare_clock_net(text):
     return changed
 
 
+def abstract_pin_side(text):
+    # sym_valid's pin shape moved from the east edge to the north edge, still on M4
+    pattern = r"(PIN sym_valid\n(?:.*\n){4}\s*RECT )\S+ \S+ (\S+) (\S+)"
+    match = re.search(pattern, text)
+    top = re.search(r"SIZE \S+ BY (\S+)", text).group(1)
+    if not match:
+        sys.exit("make_bad: no pin sym_valid in the abstract")
+    shape = f"100.000 {float(top) - 0.048:.3f} 100.024 {top}"
+    return text[: match.start()] + match.group(1) + shape + text[match.end():]
+
+
+def abstract_pin_layer(text):
+    # rpt_ready's pin on M5 at the east edge
+    changed, count = re.subn(r"(PIN rpt_ready\n(?:.*\n){3}\s*LAYER )M4", r"\1M5", text)
+    if count != 1:
+        sys.exit("make_bad: no pin rpt_ready on M4 in the abstract")
+    return changed
+
+
+def liberty_short_setup(text):
+    # the view asks 10 ps less setup of sample_valid than flat timing does
+    pattern = r'(/\* sample_valid setup \*/\s*rise_constraint\(scalar\) \{ values\(")40("\); \}\s*fall_constraint\(scalar\) \{ values\(")40'
+    changed, count = re.subn(pattern, r"\g<1>30\g<2>30", text)
+    if count != 1:
+        sys.exit("make_bad: no setup table of sample_valid in the Liberty view")
+    return changed
+
+
+def chains_swapped(text):
+    # flops 3 and 4 of chain 5 listed in each other's places
+    lines = text.split("\n")
+    start = lines.index(next(line for line in lines if line.startswith("chain 5 ")))
+    third, fourth = lines[start + 3].split(), lines[start + 4].split()
+    lines[start + 3] = "  " + " ".join([third[0], fourth[1], fourth[2], third[3]])
+    lines[start + 4] = "  " + " ".join([fourth[0], third[1], third[2], fourth[3]])
+    return "\n".join(lines)
+
+
 CASES = {name[5:]: function for name, function in globals().items() if name.startswith("case_")}
-TEXT_CASES = {"scan_enable_low": netlist_scan_enable_low, "bare_clock_net": parasitics_bare_clock_net}
+TEXT_CASES = {"scan_enable_low": netlist_scan_enable_low, "bare_clock_net": parasitics_bare_clock_net,
+              "abstract_pin_side": abstract_pin_side, "abstract_pin_layer": abstract_pin_layer,
+              "liberty_short_setup": liberty_short_setup, "chains_swapped": chains_swapped}
 
 
 def main():

@@ -383,12 +383,59 @@ def write_verilog(path, design):
         out.write("endmodule\n")
 
 
+def write_chains(path, targets, per_chain):
+    # scan chain description of the stand-in, as the views write one
+    chains = int(targets["scan_chain_count"])
+    fabric_chains = 2
+    with open(path, "w") as out:
+        out.write("# Scan chains of the stand-in\n")
+        out.write(f"scan_enable scan_en 1\ntest_mode scan_mode 1\nchains {chains} flops {chains * per_chain}\n")
+        for c in range(chains):
+            unit = "u_regs" if c >= chains - fabric_chains else CORE_UNITS[c % len(CORE_UNITS)]
+            clock = "clk_fabric" if unit == "u_regs" else "clk_core"
+            out.write(f"\nchain {c} clock {clock} rise length {per_chain} scan_in scan_in[{c}] "
+                      f"scan_out scan_out[{c}] inverting {per_chain % 2}\n")
+            for j in range(per_chain):
+                out.write(f"  {j + 1} {unit}/data_reg_{c}_{j} {cell('SDFHx1')} {j % 2}\n")
+
+
+def write_abstract(path, width, height):
+    # LEF abstract of the stand-in as the views write one: signal layers blocked, M8 straps, M9 supply pins
+    pins = pin_places(width, height)
+    strap, pitch = 1.6, 10.8
+    with open(path, "w") as out:
+        out.write("VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\n")
+        out.write(f"MACRO sedge_rad\n  FOREIGN sedge_rad 0 0 ;\n  CLASS BLOCK ;\n  SIZE {width:.3f} BY {height:.3f} ;\n")
+        for bit, (direction, layer, x, y, box) in pins.items():
+            x0, y0, x1, y1 = x + box[0] / DBU, y + box[1] / DBU, x + box[2] / DBU, y + box[3] / DBU
+            out.write(f"  PIN {bit}\n    DIRECTION {direction.upper()} ;\n    USE SIGNAL ;\n    PORT\n"
+                      f"      LAYER {layer} ;\n        RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;\n    END\n  END {bit}\n")
+        for k, (supply, use) in enumerate((("VDD", "POWER"), ("VSS", "GROUND"))):
+            out.write(f"  PIN {supply}\n    DIRECTION INOUT ;\n    USE {use} ;\n    PORT\n      LAYER M9 ;\n")
+            x = pitch / 2 + k * pitch / 2
+            while x + strap < width:
+                out.write(f"        RECT {x:.3f} 2.000 {x + strap:.3f} {height - 2:.3f} ;\n")
+                x += pitch
+            out.write(f"    END\n  END {supply}\n")
+        out.write("  OBS\n")
+        for level in range(1, 8):
+            out.write(f"    LAYER M{level} ;\n     RECT 0 0 {width:.3f} {height:.3f} ;\n")
+        out.write("    LAYER M8 ;\n")
+        y = pitch / 2
+        while y + strap < height:
+            out.write(f"     RECT 2.000 {y:.3f} {width - 2:.3f} {y + strap:.3f} ;\n")
+            y += pitch / 2
+        out.write("  END\nEND sedge_rad\nEND LIBRARY\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--targets", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--verilog")
+    parser.add_argument("--abstract")
+    parser.add_argument("--chains")
     parser.add_argument("--flops-per-chain", type=int, default=200)
     parser.add_argument("--height", type=float, default=144.0)
     parser.add_argument("--no-filler", dest="filler", action="store_false")
@@ -403,6 +450,10 @@ def main():
     write_def(args.def_path, design, width, height, core, rows, sites)
     if args.verilog:
         write_verilog(args.verilog, design)
+    if args.abstract:
+        write_abstract(args.abstract, width, height)
+    if args.chains:
+        write_chains(args.chains, targets, args.flops_per_chain)
     print(f"make_layout: {len(design.order)} instances, die {width:.2f} x {height:.2f} um, {args.def_path}")
 
 
