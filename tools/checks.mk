@@ -24,7 +24,7 @@ CHECK_MACRO_MODELS := $(foreach macro,$(MACROS),rtl/macros/$(macro).v)
 CHECK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: checks check-placed check-routed check-fourstate check-scan-shift check-latency check-selftest run-layout \
-  run-reset run-shift run-latency
+  run-reset run-shift run-latency views-check
 
 checks: check-placed check-fourstate
 
@@ -109,6 +109,51 @@ check-fourstate:
 	@$(CHECKS_MAKE) run-reset RUN_DIR=$(CHECKS)/fourstate \
 	  RUN_FILES="$(RTL_FILES) $(CHECK_MACRO_MODELS) $(CHECK_GATE_MODEL)"
 
+# Hand-off views read back, after make views: the GDS, the abstract on a scratch design, the scan chain
+# description on the netlist, each mode's constraints at each corner, and each Liberty view against flat
+# timing of the netlist and SPEF with the constraints that the view was made from
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK := $(CHECKS)/views
+VIEWS_CHECK := scripts/check_views.tcl
+TIMING_CHECK := sta -no_splash -exit
+GDS_CHECK := klayout -zz -r scripts/check_views_gds.py
+CHECK_THREADS ?= 4
+VIEWS_CORNERS := slow fast
+VIEWS_MODES := func shift
+
+views-check:
+	@rm -rf $(VIEWS_WORK) && mkdir -p $(VIEWS_WORK)
+	@status=0; \
+	part() { \
+	  log=$(VIEWS_WORK)/$$1.log; shift; \
+	  env CHECK_THREADS=$(CHECK_THREADS) CHECK_WORK=$(VIEWS_WORK) "$$@" > $$log 2>&1 || status=1; \
+	  grep -v -E '^(\[(INFO|WARNING) |Warning [0-9]+:|read |wrote )' $$log; \
+	}; \
+	part files CHECK_VIEWS_PART=files CHECK_VIEWS=$(VIEWS_DIR) $(LAYOUT_CHECK) $(VIEWS_CHECK); \
+	part gds $(GDS_CHECK) -rd gds=$(VIEWS_DIR)/$(DESIGN).gds -rd lef=$(VIEWS_DIR)/$(DESIGN).lef -rd design=$(DESIGN) \
+	  -rd macros="$(MACROS)"; \
+	part abstract CHECK_VIEWS_PART=abstract CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	  $(LAYOUT_CHECK) $(VIEWS_CHECK); \
+	part chains CHECK_VIEWS_PART=chains CHECK_CHAINS=$(VIEWS_DIR)/$(DESIGN)_scan_chains.txt \
+	  CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $(LAYOUT_CHECK) $(VIEWS_CHECK); \
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    part constraints_$${mode}_$$corner CHECK_VIEWS_PART=constraints CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	      CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(TIMING_CHECK) $(VIEWS_CHECK); \
+	  done; \
+	  part flat_$$corner CHECK_VIEWS_PART=flat CHECK_CORNER=$$corner CHECK_SDC=$(VIEWS_DIR)/model/$(DESIGN)_$$corner.sdc \
+	    CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	    CHECK_ARCS=$(VIEWS_WORK)/arcs_$$corner.txt $(TIMING_CHECK) $(VIEWS_CHECK); \
+	  part model_$$corner CHECK_VIEWS_PART=model CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	    CHECK_SDC=$(VIEWS_DIR)/model/$(DESIGN)_$$corner.sdc CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	    CHECK_ARCS=$(VIEWS_WORK)/arcs_$$corner.txt $(TIMING_CHECK) $(VIEWS_CHECK); \
+	done; \
+	passed=$$(cat $(VIEWS_WORK)/*.log | grep -c '^views_[a-z_]*: PASS'); \
+	failed=$$(cat $(VIEWS_WORK)/*.log | grep -c '^views_[a-z_]*: FAIL'); \
+	echo "views-check: $$passed parts passed, $$failed failed"; \
+	test $$status -eq 0 && test $$failed -eq 0
+
 # Self-test: every check passes on a stand-in layout and fails, for the expected reason, on each bad copy
 SELFTEST := $(CHECKS)/selftest
 STANDIN := python3 tests/cases/checks/make_layout.py --targets scripts/targets.tcl \
@@ -131,7 +176,8 @@ SELFTEST_CASES := \
 check-selftest: $(CHECKS)/cells.v
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@$(STANDIN) --def $(SELFTEST)/standin.def
-	@$(STANDIN) --def $(SELFTEST)/small.def --verilog $(SELFTEST)/small.v --flops-per-chain 9 --no-filler
+	@$(STANDIN) --def $(SELFTEST)/small.def --verilog $(SELFTEST)/small.v --abstract $(SELFTEST)/small.lef \
+	  --chains $(SELFTEST)/small_chains.txt --flops-per-chain 9 --no-filler
 	@$(STANDIN) --def $(SELFTEST)/flat.def --flops-per-chain 9 --no-filler --flat-names
 	@STANDIN_DEF=$(SELFTEST)/flat.def STANDIN_SPEF=$(SELFTEST)/flat.spef $(LAYOUT_CHECK) \
 	  tests/cases/checks/standin_parasitics.tcl > $(SELFTEST)/flat_spef.log 2>&1 || (tail -3 $(SELFTEST)/flat_spef.log; exit 1)
@@ -200,5 +246,25 @@ check-selftest: $(CHECKS)/cells.v
 	  tools/prove.sh --sources-only $(SELFTEST)/x_sources/x_new_sources.v; \
 	expect fail x_sources_missing "FAIL (cannot run) no findings" \
 	  tools/prove.sh --sources-only $(SELFTEST)/x_sources/missing.v; \
+	abstract() { env CHECK_VIEWS_PART=abstract CHECK_LEF=$$1 CHECK_NETLIST=$(SELFTEST)/small.v \
+	  CHECK_WORK=$(SELFTEST)/views $(LAYOUT_CHECK) $(VIEWS_CHECK); }; \
+	expect pass views_abstract_good "views_abstract: PASS" abstract $(SELFTEST)/small.lef; \
+	for entry in abstract_pin_side,pin_sides abstract_pin_layer,pin_layers; do \
+	  case=$$(echo $$entry | cut -d, -f1); item=$$(echo $$entry | cut -d, -f2); \
+	  $(BAD) $$case $(SELFTEST)/small.lef $(SELFTEST)/$$case.lef; \
+	  expect fail views_$$case "FAIL ([^)]*) $$item" abstract $(SELFTEST)/$$case.lef; \
+	done; \
+	expect fail views_missing_lef "FAIL (cannot run) cannot read" abstract $(SELFTEST)/missing.lef; \
+	chains() { env CHECK_VIEWS_PART=chains CHECK_CHAINS=$$1 CHECK_NETLIST=$(SELFTEST)/small.v \
+	  $(LAYOUT_CHECK) $(VIEWS_CHECK); }; \
+	expect pass views_chains_good "views_chains: PASS" chains $(SELFTEST)/small_chains.txt; \
+	$(BAD) chains_swapped $(SELFTEST)/small_chains.txt $(SELFTEST)/chains_swapped.txt; \
+	expect fail views_chains_swapped "FAIL ([^)]*) chain_5" chains $(SELFTEST)/chains_swapped.txt; \
+	model() { env CHECK_VIEWS_PART=model CHECK_CORNER=slow CHECK_LIBERTY=$$1 CHECK_SDC=tests/cases/checks/views_block.sdc \
+	  CHECK_NETLIST=tests/cases/checks/views_block.v CHECK_ARCS=tests/cases/checks/views_block_arcs.txt \
+	  CHECK_WORK=$(SELFTEST)/views $(TIMING_CHECK) $(VIEWS_CHECK); }; \
+	expect pass views_model_good "views_model_slow: PASS" model tests/cases/checks/views_block.lib; \
+	$(BAD) liberty_short_setup tests/cases/checks/views_block.lib $(SELFTEST)/short_setup.lib; \
+	expect fail views_liberty_short_setup "FAIL ([^)]*) tolerance: 1 arcs" model $(SELFTEST)/short_setup.lib; \
 	echo "check-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
