@@ -35,8 +35,9 @@ south  M5     40    163.692 to 167.436  ``scan_out[39:0]``
 The pin tracks start 0.012 um from the block's origin with a pitch of 0.048 um, as the platform's do, so with the same
 tracks at the chip, an origin on a multiple of 0.048 um in both axes puts every pin on a chip track.
 
-The block routes its signals on M2 to M7 and its supply mesh on M8 and M9. Its LEF abstract obstructs M1 to M9 over
-the whole outline, so chip wiring may cross the block only above M9, and the chip's grid meets the block through V9.
+The block routes its signals on M2 to M7 and its supply mesh on M8 and M9. Its LEF abstract obstructs M1 to M7 over
+the whole outline and, on M8 and M9, only the supply straps, so chip wiring may cross the block on M8 and M9 between
+the straps and above M9. The chip's grid meets the block's M9 straps through V9.
 
 Supplies
 --------
@@ -189,11 +190,39 @@ block.
 Views
 -----
 
-``make views`` rebuilds the hand-off views of the routed block into ``build/sedge_rad/views/`` from the committed
-sources: the merged GDS, the LEF abstract, Liberty timing views for the slow and fast corners, the routed netlist,
-SPEF from the flow's extraction, the SDC of each mode and the scan chain description. Each Liberty view is written in
-a session with only its corner loaded, so the fast view keeps its own clock-to-output times, and with no driver on the
-ports, so the chip's drivers are not counted twice.
+``make views`` builds the hand-off views from the routed database into ``build/sedge_rad/views/``, and ``make
+views-check`` reads each one back. The record of that read-back in ``runs/`` gives its figures and the differences that
+a view cannot model.
+
+===============================  ==================================================================================
+file                             contents
+===============================  ==================================================================================
+``sedge_rad.gds``                merged layout with fill; the memories are empty cells, since the kit has no layout
+                                 for them
+``sedge_rad.lef``                abstract: signal pins, M1 to M7 blocked over the whole block, the M8 supply straps
+                                 as obstructions, ``VDD`` and ``VSS`` pins on the M9 straps
+``sedge_rad_slow.lib``           timing view at SS, 0.63 V, 100 C
+``sedge_rad_fast.lib``           timing view at FF
+``sedge_rad.v``                  routed netlist, without fill, decap and tap cells
+``sedge_rad.spef``               parasitics of the routed block, for both corners (the kit has one set of rules)
+``sedge_rad_MODE_CORNER.sdc``    constraints of ``func`` and ``shift`` at ``slow`` and ``fast``, as sign-off times them
+``sedge_rad_scan_chains.txt``    each chain's clock, length, ports, flop order and inversions
+===============================  ==================================================================================
+
+The timing views are written one corner a session, from the ``func`` constraints with ``scan_en`` free, so that the
+scan ports keep their arcs, and without the port drivers, which belong to the chip. Their setup and hold checks
+already hold the block's 5% derates, while their clock-to-output delays are nominal: the chip's own 5% derate on the
+view's delays brings them to the block's flat timing. The view cannot carry a ``set_max_delay -ignore_clock_latency``
+bound. ``rst_fabric_n`` into the core's reset synchronizer and ``scan_en`` into the other clock's flops stand in it as
+plain setup checks, and ``rst_core_n``'s recovery check as a setup check, so the chip should give those paths the
+block's own exceptions.
+
+Each SDC file is the block's source constraints as sign-off reads them for that mode, written out with the port
+budgets resolved. Port delays count from one register's clock pin, the one nearest the mean clock arrival at that
+corner, so the slow and fast files name different pins.
+
+In the scan chain file, position 1 is nearest ``scan_in``. A flop marked as inverted holds the complement of the bit
+that entered ``scan_in``, and a chain marked as inverting gives that complement at ``scan_out``.
 
 Estimates
 ---------

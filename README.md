@@ -56,7 +56,8 @@ a reason from a report, a review or a failing test.
 | `make` | synthesis and the layout flow through placement, with a picture |
 | `make final` | the flow through routing, fill and the merged GDS |
 | `make signoff` | the whole flow from a clean checkout and the whole sign-off run, with the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the scan chains |
+| `make views-check` | reads each view back: the abstract's pins, the chains on the netlist, each mode's SDC, each Liberty view against flat timing |
 | `make clock-figures` | clock insertion delay and skew of the routed block at both corners, on sign-off's parasitics (after `make signoff`) |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from committed files.
