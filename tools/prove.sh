@@ -3,17 +3,18 @@
 # The account of the reference's x alone: prove.sh --sources-only REFERENCE
 set -eu
 
-# Where the reference holds x. Each place is out of reach from reset, and a bench assertion is to hold it there.
+# Where the reference holds x. Each place is out of reach from reset, and the in_range assertion of the checker
+# named here, which tb/srad_index_checks.sv binds into the module, holds it there in every run of the checked bench.
 #
 #   Place                       The x                                                       Bench assertion
-#   rtl/srad_cordic.sv:29       ANGLE[iteration] past entry 13 of 14. Iteration is 14       pending
+#   rtl/srad_cordic.sv:29       ANGLE[iteration] past entry 13 of 14. Iteration is 14       angle_index_check
 #                               after the last step, where busy is low and z holds.
-#   rtl/srad_gold.sv:146        dmrs_mask[counter] past bit 13 (and the same read at        pending
+#   rtl/srad_gold.sv:146        dmrs_mask[counter] past bit 13 (and the same read at        mask_index_check
 #                               line 164). The walk runs the counter from 0 to 13.
-#   rtl/srad_comb_queue.sv:71   entry[read_pointer] past entry 19 of 20. Both pointers      pending
+#   rtl/srad_comb_queue.sv:71   entry[read_pointer] past entry 19 of 20. Both pointers      head_index_check
 #                               wrap at 19.
-#   rtl/srad_corr.sv:150        unique case on state, whose codes 5 to 7 name no state.    pending
-#   rtl/srad_peak.sv:522        unique case on state, whose codes 6 and 7 name no state.   pending
+#   rtl/srad_corr.sv:150        unique case on state, whose codes 5 to 7 name no state.    state_case_check
+#   rtl/srad_peak.sv:522        unique case on state, whose codes 6 and 7 name no state.   state_case_check
 #
 # The reference holds 23 x constants: one at each place above and 18 defaults of one-hot selects that it
 # builds for case and if chains, where no arm is taken. Its findings give those no place.
