@@ -24,6 +24,14 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# The bench again, with checkers bound into the design: the unit clock gates' windows and the array indexes
+# that the equivalence reference reads as x. Binds reach inside the design, which the bench proper must not,
+# and the netlists are flat, so these checks run here, in every run of the bench, by coverage and mutants.
+[[extra_bench]]
+top = "sedge_rad_tb"
+files = ["tb/srad_gate_checks.sv", "tb/srad_index_checks.sv", "tb/sedge_rad_tb.sv"]
+plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=outcomes", "+test=ready", "+test=windows", "+test=ncs13", "+test=framing", "+test=slow_payload", "+test=core_reset", "+test=fabric_reset", "+test=ahb", "+test=stress +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
