@@ -5,9 +5,9 @@ Integration notes
 block of 263.52 x 166.32 um, long side east-west. Samples from the front-end FFT enter on the west edge, symbols and
 reports leave on the east edge towards the PUSCH decoder and the control processor's queue, the AHB-Lite port is on
 the north edge, and the scan ports, ``clk_core`` and ``rst_core_n`` are on the south edge. This page gives what the
-chip needs to place, connect, time, power and test the block. Every figure names its run. r10 is the whole sign-off
-build in ``runs/`` that the layout, sign-off and power figures come from, and the clock figures come from the
-clock-figure run on r10's layout (``make clock-figures``).
+chip needs to place, connect, time, power and test the block. Every figure names its run in ``runs/``. r12 is the whole sign-off
+build that the layout, sign-off and power figures come from, and r13 read back its views and measured its clocks
+(``make views-check``, ``make clock-figures``).
 
 Placement and pins
 ------------------
@@ -16,7 +16,7 @@ The pin edges follow the data flow, so the block is placed unrotated (R0). Its s
 on the east and west edges and on M5 on the north and south edges, each 0.024 um wide and 0.084 um deep, with 0.096 um
 between neighbouring pins. The bits of a bus run in ascending order, south to north on the west and east edges and
 west to east on the north and south edges. Offsets in the table are pin centres, measured along the edge from the
-south-west corner of the die, as read from the routed DEF of r10.
+south-west corner of the die, as read from the routed DEF of r12.
 
 =====  =====  ====  ==================  =============================================================
 edge   layer  pins  offset (um)         ports, in order along the edge
@@ -56,7 +56,7 @@ specification allows 3% static drop per rail (21 mV at 0.7 V), and the chip's dr
 which leaves the chip this share:
 
 =====  ===================  ==================
-rail   block (r10)          left for the chip
+rail   block (r12)          left for the chip
 =====  ===================  ==================
 VSS    1.42% (9.9 mV)       1.58% (11.1 mV)
 VDD    0.79% (5.5 mV)       2.21% (15.5 mV)
@@ -74,13 +74,13 @@ activity from a simulation without cell delays, so glitch power is left out).
 ==============================================================  ========  ======================================
 part                                                            power     source
 ==============================================================  ========  ======================================
-standard cells, dynamic                                         11.78 mW  r10 sign-off (3.41 mW of it in the
+standard cells, dynamic                                         11.78 mW  r12 sign-off (3.41 mW of it in the
                                                                           clock network)
-standard cells, leakage                                         0.19 mW   r10 sign-off
+standard cells, leakage                                         0.19 mW   r12 sign-off
 memories at the specification's 1.2 mW per 256x128 macro (6)    9.20 mW   the specification
 and 0.5 mW per 128x64 macro (4)
 block, at the specification's memory figures                    21.2 mW   sum of the above
-sign-off's figure                                               54.5 mW   r10 sign-off
+sign-off's figure                                               54.5 mW   r12 sign-off
 ==============================================================  ========  ======================================
 
 Sign-off's 54.5 mW counts each memory at its typical-only Liberty power (33.3 mW for the ten, 1.29 mW of it leakage)
@@ -96,7 +96,7 @@ branches of the ``clk_core`` tree, as are the clock gates that synthesis added. 
 leaves of the register tree, each behind a buffer of its own (the Sedge-RAD specification, section Clock trees).
 
 The table gives the arrival at the sinks from the clock pin in ps, midway between early and late, at the slow corner
-(SS libraries) and the fast corner (FF libraries), each timed in a session of its own on r10's routed layout with
+(SS libraries) and the fast corner (FF libraries), each timed in a session of its own on r12's routed layout with
 sign-off's parasitics. Skew is the largest less the least arrival at the registers of a clock.
 
 =====================================  ======  =======================  =======================
@@ -115,11 +115,11 @@ behind no unit gate                    3,542   239.9, 259.3, 270.3      155.5, 1
 ``clk_fabric`` skew at the registers   --      30.5                     20.1
 =====================================  ======  =======================  =======================
 
-These figures are the clock-figure run on r10's layout, ``make clock-figures`` with three threads, about three minutes
+These figures are the clock-figure part of r13, ``make clock-figures`` with three threads, about three minutes
 a corner. It reads ``build/sedge_rad/6_final.def`` and sign-off's ``SS.spef`` and ``FF.spef`` from
 ``build/signoff/sedge_rad/parasitics/``, and writes ``build/sedge_rad/clocks/clock_figures.txt``.
 
-The means and the skew equal sign-off's figures for r10. Sign-off's clock skew of 41 ps is the largest register spread
+The means and the skew equal sign-off's figures for r12. Sign-off's clock skew of 41 ps is the largest register spread
 over both clocks, both modes and all corners, which is ``clk_core`` at the slow corner (40.5 ps here). Like this run,
 it leaves out the memory clock pins and the clock gates. Counted with the memory pins, the ``clk_core`` spread at the
 slow corner would be 77.2 ps, because the memory pins arrive about 50 ps after the register mean. That lateness stays
@@ -137,7 +137,7 @@ block's registers equal to the arrival at the registers across each interface. I
 pin 252.6 ps earlier than to the neighbours' registers at the slow corner and 165.5 ps earlier at the fast corner, and
 ``clk_fabric`` 110.9 ps and 68.3 ps earlier. Where the chip's tree cannot track the block's between corners, the
 difference comes out of the budgets, so it should be balanced at both corners. The port registers lie within 19 ps of
-the mean (r10), and the spread of the other registers does not reach the ports. The Liberty views carry the block's
+the mean (r12), and the spread of the other registers does not reach the ports. The Liberty views carry the block's
 insertion delay in their arcs, so the chip's timing sees the result directly.
 
 Timing budgets
@@ -174,7 +174,7 @@ reset, are given in the Sedge-RAD interface, section Resets.
 Test
 ----
 
-The block has full scan with 40 chains of SDFH flops (r10): chains 0 to 37 hold 376 ``clk_core`` flops each and chains
+The block has full scan with 40 chains of SDFH flops (r12): chains 0 to 37 hold 376 ``clk_core`` flops each and chains
 38 and 39 hold 207 ``clk_fabric`` flops each, so a chain never mixes clocks. ``scan_in[n]`` and ``scan_out[n]`` belong
 to chain ``n``. Both clocks shift at 100 MHz from the tester with ``scan_en`` at 1, and capture is timed by the
 functional constraints. ``scan_en`` is also the test enable of every clock gate, so every gate is open during shift.
@@ -234,4 +234,4 @@ The following figures rest on incomplete models or samples and are estimates:
 * The memories' power, and with it the block's power and IR drop, taken from those views plus the specification's
   figures.
 * The standard cells' power, whose activity comes from a simulation without cell delays.
-* The DRC result of r10, since the kit's deck samples 92 of the die's 459 windows in each run.
+* The DRC result of r12, since the kit's deck samples 92 of the die's 459 windows in each run.

@@ -8,7 +8,8 @@ such edge still had free tracks); DRC counts the router's markers, and the
 kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,550 um2). Runs
 r05 to r09 were made in build folders of their own on the same RTL as r04 (commit 99787a2); r10 on a clean clone
 with the RTL frozen at 1488cb4, by ``make signoff``, which also wrote ``signoff.csv`` (sign-off's record of the main
-figures, written by ``signoff run --record``).
+figures, written by ``signoff run --record``). r12 and r14 were made the same way on commit 1120f5e and built r10's
+layout byte for byte; they changed the sign-off configuration, the bench's checkers and the limits, not the design.
 
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 run    change                stage       WNS ps    TNS ps   hold ps   overflow  DRC                          cell um2
@@ -32,10 +33,19 @@ r09    M2 rails, M2 to M7    sign-off    --        --       --        --        
 r10    RTL 1488cb4, clean    final       +15.9     0        +12.8     5         router 0                     13,580
 r10    RTL 1488cb4, clean    sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
 r11    stale rows removed    sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
+r12    die-area goal, bound  final       +15.9     0        +12.8     5         router 0                     13,580
+       checkers, clean
+r12    die-area goal, bound  sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
+       checkers, clean
+r13    views read back       views       +16.0     0        +10.1     --        --                           13,580
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
 figures above, all on edges with free tracks, and detailed routing left no router marker.
 
-``layout.png`` is the placed layout of r05 from ``make picture`` (``flow/lib/picture.tcl``), scaled to 900 pixels
-wide.
+r12 moved no timing or layout figure. Its before-and-after figures are the die-area goal (43,829 um2, now a locked
+goal, met exactly), the mutants (27 of 30 and 19 of 20 before, 29 of 30 and 20 of 20 with the bound checkers of the
+extra bench) and the open items (one row, placed cells, before; none after). r13's timing is OpenSTA's on the views'
+netlist, SPEF and constraints (func, slow setup and fast hold), which the record compares with sign-off's.
+
+``layout.png`` is the routed layout of r12 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

@@ -1,24 +1,83 @@
-Worst paths of r10, and the flow's timing against sign-off's (draft)
-======================================================================
+r12: whole sign-off of the closure build
+=======================================
 
-This section takes the routed database of r10 (the one r11 signed off) and looks at its worst paths and
-at why the flow's final report and sign-off disagree. The figures come from sessions we ran on r10's
-database, parasitics and constraints, except the flow's final report (``reports/6_final.timing.txt``)
-and the TT figures of sign-off's ``report.json``, which we read. None of the runs changed the layout.
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 1120f5e (RTL frozen at 1488cb4), with the
+locked files beside it, and took 53 minutes (3,161 s): six minutes of flow, the own checks, the cell count by class
+and the whole sign-off run. The limits now hold the outline as a goal (``die_area_um2`` at most 43,829), the bench's
+checkers bound into the design run as sign-off's extra bench, and ``signoff/pending`` is empty.
 
-We first reran sign-off's own timing script of each mode and corner, copied from r10's sign-off folder
-into a folder of ours, and added the path table of ``scripts/path_breakdown.tcl`` at its end. For all
-four sessions (func and shift, SS and FF) the rerun wrote ``setup.rpt``, ``hold.rpt`` and
-``effective.sdc`` byte for byte equal to sign-off's, so its worst slacks (+24.22 ps setup at SS,
-+9.40 ps hold at FF) are sign-off's. ``scripts/path_breakdown.tcl`` on its own, with the stock Liberty
-views and the DEF, gave the same five paths with the same figures at SS and FF.
+The layout is r10's. Synthesis, the placed netlist, the routed DEF and the routed netlist came out byte for byte equal
+to r10's, and so did sign-off's timing reports of each mode and corner. Its parasitics differ only in their date.
+Every figure that the layout sets is therefore r10's, and the analysis of the worst paths below, which was made on
+r10's database, holds for r12 unchanged.
+
+.. code-block:: none
+
+    check_fanout: PASS      combiner_fanout  2916 registers, largest fanout 25, limit 32
+    check_vt: PASS          slvt_share  10692 of 88839 standard cells (12.0%), limit 35%
+    scan_shift: PASS
+    combiner_latency: PASS 1248 symbols, each taken 15 cycles after its grid memory read
+    fourstate_reset: PASS
+    cell_classes: PASS      88,839 placed cells in 16 classes
+    PASS  mutants      2 of 2 items passed, 2063 s
+            note: survivor 19 (all): rtl/srad_butterfly.sv:23: 'half > 18'sd32767' stuck at 0, ...
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=43829 core_area_um2=41990 cell_area_um2=13580 power_mw=54.512 setup_slack_ns=0.024219
+             hold_slack_ns=0.0094 ...
+    SIGNOFF PASS sedge_rad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record wrote the same 15 figures that ``runs/signoff.csv`` already held, so the committed file is unchanged.
+The checks that were not applicable give their reasons: no ECO and so no frozen table, no antenna rules in the kit,
+no committed view to compare, no hardened sub-block and no listed fault.
+
+=========================  ========================  ========================
+figure                     r11                       r12
+=========================  ========================  ========================
+die area, goal 43,829 um2  43,829 (no goal)          43,829, goal met
+mutants, all               27 of 30                  29 of 30 (27 by the bench
+                                                     proper)
+mutants, control           19 of 20                  20 of 20 (19 by the bench
+                                                     proper)
+pending rows               1 (placed cells)          none
+own checks                 5                         6 (cells by class added)
+=========================  ========================  ========================
+
+Every other figure is r11's:
+
+=====  ======  ===========  ===========
+mode   corner  setup ps     hold ps
+=====  ======  ===========  ===========
+func   SS      +24.2        +31.2
+func   TT      +169.5       +17.5
+func   FF      +208.0       +9.4
+shift  SS      +773.7       +31.2
+shift  TT      +853.7       +17.5
+shift  FF      +898.1       +9.4
+=====  ======  ===========  ===========
+
+Clock skew 41 ps, clock slew 29 ps, port skew 19 ps. IR drop 1.42% (9.9 mV), power 54.5 mW (42.5 mW of it in the
+memories, 1.48 mW leakage), 0 DRC markers beyond a stock block's (35,093 in the classes that stock blocks also break,
+in the deck's 92 sampled windows), router violations 0, LVS passes. Coverage 100% of lines and 98.9% of branches.
+88,839 placed cells (73,159 after synthesis), broken down by class in the specification, section Planned size.
+
+Worst paths
+-----------
+
+Sign-off's timing reports of r10 hold the worst slacks but not where each path's delay goes, so we reran sign-off's
+own timing script of each mode and corner on r10's database, copied into a folder of ours, with the path table of
+``scripts/path_breakdown.tcl`` added at its end. For all four sessions (func and shift, SS and FF) the rerun wrote
+``setup.rpt``, ``hold.rpt`` and ``effective.sdc`` byte for byte equal to sign-off's, so its worst slacks (+24.22 ps
+setup at SS, +9.40 ps hold at FF) are sign-off's. ``scripts/path_breakdown.tcl`` on its own, with the stock Liberty
+views and the DEF, gave the same five paths with the same figures at SS and FF. The flow's final report
+(``reports/6_final.timing.txt``) and the TT figures of sign-off's ``report.json`` were read, not rerun.
 
 In the tables, launch and capture are the clock arrivals at the two registers (for a port, the arrival
 at the register that its budget counts from), skew is capture minus launch, and cells and wires split
 the data path at each cell's input pin. Times are in ps.
 
 Setup, mode func, SS
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ==  ====================================================  ======  ======  =====  ===========  =====  =======  =====  ====
 #   startpoint to endpoint                                slack   launch  clk-Q  cells (n)    wires  capture  skew   CRPR
@@ -39,7 +98,7 @@ and 2 are the same logic (bit 16 of ``high_low``) for antennas 0 and 3. The next
 ``rr_high[22]`` of path 3's bus (+29.23 ps) and ``u_power_high.high_low[3][16]`` (+29.57 ps).
 
 Hold, mode func, FF
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ==  =================================================  ======  ======  =====  ==========  =====  =======  =====
 #   startpoint to endpoint                             slack   launch  input  cells (n)   wires  capture  skew
@@ -59,7 +118,7 @@ that reference, and that skew is what the buffers must cover. The fourth is a sc
 first flop of its chain, behind its port buffer and one hold buffer.
 
 Shift mode
-----------
+~~~~~~~~~~
 
 The worst shift-mode path is the configuration crossing ``u_regs.snapshot[13]`` (fabric_clk) to
 ``u_regs.u_cfg_rx.cfg[13]`` (core_clk), +773.66 ps at SS. It is held to the interface constraints'
@@ -233,7 +292,7 @@ Figures not checked
 Commands
 ~~~~~~~~
 
-``R10`` is r10's build folder. The copies of sign-off's script and the session scripts of runs C to
+``R10`` is r10's build folder, whose layout and sign-off reports r12 repeats. The copies of sign-off's script and the session scripts of runs C to
 E are one-off and not kept. Each OpenROAD session took 4 to 6 minutes on one thread and 1.8 to 2.5 GB,
 each router session about a minute.
 

@@ -1,19 +1,18 @@
-Hand-off views of release 1.0 and their read-back
-=================================================
+r13: hand-off views of release 1.0, their read-back, and the clock figures
+==========================================================================
 
-The views were built from the routed database of r10 (RTL 1488cb4), the layout that r11 signed off. Its build folder
-was copied whole into a fresh one, and make found every stage up to date: each stage's hash of its inputs, worked out
-again from the checkout, equalled the stored one, and ``make final`` ran nothing. (``make -n views`` lists every stage
-all the same, since the stamp rules run on every call and a dry run cannot see that they rewrite nothing.) ``make views VIEW_THREADS=4`` then
-took 102 s in seven sessions of the place-and-route tool (one for the layout views, one for each corner's Liberty view,
-one for each mode at each corner). ``make views-check`` read every view back, and all 12 of its parts passed, in 566 s
-and again, with the final scripts, in 662 s, with the same figures.
+The views were built from the routed database of r12 in its own build folder, after ``make signoff`` had built and
+signed off that layout (the same bytes as r10's, which r11 signed off). ``make views views-check VIEW_THREADS=4`` took
+803 s: seven sessions of the place-and-route tool wrote the views (one for the layout views, one for each corner's
+Liberty view, one for each mode at each corner), and the read-back passed all 12 of its parts. The same commands on
+r10's build, while the scripts were written, gave the same figures. ``make clock-figures`` then measured the clocks on
+r12's database with sign-off's parasitics of r12.
 
 =============================  =====================================================  ===================================
 view                           holds                                                  read back by
 =============================  =====================================================  ===================================
 ``sedge_rad.gds``              the merged, filled layout, the same bytes that         KLayout, ``check_views_gds.py``
-                               sign-off's DRC and LVS read in r11
+                               sign-off's DRC and LVS read in r12
 ``sedge_rad.lef``              420 signal pins, obstructions, supply pins             OpenROAD, on a scratch design
 ``sedge_rad_slow.lib``,        one cell: 806 port arcs at each corner, clock tree     OpenSTA, on a scratch design,
 ``sedge_rad_fast.lib``         paths, pulse widths, minimum period                    against flat timing
@@ -59,7 +58,7 @@ Constraints
 -----------
 
 Each SDC file is the mode's source constraints read as sign-off reads them, with the port budgets resolved against the
-routed clock tree. Against the constraints that sign-off wrote out in r11 (``timing/MODE/CORNER/effective.sdc``), all
+routed clock tree. Against the constraints that sign-off wrote out in r12 (``timing/MODE/CORNER/effective.sdc``), all
 1,281 lines of ``func`` and 1,276 of ``shift`` are the same at both corners, but for the register whose clock pin the
 core ports count from. The flow picks ``u_corr.lane_datapath[0].u_cmul.ir_low[24]`` at SS and ``ir_low[22]`` at FF,
 where sign-off picked ``u_corr.peak_high[62]`` and ``u_grid.bank_wdata[394]``. The clock reaches the two registers
@@ -68,7 +67,7 @@ of a corner within 0.6 ps of each other at SS and 0.4 ps at FF, midway between e
 Read on the netlist view with the SPEF, every file matched every name, and every driver with loads had parasitics:
 
 =====  ======  ========  ========  ====================================
-mode   corner  setup ps  hold ps   sign-off r11, same mode and corner
+mode   corner  setup ps  hold ps   sign-off r12, same mode and corner
 =====  ======  ========  ========  ====================================
 func   slow    +16.0     +31.8     setup +24.2, hold +31.2
 func   fast    +208.6    +10.1     setup +208.0, hold +9.4
@@ -137,8 +136,8 @@ Netlist and GDS
 ---------------
 
 The netlist view holds the same 88,849 instances, with the same masters and the same connection on every pin, and the
-same four ``assign`` statements, as the netlist that sign-off wrote from ``6_final.def`` in r11; only the order of
-the wire declarations differs. Sign-off's gate simulation of that netlist passed every test in r11 (report.json,
+same four ``assign`` statements, as the netlist that sign-off wrote from ``6_final.def`` in r12; only the order of
+the wire declarations differs. Sign-off's gate simulation of that netlist passed every test in r12 (report.json,
 check ``gatesim``):
 
 .. code-block:: none
@@ -152,10 +151,35 @@ KLayout reads one top cell, ``sedge_rad``, of exactly the abstract's 263.52 x 16
 52,318 filler and 78,854 decap cells and 6,046 taps. The ten memories are empty cells, since the kit gives them as
 abstracts only; the chip's GDS gets no memory layout from the block.
 
+Clock figures
+-------------
+
+``make clock-figures`` timed r12's database at each corner in an OpenROAD session of its own, with sign-off's SPEF
+of r12 and the functional constraints, in 415 s on three threads. Arrivals are midway between early and late, in ps
+from the clock pin:
+
+.. code-block:: none
+
+    slow corner                     count    least     mean  largest   spread
+    core_clk registers              14290    230.1    252.6    270.6     40.5
+    core_clk memory clock pins         14    295.9    302.0    307.3     11.5
+    fabric_clk registers              414     95.8    110.9    126.3     30.5
+    fast corner
+    core_clk registers              14290    150.5    165.5    180.0     29.5
+    core_clk memory clock pins         14    188.8    192.5    195.6      6.8
+    fabric_clk registers              414     58.0     68.3     78.1     20.1
+    clock_figures: done, slow corner, core_clk mean 252.6 ps, skew 40.5 ps; fabric_clk mean 110.9 ps, skew 30.5 ps
+    clock_figures: done, fast corner, core_clk mean 165.5 ps, skew 29.5 ps; fabric_clk mean 68.3 ps, skew 20.1 ps
+
+The register means equal sign-off's clock arrivals of r12 (252.6 and 110.9 ps at SS, 165.5 and 68.3 ps at FF), and
+the largest register spread, ``core_clk`` at SS, equals its clock skew of 41 ps. The memory clock pins, which
+sign-off's skew leaves out, arrive about 50 ps after the register mean. The integration notes give the split by unit
+clock gate and what the chip's tree must balance.
+
 Self-test
 ---------
 
-``make check-selftest`` gained eight cases, and passed all 36 of its cases: the stand-in abstract passes, and
+``make check-selftest`` gained eight cases, and passed all 46 of its cases on the commit of r12: the stand-in abstract passes, and
 fails with a pin moved to the wrong edge, a pin on the wrong layer and a missing file; the stand-in chain description
 passes, and fails with two flops swapped; a small Liberty view passes against its flat arcs, and fails when its setup
 is 10 ps short.
