@@ -8,8 +8,8 @@ such edge still had free tracks); DRC counts the router's markers, and the
 kit deck's rule classes where sign-off ran it. Cell area is the placed standard cells' (macros add 9,550 um2). Runs
 r05 to r09 were made in build folders of their own on the same RTL as r04 (commit 99787a2); r10 on a clean clone
 with the RTL frozen at 1488cb4, by ``make signoff``, which also wrote ``signoff.csv`` (sign-off's record of the main
-figures, written by ``signoff run --record``). r12 and r14 were made the same way on commit 1120f5e and built r10's
-layout byte for byte; they changed the sign-off configuration, the bench's checkers and the limits, not the design.
+figures, written by ``signoff run --record``). r12 was made the same way on commit 1120f5e and built r10's layout
+byte for byte, and r14 is the release run on r12's build; they changed the sign-off configuration, the bench's checkers and the limits, not the design.
 
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 run    change                stage       WNS ps    TNS ps   hold ps   overflow  DRC                          cell um2
@@ -38,6 +38,7 @@ r12    die-area goal, bound  final       +15.9     0        +12.8     5         
 r12    die-area goal, bound  sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
        checkers, clean
 r13    views read back       views       +16.0     0        +10.1     --        --                           13,580
+r14    release bars          sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
