@@ -96,7 +96,7 @@ core reset meets the end of a fabric reset, for a failing bench run (design revi
 | `make cell-classes` | the routed block's placed cells by class and unit |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from committed files. To
-rebuild and sign off, run `make signoff` in a clean checkout with `../shared/lock` beside it for the lock check.
+rebuild and sign off, run `make signoff` in a clean checkout.
 
 Tools the project needs: the sign-off command `signoff` (only its SIGNOFF PASS is sign-off), Verilator, Yosys,
 OpenROAD, OpenSTA, KLayout, Python 3 with NumPy and pytest, and the synthesis, place-and-route, simulation and
