@@ -20,9 +20,14 @@ proc flow_load {stage} {
   read_db $results/$stage.odb
 }
 
-# Constraints of the main mode, with a check that each name in them matches something
-proc flow_read_constraints {} {
+# Constraints of the main mode, with a check that each name in them matches something. Once the tree is
+# built, the port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# as they are read. Sign-off picks it with parasitics loaded, so a stage after the tree gives its parasitics
+# (placement, global_routing or extracted) to be in place before the constraints, and again after them.
+proc flow_read_constraints {{parasitics ""}} {
   global block_dir platform_dir
+  source $platform_dir/setRC.tcl
+  flow_parasitics $parasitics
   sta::redirect_string_begin
   set failed [catch {read_sdc $::env(FLOW_SDC)} message]
   set text [sta::redirect_string_end]
@@ -32,8 +37,19 @@ proc flow_read_constraints {} {
   if {[llength $unmatched]} {
     error "constraints: [llength $unmatched] names match nothing: [join $unmatched {; }]"
   }
-  source $platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  flow_parasitics $parasitics
+}
+
+proc flow_parasitics {kind} {
+  global platform_dir
+  switch $kind {
+    "" {}
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    extracted { extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules }
+    default { error "flow_parasitics: unknown kind $kind" }
+  }
 }
 
 proc flow_save {stage} {
@@ -80,8 +96,19 @@ proc flow_remove_idle_ties {} {
   }
 }
 
-proc flow_hook {name} {
-  if {[info procs ::hook_$name] ne ""} { ::hook_$name }
+# A hook of the place-and-route tool, where it gives one (tools/pnr_hooks.tcl)
+proc flow_hook {name args} {
+  if {[info procs ::hook_$name] ne ""} { return [::hook_$name {*}$args] }
+  return ""
+}
+
+proc flow_has_hook {name} {
+  expr {[info procs ::hook_$name] ne ""}
+}
+
+# Hold repair to the margin, with the tool's own options where it has some
+proc flow_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin {*}[flow_hook hold_options]
 }
 
 # Timing of the main mode, into the stage's report and the log

@@ -7,9 +7,8 @@ source $block_dir/route.tcl
 flow_setup
 flow_load 6_final
 set ::clock_tree_built 1
-flow_read_constraints
+flow_read_constraints extracted
 flow_hook after_constraints
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 remove_fillers

@@ -4,15 +4,14 @@ source flow/lib/checks.tcl
 source $block_dir/route.tcl
 flow_setup
 flow_load 5_route
-set ::clock_tree_built 1
-flow_read_constraints
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_macros
 check_supplies
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+flow_read_constraints extracted
 flow_report_timing 6_final
 flow_save 6_final
 write_verilog $results/6_final.v
