@@ -17,7 +17,10 @@ flow_hook after_constraints
 check_constraints
 
 # Timing-driven placement from the first placement's places
-global_placement -timing_driven -incremental -density $place_density
+# The placer's own repair passes buffer to limits of their own, tighter than the constraints', and left
+# 4,632 buffers in release 1.0. They are taken back here, so that repair_design below buffers to the
+# constraints' slew and fanout limits and setup repair to the clock.
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
 # Port buffers
 # Case analysis keeps scan_mode out of buffer_ports, so it gets its buffer by hand where it drives logic.
