@@ -27,7 +27,7 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
   set_wire_rc -clock -layer $clock_wire_layer
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-  # Memory clock pins onto the nearest leaf of their own tree
+  # Memory clock pins onto branches of their own
   proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -49,34 +49,82 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     }
     return $leaves
   }
-  # Each memory pin takes a leaf of its own: two 25 fF pins on one leaf slowed its edges past the
-  # clock slew limit at the typical corner.
-  set taken {}
+  # A memory input needs 50 ps of hold. A memory clocked on a leaf, behind a buffer of its own, came about 27 ps
+  # after the registers at the fast corner, so every memory input took four or five hold buffers (5,058 in
+  # release 1.0). Each memory clock pin is hung instead on a branch of its own from the root net of its tree
+  # (the root buffer's output, or the unit clock gate's): its own buffer beside the memory, and ahead of it
+  # as many more buffers as bring the pin to memory_clock_lead before the registers' mean arrival. A load on
+  # the root net delays every register of that tree alike, so the skew between registers does not change.
+  # Clocked earlier still, the memory's read data (196 ps after its clock at the fast corner) would fail hold
+  # into the registers that capture it. A register to memory path has some 480 ps of setup slack to give.
+  estimate_parasitics -placement
+  proc pin_arrival {iterm} {
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} { error "cts: no timing pin for [[$iterm getInst] getName]" }
+    get_property $pin arrival_max_rise
+  }
+  proc parent_net {net} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "NULL" }
+      return [[$inst getFirstInput] getNet]
+    }
+    return "NULL"
+  }
+  set mean_arrival {}
+  foreach entry $detached {
+    set net_name [lindex $entry 1]
+    if {[dict exists $mean_arrival $net_name]} continue
+    set total 0.0
+    set count 0
+    foreach leaf [leaf_nets [$block findNet $net_name]] {
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set total [expr {$total + [pin_arrival $iterm]}]
+          incr count
+        }
+      }
+    }
+    dict set mean_arrival $net_name [expr {$total / $count}]
+  }
+
+  proc memory_clock_insert {pins place label} {
+    set inst [insert_buffer -buffer_cell $::memory_clock_buffer -load_pins $pins -location $place \
+      -buffer_name ${label}_clock_buffer -net_name ${label}_clock]
+    if {[catch {$inst getName}]} { set inst [[ord::get_db_block] findInst $inst] }
+    return $inst
+  }
+
   foreach entry $detached {
     lassign $entry iterm net_name
     set leaves [leaf_nets [$block findNet $net_name]]
     if {![llength $leaves]} { error "cts: no register leaf on $net_name for [[$iterm getInst] getName]" }
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach leaf $leaves {
-      if {[lsearch -exact $taken [$leaf getName]] >= 0} continue
-      foreach driver [$leaf getITerms] {
-        if {![$driver isOutputSignal]} continue
-        lassign [$driver getAvgXY] found dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
-      }
+    set tap [lindex $leaves 0]
+    while {1} {
+      set parent [parent_net $tap]
+      if {$parent eq "NULL" || [llength [$parent getBTerms]]} break
+      set tap $parent
     }
-    if {$best eq ""} { error "cts: no free register leaf on $net_name for [[$iterm getInst] getName]" }
-    $iterm connect [lindex $best 1]
-    lappend taken [[lindex $best 1] getName]
+    $iterm connect $tap
 
-    # A buffer of its own keeps the memory pin's load off the leaf; a bare pin on a leaf still slowed
-    # that leaf's register clocks to 77 ps at the typical corner.
+    # The memory's own buffer stands beside its clock pin and keeps the pin's load off the root net
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set label [regsub -all {[^A-Za-z0-9_]} $pin_name _]
-    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list $pin_name] \
-      -buffer_name ${label}_clock_buffer -net_name ${label}_clock
+    lassign [$iterm getAvgXY] found x y
+    set units [$block getDbUnitsPerMicron]
+    set place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set buffer [memory_clock_insert [list $pin_name] $place $label]
+    set target [expr {[dict get $mean_arrival $net_name] - $memory_clock_lead}]
+    for {set added 0} {$added < 8} {incr added} {
+      estimate_parasitics -placement
+      if {[pin_arrival $iterm] >= $target} break
+      set buffer [memory_clock_insert [list [$buffer getName]/A] $place $label]
+    }
+    puts [format "cts: %s on %s behind %d buffers, %.1f ps, %.1f ps before the registers' mean" $pin_name \
+      [$tap getName] [expr {$added + 1}] [pin_arrival $iterm] \
+      [expr {[dict get $mean_arrival $net_name] - [pin_arrival $iterm]}]]
   }
 
   # A gated clock of a few registers can be left with no buffer; give it one
@@ -92,17 +140,21 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
         -buffer_name [$gate getName]_clock_buffer -net_name [$net getName]_buffered
     }
   }
+  # Scan chains along the tree
+  source flow/lib/scan_order.tcl
+  scan_reorder [tcl::mathop::+ {*}[dict values $scan_chains_per_clock]] $scan_order_window $scan_order_penalty \
+    $scan_order_threshold
+
   detailed_placement
   flow_save 4_1_cts
 } else {
   # Port budgets now count from the tree's mean arrival, so the constraints are read afresh
   flow_load 4_1_cts
   set ::clock_tree_built 1
-  flow_read_constraints
+  flow_read_constraints placement
   flow_hook after_constraints
-  estimate_parasitics -placement
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  flow_repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
   check_supplies

@@ -8,11 +8,23 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 
 # Memory clock pins
-# The tree builder puts macros on a tree of their own, clocked far ahead of the registers, which costs
-# hold buffers on every macro input. The fourteen memory clock pins are taken off before the tree is
-# built and hung on the nearest leaf of the register tree of their own clock afterwards.
+# The tree builder puts macros on a tree of their own. The fourteen memory clock pins are taken off before the
+# tree is built, and each is then hung on a branch of its own from the root net of its register tree.
 set memory_clock_pins {fakeram_256x128 {clk} fakeregfile_128x64 {wclk rclk}}
 set memory_clock_buffer BUFx4_ASAP7_75t_SL
+# Lead of each memory clock pin over the registers' mean clock arrival, slow corner
+set memory_clock_lead 100
 
-# Hold
+# Setup and hold
+# The flow's extraction reads about 8 ps more setup delay than sign-off's on the worst paths (r12), so setup is
+# repaired to a margin from global routing on.
+set setup_margin 17
 set hold_margin 10
+
+# Scan chains
+# After the tree each chain is reordered: flops looked at ahead of the old order (here all of a chain's), and
+# the detour in microns that each picosecond is worth by which a hop's capture clock comes more than the
+# threshold (slow corner) after its launch clock
+set scan_order_window 400
+set scan_order_penalty 2
+set scan_order_threshold 5
