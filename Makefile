@@ -33,7 +33,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff cell-classes \
-  views clock-figures model-check signoff-function clean FORCE
+  cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
 
@@ -94,7 +94,7 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/3_place.hash
 place: $(BUILD)/3_place.odb
 
 # Clock tree, with the memory clock pins on the register tree
-$(eval $(call stamp,4_1_cts,$(BUILD)/3_place.def flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_place.def flow/lib/cts.tcl flow/lib/scan_order.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1_cts.hash
 	$(STAGE_ENV) FLOW_CTS_PASS=tree $(call run_stage,flow/lib/cts.tcl) > $(BUILD)/logs/4_1_cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/4_1_cts.log; exit 1)
@@ -175,18 +175,35 @@ model-check:
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration, the README's test command
-ci: model-check signoff-function ci-flow check-placed check-fourstate check-selftest
+# Continuous integration, the README's test command. Its parts run side by side: the checks of the sources
+# beside the flow through placement and the checks that follow it.
+CI_JOBS ?= 3
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
+ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
 STAGE_LOGS := $(foreach stage,2_1_floorplan 2_2_scan_swap 3_1_prestitch 3_2_stitch 3_place 4_1_cts 4_cts 5_1_grt \
   5_route 6_final,$(BUILD)/logs/$(stage).log)
+CELL_INSTANCES := $(BUILD)/reports/6_final.cell_instances.tsv
 cell-classes: $(BUILD)/6_final.def
 	@mkdir -p $(BUILD)/reports
-	@CHECK_DEF=$(BUILD)/6_final.def CHECK_LOGS="$(STAGE_LOGS)" CHECK_REPORT=$(CELL_CLASSES) \
+	@CHECK_DEF=$(BUILD)/6_final.def CHECK_LOGS="$(STAGE_LOGS)" CHECK_REPORT=$(CELL_CLASSES) CHECK_INSTANCES=$(CELL_INSTANCES) \
 	  openroad -exit -no_splash scripts/cell_classes.tcl > $(BUILD)/logs/cell_classes.log 2>&1; status=$$?; \
 	  grep -v '^\[' $(BUILD)/logs/cell_classes.log; exit $$status
+
+# Repair cells of the routed block by cause, and standard-cell power by group, from the classes of the cell count
+# and the fast-corner parasitics and the power of each instance that sign-off wrote (after make signoff)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+CAUSES_THREADS ?= 4
+cell-causes: cell-classes
+	@CAUSES_DEF=$(BUILD)/6_final.def CAUSES_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef CAUSES_CLASSES=$(CELL_INSTANCES) \
+	  CAUSES_REPORT=$(BUILD)/reports/6_final.repair_causes.txt CAUSES_THREADS=$(CAUSES_THREADS) \
+	  openroad -exit -no_splash scripts/repair_causes.tcl > $(BUILD)/logs/repair_causes.log 2>&1; status=$$?; \
+	  grep -v -E '^(\[(INFO|WARNING) |read |wrote |generated-by)' $(BUILD)/logs/repair_causes.log; test $$status -eq 0
+	@python3 scripts/power_groups.py --power $(SIGNOFF_OUT)/power/instances.tsv --classes $(CELL_INSTANCES) \
+	  --report $(BUILD)/reports/6_final.power_groups.txt
 
 # Whole sign-off of the routed block, with the own checks of the routed database and netlist and its
 # cells by class (SIGNOFF_FLAGS=--record renews runs/signoff.csv)

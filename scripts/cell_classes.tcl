@@ -58,6 +58,7 @@ set name_rules {
   {^(input|output)\d+$}                               port_buffers
   {^scan_mode_buffer$}                                port_buffers
   {^load_slew\d+$}                                    slew_buffers
+  {^fanout\d+$}                                       placement_buffers
   {^rebuffer\d+$}                                     rebuffer
   {^remap\d+$}                                        setup_logic
   {^hold\d+$}                                         hold_buffers
@@ -496,11 +497,14 @@ foreach id [array names class_of] {
 set found [dict create taps $taps port_buffers $port_buffers_named \
   tree_buffers [dict get $counts tree_buffers] hold_buffers [dict get $counts hold_buffers]]
 set agreement {}
+# Later setup repair can take out a hold buffer, so the layout may hold fewer than the logs put in
 foreach {name pattern} $log_rules {
-  if {[dict get $found $name] != [dict get $logged $name]} {
-    check_fail logs "$name: [dict get $found $name] in the layout, [dict get $logged $name] in the logs"
+  set in_layout [dict get $found $name]
+  set in_logs [dict get $logged $name]
+  if {$in_layout != $in_logs && !($name eq "hold_buffers" && $in_layout < $in_logs)} {
+    check_fail logs "$name: $in_layout in the layout, $in_logs in the logs"
   }
-  lappend agreement "[string map {_ { }} $name] [dict get $found $name]"
+  lappend agreement "[string map {_ { }} $name] $in_layout[expr {$in_layout != $in_logs ? " (of $in_logs put in)" : ""}]"
 }
 if {$logged_placed eq ""} {
   check_fail logs "no line of placed cells in the logs"
@@ -552,6 +556,18 @@ if {[llength $check_failures] == 0} {
   set file [open $report_file w]
   puts $file [join $lines "\n"]
   close $file
+
+  # Class of each placed cell, for the reports by cause and the power by group
+  if {[info exists ::env(CHECK_INSTANCES)] && $::env(CHECK_INSTANCES) ne ""} {
+    set file [open $::env(CHECK_INSTANCES) w]
+    puts $file "instance\tmaster\tclass\tunit"
+    foreach id [lsort -integer [array names class_of]] {
+      set inst $inst_of($id)
+      set unit_name [expr {[info exists reached($id)] ? $reached($id) : ([info exists unit($id)] ? $unit($id) : "")}]
+      puts $file "[$inst getName]\t[[$inst getMaster] getName]\t$class_of($id)\t$unit_name"
+    }
+    close $file
+  }
   check_pass report "[grouped $total] placed cells in [llength [dict keys $counts]] classes, written to $report_file"
 }
 
