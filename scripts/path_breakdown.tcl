@@ -166,8 +166,78 @@ proc path_breakdown {side count {ends {}}} {
   puts [join [lrange [breakdown_split $text] 0 [llength $paths]] ""]
 }
 
+# Every endpoint's worst setup and hold slack, one tab-separated line each (check, class, slack in ps,
+# endpoint, startpoint of its worst path), and the count and worst slack of each class on standard output
+proc path_endpoints {file} {
+  set_cmd_units -time ps
+  set channel [open $file w]
+  foreach side {max min} check {setup hold} {
+    set found {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[$end is_unconstrained]} {
+        continue
+      }
+      set endpoint [[$end path] pin]
+      set startpoint [[[$end path] start_path] pin]
+      set name [get_full_name $endpoint]
+      set slack [sta::time_sta_ui [$end slack]]
+
+      # An endpoint in more than one path group keeps its worst path
+      if {[dict exists $found $name] && [lindex [dict get $found $name] 1] <= $slack} {
+        continue
+      }
+      dict set found $name [list [endpoint_class $endpoint $startpoint] $slack [get_full_name $startpoint]]
+    }
+    if {![dict size $found]} {
+      error "path_endpoints: no constrained $check endpoint"
+    }
+    set count {}
+    set worst {}
+    dict for {name entry} $found {
+      lassign $entry class slack startpoint
+      puts $channel [format "%s\t%s\t%.2f\t%s\t%s" $check $class $slack $name $startpoint]
+      dict incr count $class
+      if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+        dict set worst $class $slack
+      }
+    }
+    puts "\n$check, endpoints by class (ps)"
+    puts [format "%-24s %9s %9s" class endpoints worst]
+    foreach class [lsort [dict keys $count]] {
+      puts [format "%-24s %9d %9.2f" $class [dict get $count $class] [dict get $worst $class]]
+    }
+  }
+  close $channel
+}
+
+# Endpoint pin first, then the startpoint
+proc endpoint_class {endpoint startpoint} {
+  if {[$endpoint is_top_level_port]} {
+    return "output port"
+  }
+  set instance [$endpoint instance]
+  switch -- [$endpoint port_name] {
+    SI { return "scan input" }
+    SE { return "scan enable" }
+  }
+  if {[$startpoint is_top_level_port]} {
+    return "input port"
+  }
+  if {[string match ICG* [[$instance cell] name]]} {
+    return "clock gate enable"
+  }
+  if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
+    return "register to memory"
+  }
+  if {[[[sta::sta_to_db_inst [$startpoint instance]] getMaster] isBlock]} {
+    return "memory to register"
+  }
+  return "register to register"
+}
+
 # A session of its own when nothing is loaded yet, one corner and one mode: PATHS_DEF, PATHS_SPEF,
-# PATHS_MODE (func or shift) and PATHS_CORNER (slow or fast), from the repository's root
+# PATHS_MODE (func or shift) and PATHS_CORNER (slow or fast), from the repository's root. PATHS_ENDPOINTS
+# names a file for every endpoint's slack.
 if {[ord::get_db_block] eq "NULL"} {
   foreach variable {PATHS_DEF PATHS_SPEF PATHS_MODE PATHS_CORNER} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -196,6 +266,11 @@ if {[ord::get_db_block] eq "NULL"} {
   set ::clock_tree_built 1
   source constraints/sedge_rad_$::env(PATHS_MODE).sdc
   read_spef $::env(PATHS_SPEF)
+  foreach budget [list $core_outside $fabric_outside] {
+    if {[dict exists $budget -reference_pin]} {
+      puts "port budgets of [dict get $budget -clock] count from [get_full_name [dict get $budget -reference_pin]]"
+    }
+  }
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
@@ -206,4 +281,7 @@ if {[ord::get_db_block] eq "NULL"} {
   set count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 5}]
   path_breakdown max $count
   path_breakdown min $count
+  if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
+    path_endpoints $::env(PATHS_ENDPOINTS)
+  }
 }
