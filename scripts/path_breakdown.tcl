@@ -167,13 +167,15 @@ proc path_breakdown {side count {ends {}}} {
 }
 
 # Every endpoint's worst setup and hold slack, one tab-separated line each (check, class, slack in ps,
-# endpoint, startpoint of its worst path), and the count and worst slack of each class on standard output
-proc path_endpoints {file} {
+# endpoint, startpoint of its worst path), and the count and worst slack of each class on standard output.
+# A session with more than one corner names the corner.
+proc path_endpoints {file {corner ""}} {
   set_cmd_units -time ps
   set channel [open $file w]
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach side {max min} check {setup hold} {
     set found {}
-    foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay $side {*}$scope -group_path_count 1000000 -endpoint_path_count 1] {
       if {[$end is_unconstrained]} {
         continue
       }
