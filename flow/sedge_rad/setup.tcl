@@ -35,8 +35,8 @@ set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5
 set macro_lefs [lmap name $macro_masters { string cat $lef_dir/ $name .lef }]
 
 # Cells kept out
-# The platform's list bars SDF* and ICG*, which scan and clock gating need. Ours bars the weak x1p and
-# xp cells, DFFHQx4 (no scan twin), falling-edge flops, latches, and the scan flops themselves, which
+# The platform's list bars SDF* and ICG*, which scan and clock gating need. The block's list bars the weak
+# x1p and xp cells, DFFHQx4 (no scan twin), falling-edge flops, latches, and the scan flops themselves, which
 # come in by the swap after the floorplan. The flop with clear stays free for the reset synchronizer
 # alone, which the chains leave out.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICGx*DC_*}
