@@ -51,12 +51,13 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
   }
   # A memory input needs 50 ps of hold. A memory clocked on a leaf, behind a buffer of its own, came about 27 ps
   # after the registers at the fast corner, so every memory input took four or five hold buffers (5,058 in
-  # release 1.0). Each memory clock pin is hung instead on a branch of its own from the root net of its tree
-  # (the root buffer's output, or the unit clock gate's): its own buffer beside the memory, and ahead of it
-  # as many more buffers as bring the pin to memory_clock_lead before the registers' mean arrival. A load on
-  # the root net delays every register of that tree alike, so the skew between registers does not change.
-  # Clocked earlier still, the memory's read data (196 ps after its clock at the fast corner) would fail hold
-  # into the registers that capture it. A register to memory path has some 480 ps of setup slack to give.
+  # release 1.0). The memory clock pins of each tree get a branch of their own from the tree's root net (the
+  # root buffer's output, or the unit clock gate's): on the root buffer's net one driver at their middle, then
+  # for each memory its own buffer beside the pin and as many more as bring the pin memory_clock_lead before
+  # the registers' mean arrival. A load on the root net delays every register of that tree alike, so the skew between registers
+  # does not change. Clocked earlier still, the memory's read data (196 ps after its clock at the fast corner)
+  # would fail hold into the registers that capture it. A register to memory path has some 480 ps of setup
+  # slack to give.
   estimate_parasitics -placement
   proc pin_arrival {iterm} {
     set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -97,6 +98,8 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     return $inst
   }
 
+  set units [$block getDbUnitsPerMicron]
+  set branches {}
   foreach entry $detached {
     lassign $entry iterm net_name
     set leaves [leaf_nets [$block findNet $net_name]]
@@ -109,22 +112,48 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     }
     $iterm connect $tap
 
-    # The memory's own buffer stands beside its clock pin and keeps the pin's load off the root net
+    # The memory's own buffer stands beside its clock pin and keeps the pin's load off the tree
     set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set label [regsub -all {[^A-Za-z0-9_]} $pin_name _]
     lassign [$iterm getAvgXY] found x y
-    set units [$block getDbUnitsPerMicron]
     set place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     set buffer [memory_clock_insert [list $pin_name] $place $label]
-    set target [expr {[dict get $mean_arrival $net_name] - $memory_clock_lead}]
-    for {set added 0} {$added < 8} {incr added} {
-      estimate_parasitics -placement
-      if {[pin_arrival $iterm] >= $target} break
-      set buffer [memory_clock_insert [list [$buffer getName]/A] $place $label]
+    dict lappend branches [$tap getName] [list $iterm $buffer $place $label $net_name]
+  }
+
+  # One driver for the memories on the root buffer's net, at their middle, so that one long wire leaves the
+  # root. Behind a unit clock gate the pins stay on the gate's net: a driver there would clock them later
+  # than the gated registers that write them.
+  dict for {root members} $branches {
+    if {[parent_net [$block findNet $root]] eq "NULL"} continue
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign $member iterm buffer place
+      lappend pins [$buffer getName]/A
+      lappend xs [lindex $place 0]
+      lappend ys [lindex $place 1]
     }
-    puts [format "cts: %s on %s behind %d buffers, %.1f ps, %.1f ps before the registers' mean" $pin_name \
-      [$tap getName] [expr {$added + 1}] [pin_arrival $iterm] \
-      [expr {[dict get $mean_arrival $net_name] - [pin_arrival $iterm]}]]
+    set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    memory_clock_insert $pins $middle [regsub -all {[^A-Za-z0-9_]} $root _]_memory
+  }
+
+  # More buffers ahead of each memory's own, until the pin is memory_clock_lead before the registers
+  dict for {root members} $branches {
+    foreach member $members {
+      lassign $member iterm buffer place label net_name
+      set target [expr {[dict get $mean_arrival $net_name] - $memory_clock_lead}]
+      for {set added 0} {$added < 8} {incr added} {
+        estimate_parasitics -placement
+        if {[pin_arrival $iterm] >= $target} break
+        set buffer [memory_clock_insert [list [$buffer getName]/A] $place $label]
+      }
+      puts [format "cts: %s from %s behind %d buffers of its own, %.1f ps, %.1f ps before the registers' mean" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $root [expr {$added + 1}] [pin_arrival $iterm] \
+        [expr {[dict get $mean_arrival $net_name] - [pin_arrival $iterm]}]]
+    }
   }
 
   # A gated clock of a few registers can be left with no buffer; give it one
