@@ -19,6 +19,24 @@ set_thread_count [expr {[info exists ::env(CAUSES_THREADS)] ? $::env(CAUSES_THRE
 
 if {[catch {
 
+# Classes of the placed cells
+set file [open $classes_file]
+gets $file header
+if {$header ne "instance\tmaster\tclass\tunit"} {
+  error "$classes_file: unexpected header '$header'"
+}
+set class_count 0
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name master class unit
+  set class_of($name) $class
+  incr class_count
+}
+close $file
+if {$class_count == 0} {
+  error "$classes_file holds no cells"
+}
+
+
 # Timing at one corner, with the functional constraints as sign-off reads them
 interp create flow_settings
 flow_settings eval [list source flow/sedge_rad/setup.tcl]
@@ -43,23 +61,6 @@ read_spef $spef_file
 sta::set_analysis_type_cmd on_chip_variation
 set_cmd_units -time ps -capacitance fF
 source scripts/path_breakdown.tcl
-
-# Classes of the placed cells
-set file [open $classes_file]
-gets $file header
-if {$header ne "instance\tmaster\tclass\tunit"} {
-  error "$classes_file: unexpected header '$header'"
-}
-set class_count 0
-while {[gets $file line] >= 0} {
-  lassign [split $line \t] name master class unit
-  set class_of($name) $class
-  incr class_count
-}
-close $file
-if {$class_count == 0} {
-  error "$classes_file holds no cells"
-}
 
 proc class_of {inst} {
   global class_of
@@ -385,7 +386,8 @@ lappend lines [format "  %-40s %7s" all [grouped [tcl::mathop::+ 0 {*}[dict valu
 # Design-repair buffers by the net they buffer
 # Each buffer tree of design repair is followed back to the net's driver and out to its sinks. A net with more
 # sinks than the constraints' fanout limit counts as buffered for fanout; any other for slew or capacitance,
-# which the kit's Liberty sets on a few large cells only and which the repair logs count apart.
+# which are not told apart here (the repair logs count them apart). A tree that setup repair rebuffered is
+# cut where setup repair's cells stand, so one net can count as several.
 set max_fanout 32
 set trees {}
 foreach inst [$block getInsts] {
