@@ -221,7 +221,17 @@ check-selftest: $(CHECKS)/cells.v
 	expect fail latency_missing_netlist "FAIL (cannot run) no netlist" $(CHECKS_MAKE) run-latency \
 	  RUN_DIR=$(SELFTEST)/latency_missing RUN_NETLIST=$(SELFTEST)/missing.v; \
 	expect pass classes_good "cell_classes: PASS" env CHECK_DEF=$(PLACED_DEF) CHECK_LOGS="$(PLACED_LOGS)" \
-	  CHECK_REPORT=$(SELFTEST)/classes_good.txt $(LAYOUT_CHECK) scripts/cell_classes.tcl; \
+	  CHECK_REPORT=$(SELFTEST)/classes_good.txt CHECK_INSTANCES=$(SELFTEST)/classes_good.tsv \
+	  $(LAYOUT_CHECK) scripts/cell_classes.tcl; \
+	python3 tests/cases/checks/make_power_table.py $(SELFTEST)/classes_good.tsv $(SELFTEST)/power_good.tsv; \
+	python3 tests/cases/checks/make_power_table.py --drop $(SELFTEST)/classes_good.tsv $(SELFTEST)/power_short.tsv; \
+	power() { python3 scripts/power_groups.py --power $(SELFTEST)/$$1.tsv --classes $(SELFTEST)/classes_good.tsv \
+	  --report $(SELFTEST)/$$1_groups.txt; }; \
+	expect pass power_groups_good "power_groups: PASS" power power_good; \
+	expect fail power_groups_short "FAIL (cannot run) 1 classed cells have no power figure" power power_short; \
+	expect fail causes_bad_header "FAIL (cannot run) .*unexpected header" env CAUSES_DEF=$(SELFTEST)/flat.def \
+	  CAUSES_SPEF=$(SELFTEST)/flat.spef CAUSES_CLASSES=tests/cases/checks/classes_bad_header.tsv \
+	  CAUSES_REPORT=$(SELFTEST)/causes_bad.txt $(LAYOUT_CHECK) scripts/repair_causes.tcl; \
 	$(BAD) unnamed_cell $(PLACED_DEF) $(SELFTEST)/unnamed_cell.def; \
 	expect fail classes_unnamed_cell "FAIL ([^)]*) classes: 1 cells in no class, first spare_buffer_0" \
 	  env CHECK_DEF=$(SELFTEST)/unnamed_cell.def CHECK_LOGS="$(PLACED_LOGS)" CHECK_REPORT=$(SELFTEST)/classes_bad.txt \
