@@ -39,6 +39,7 @@ r12    die-area goal, bound  sign-off    +24.2     0        +9.4      --        
        checkers, clean
 r13    views read back       views       +16.0     0        +10.1     --        --                           13,580
 r14    release bars          sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
+r15    release 1.0 counted   counts      +24.2     0        +9.4      --        not run                      13,580
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -48,5 +49,9 @@ r12 moved no timing or layout figure. Its before-and-after figures are the die-a
 goal, met exactly), the mutants (27 of 30 and 19 of 20 before, 29 of 30 and 20 of 20 with the bound checkers of the
 extra bench) and the open items (one row, placed cells, before; none after). r13's timing is OpenSTA's on the views'
 netlist, SPEF and constraints (func, slow setup and fast hold), which the record compares with sign-off's.
+
+r15 counted release 1.0's repair cells and standard-cell power by cause on a rebuild of r12's layout, before any
+change. Its timing is that of sign-off's slack check in a run of its parasitics, power and slack checks alone,
+which equals r12's, and no DRC was run.
 
 ``layout.png`` is the routed layout of r12 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.
