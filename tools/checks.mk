@@ -265,6 +265,10 @@ check-selftest: $(CHECKS)/cells.v
 	  expect fail views_$$case "FAIL ([^)]*) $$item" abstract $(SELFTEST)/$$case.lef; \
 	done; \
 	expect fail views_missing_lef "FAIL (cannot run) cannot read" abstract $(SELFTEST)/missing.lef; \
+	expect pass abstracts_same "compare_abstracts: PASS" \
+	  python3 scripts/compare_abstracts.py $(SELFTEST)/small.lef $(SELFTEST)/small.lef; \
+	expect fail abstracts_pin_moved "FAIL (1 differences) pin " \
+	  python3 scripts/compare_abstracts.py $(SELFTEST)/small.lef $(SELFTEST)/abstract_pin_side.lef; \
 	chains() { env CHECK_VIEWS_PART=chains CHECK_CHAINS=$$1 CHECK_NETLIST=$(SELFTEST)/small.v \
 	  $(LAYOUT_CHECK) $(VIEWS_CHECK); }; \
 	expect pass views_chains_good "views_chains: PASS" chains $(SELFTEST)/small_chains.txt; \
