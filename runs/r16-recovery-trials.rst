@@ -1,0 +1,96 @@
+r16: layout trials of the area and power recovery
+=================================================
+
+The trials below changed the flow one step at a time, on the frozen RTL and the synthesis of release 1.0, and were
+judged on the flow's own reports: the placed cells and the worst slack of each stage (setup at the slow corner,
+hold at both), and the hold buffers that each stage's log reports. They ran in build folders of their own, from
+the stage that changed. r15's counts decided what to try. The figures are the flow's, which reads about 8 ps
+more setup delay than sign-off on the worst paths (r12); sign-off was run on the trial marked below and on the
+release build (r17).
+
+=====  =====================================================  ============  ========  ========  ==========
+trial  change                                                 placed cells  setup ps  hold ps   hold bufs
+=====  =====================================================  ============  ========  ========  ==========
+1.0    release 1.0, rebuilt (r15)                             88,839        +15.9     +12.8     8,493
+t1     constraints after parasitics; placer's buffers taken   86,604        +13.7     +14.3     6,670
+       back; hold repair with the kit's delay cells
+t2     memory clocks on a tree net 110 ps ahead               83,627        +2.1      +13.0     3,695
+t3     t2 without the delay cells                             83,952        +0.4      +12.8     4,020
+t4     memory clocks on the root net, one buffer              84,924        +11.5     +14.4     4,806
+t5     scan chains reordered along the tree                   84,426        +16.1     +12.3     4,400
+t6     memory clocks 100 ps ahead on their branches           83,934        +11.5     +12.6     3,909
+t7     hold repair pads only the ends that miss               81,753        +0.6      +10.1     1,262
+t8     setup margin 17 ps from global routing on              81,744        +32.6     +10.1     1,687
+t9     scan order priced by the picoseconds of late clock     81,543        +38.6     +10.1     1,164
+t11    placement and setup repair give slack back             81,407        +31.8     +10.1     1,547
+t12    scan order over the whole chain                        81,489        +29.0     +10.1     1,633
+t14    one driver for the grid memories' branches             81,530        +32.0     +10.2     1,517
+=====  =====================================================  ============  ========  ========  ==========
+
+t14 is the committed flow of release 1.1, which r17 signs off.
+
+Constraints and the placer's buffers (t1)
+-----------------------------------------
+
+Reading the constraints after each stage's parasitics makes the flow pick the same reference register for the port
+budgets as sign-off (r12 record). Taking back the buffers of the timing-driven placer's own repair passes (4,632 in
+1.0) let repair_design buffer to the constraints' limits: after placement it found 948 slew, 196 fanout and 9
+capacitance violations and put in 2,435 buffers, and setup repair added 2,336, against 592 before. The placed
+netlist fell from 79,683 to 78,397 cells and placed setup rose from +14.2 to +18.0 ps.
+
+The kit's delay cells (HB1 to HB4) halved the hold buffers of the clock stage (2,645 against 5,431 for the same
+1,960 endpoints), but they are slow at the slow corner: on the sample inputs four of them took 230 ps, and setup
+there fell to +2.1 ps (t2). They were dropped from t3 on.
+
+Memory clocks (t2 to t6)
+------------------------
+
+r15 put 5,058 hold buffers on memory inputs. A tap on a tree net 110 ps ahead of the registers (t2, t3) loaded a
+subtree of the register tree with long wires: the ingress registers behind it came later at the fast corner, and
+each stage padded the sample inputs again, so that one of them ended with six hold buffers and +58.8 ps of hold.
+Taps on the root net alone (t4) delay every register alike, but with one buffer the grid memories came 150 ps ahead
+of the registers, and the read data (196 ps after the memory clock at FF) then needed hold buffers into its
+capture registers. With as many buffers on each branch as bring the pin 100 ps (slow corner) ahead of the
+registers' mean arrival (t6), the memory inputs and their read data both meet hold without buffers. In t14 the six
+grid memories share one driver at their middle, so that one long wire leaves the root; the profile memories stay
+on the correlator's gate net, 21 to 24 ps ahead.
+
+Hold repair (t7)
+----------------
+
+In t6 the global route stage still put 1,798 hold buffers in, 1,015 of them on grid read data whose hold slack
+before the repair was +72.7 ps. The router's hold repair keeps slack in hand at ends that already meet the margin
+unless told to pad only the ends that miss it. With that, the global route stage put in 290 hold buffers and the
+routed stage 19, and the layout came to 81,753 cells. The routed stage's setup fell to +0.6 ps, on
+``u_comb.word[66]`` into ``u_comb.lanes[0].u_channel.ir_low[19]`` behind a QN with 112 ps of slew, so t8 repairs
+setup to a margin of 17 ps from global routing on. That cost no cells (81,744).
+
+Sign-off's parasitics and power checks on t7 gave 11.523 mW in the standard cells (3.278 mW in the clock network),
+against 11.966 mW in 1.0.
+
+Scan chains (t5, t9, t12)
+-------------------------
+
+The chains are reordered once the tree is built (``flow/lib/scan_order.tcl``). Pricing each hop into a later clock
+as a flat detour (t5, 15 um for more than 3 ps) took the hops into a clock more than 3 ps later from 930 to 301 and
+the chains' wire from 29,088 to 26,160 um. Pricing each picosecond past 5 ps as 2 um (t9) and looking over the whole
+chain rather than the next 40 flops of the old order (t12) took the wire to 22,472 um and the hops more than 5 ps
+late from 683 to 223. The scan inputs still take about 700 hold buffers (r17), on hops whose clocks lie 20 ps or
+more apart.
+
+What did not help
+-----------------
+
+- A pass of power recovery after the global route stage's repairs (t10) changed no cell and was dropped.
+- Giving the placer's and setup repair's spare slack back for area and power (t11) saved 414 cells at placement
+  and 136 in the routed layout. It stays in the flow.
+- Synthesis without its same-polarity rule gave the same netlist, cell for cell (73,159): its register policy
+  ``keep``, which pairs registers by name with the RTL, already holds each register's polarity. With the policy
+  ``free`` synthesis gave 72,236 cells, 923 fewer, but dropped or joined 256 of the 14,704 registers, which the
+  sign-off register check and the equivalence checker pair by name. It was not taken.
+
+Not checked
+-----------
+
+Only t7 and the release build went through sign-off's checks. The trials' hold figures are the flow's own, which
+counts its port budgets from the same register as sign-off since t1 (r12 record).
