@@ -96,6 +96,25 @@ proc flow_remove_idle_ties {} {
   }
 }
 
+# Buffers and tie cells that drive nothing, and then those that drove only them. Returns how many went.
+proc flow_remove_idle_drivers {} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [concat [flow_instances_of TIE*] [flow_instances_of BUF*]] {
+      set output [$inst getFirstOutput]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      odb::dbInst_destroy $inst
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
 # A hook of the place-and-route tool, where it gives one (tools/pnr_hooks.tcl)
 proc flow_hook {name args} {
   if {[info procs ::hook_$name] ne ""} { return [::hook_$name {*}$args] }

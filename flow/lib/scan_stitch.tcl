@@ -159,7 +159,8 @@ foreach chain $chains {
   incr index
 }
 
-flow_remove_idle_ties
+# The scan outputs were tied low through buffers in the netlist. Taken off their ports, these drive nothing.
+puts "scan stitch: [flow_remove_idle_drivers] buffers and tie cells that drive nothing removed"
 
 set file [open $results/scan_chains.txt w]
 puts $file "chain clock     flops last"
