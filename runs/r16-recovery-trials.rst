@@ -20,14 +20,20 @@ t4     memory clocks on the root net, one buffer              84,924        +11.
 t5     scan chains reordered along the tree                   84,426        +16.1     +12.3     4,400
 t6     memory clocks 100 ps ahead on their branches           83,934        +11.5     +12.6     3,909
 t7     hold repair pads only the ends that miss               81,753        +0.6      +10.1     1,262
-t8     setup margin 17 ps from global routing on              81,744        +32.6     +10.1     1,687
+t8     setup margin 17 ps from global routing on; scan       81,744        +32.6     +10.1     1,687
+       hops priced flat at 20 um past -2 ps
 t9     scan order priced by the picoseconds of late clock     81,543        +38.6     +10.1     1,164
 t11    placement and setup repair give slack back             81,407        +31.8     +10.1     1,547
 t12    scan order over the whole chain                        81,489        +29.0     +10.1     1,633
 t14    one driver for the grid memories' branches             81,530        +32.0     +10.2     1,517
+t15    buffers that drive nothing removed after stitching     80,883        +18.3     +10.1     1,079
 =====  =====================================================  ============  ========  ========  ==========
 
-t14 is the committed flow of release 1.1, which r17 signs off.
+t15 is the flow of release 1.1, which r17 signs off. Sign-off's structure check failed on t14 (a first try of r17):
+the netlist ties ``scan_out`` low through 40 buffers, which the stitch stage takes off the ports, and in release 1.0
+the placer's kept repair had removed them. Left driving nets named after the ports, they counted as 40 nets with
+drivers that can fight. The stitch stage now removes buffers and tie cells that drive nothing, and the layout that
+followed came out 647 cells smaller than t14's.
 
 Constraints and the placer's buffers (t1)
 -----------------------------------------
@@ -73,10 +79,12 @@ Scan chains (t5, t9, t12)
 
 The chains are reordered once the tree is built (``flow/lib/scan_order.tcl``). Pricing each hop into a later clock
 as a flat detour (t5, 15 um for more than 3 ps) took the hops into a clock more than 3 ps later from 930 to 301 and
-the chains' wire from 29,088 to 26,160 um. Pricing each picosecond past 5 ps as 2 um (t9) and looking over the whole
+the chains' wire from 29,088 to 26,160 um. A flat 20 um for any hop less than 2 ps earlier (t8) priced nearly every
+hop alike, lengthened the chains to 32,452 um and put more hold buffers on them (1,194 in the clock stage against
+819). Pricing each picosecond past 5 ps as 2 um (t9) and looking over the whole
 chain rather than the next 40 flops of the old order (t12) took the wire to 22,472 um and the hops more than 5 ps
-late from 683 to 223. The scan inputs still take about 700 hold buffers (r17), on hops whose clocks lie 20 ps or
-more apart.
+late from 683 to 223. The chains of t12 and t14 end 945 hold buffers at scan inputs (r17's count by class), on
+hops whose clocks lie 20 ps or more apart at the fast corner.
 
 What did not help
 -----------------
