@@ -19,10 +19,10 @@ flow_read_constraints extracted
 flow_hook after_constraints
 set extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
 if {[flow_has_hook routed_repair]} {
-  flow_hook routed_repair $setup_margin $hold_margin $extract_args
+  flow_hook routed_repair $setup_margin $routed_hold_margin $extract_args
 } else {
   repair_timing -setup -setup_margin $setup_margin
-  flow_repair_hold $hold_margin
+  flow_repair_hold $routed_hold_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

@@ -20,6 +20,9 @@ set memory_clock_lead 100
 # repaired to a margin from global routing on.
 set setup_margin 17
 set hold_margin 10
+# On the routed database hold is repaired 2 ps further: sign-off's extraction put four scan hops of r17's first run
+# 0.2 to 1.2 ps under the flow's 10 ps.
+set routed_hold_margin 12
 
 # Scan chains
 # After the tree each chain is reordered: flops looked at ahead of the old order (here all of a chain's), and
