@@ -27,13 +27,20 @@ t11    placement and setup repair give slack back             81,407        +31.
 t12    scan order over the whole chain                        81,489        +29.0     +10.1     1,633
 t14    one driver for the grid memories' branches             81,530        +32.0     +10.2     1,517
 t15    buffers that drive nothing removed after stitching     80,883        +18.3     +10.1     1,079
+t16    routed repair keeps 12 ps of hold                      80,956        +18.3     +12.1     1,152
 =====  =====================================================  ============  ========  ========  ==========
 
-t15 is the flow of release 1.1, which r17 signs off. Sign-off's structure check failed on t14 (a first try of r17):
+t16 is the flow of release 1.1, which r17 signs off. Sign-off's structure check failed on t14 (a first try of r17):
 the netlist ties ``scan_out`` low through 40 buffers, which the stitch stage takes off the ports, and in release 1.0
 the placer's kept repair had removed them. Left driving nets named after the ports, they counted as 40 nets with
 drivers that can fight. The stitch stage now removes buffers and tie cells that drive nothing, and the layout that
 followed came out 647 cells smaller than t14's.
+
+A second try of r17 on t15 passed every check up to power but found the fast-corner hold at +8.8 ps, under
+release 1.0's +9.4 ps: four QN to SI hops lay 0.2 to 1.2 ps under the flow's 10 ps margin at sign-off's
+extraction (the worst ``u_grid.bank_wdata[669]`` into ``u_comb.word[120]``). The routed repair now keeps 12 ps
+(t16). The same try gave 11.639 mW in the standard cells (power by group: clock network 3.369, registers 3.918,
+inverters beside flops 0.450, logic 3.007, repair buffers 0.896 mW).
 
 Constraints and the placer's buffers (t1)
 -----------------------------------------
