@@ -5,9 +5,10 @@ Integration notes
 block of 263.52 x 166.32 um, long side east-west. Samples from the front-end FFT enter on the west edge, symbols and
 reports leave on the east edge towards the PUSCH decoder and the control processor's queue, the AHB-Lite port is on
 the north edge, and the scan ports, ``clk_core`` and ``rst_core_n`` are on the south edge. This page gives what the
-chip needs to place, connect, time, power and test the block. Every figure names its run in ``runs/``. r12 is the whole sign-off
-build that the layout, sign-off and power figures come from, and r13 read back its views and measured its clocks
-(``make views-check``, ``make clock-figures``).
+chip needs to place, connect, time, power and test the block. Every figure names its run in ``runs/``. r17 is the whole
+sign-off build of release 1.1 that the layout, sign-off and power figures come from, and the same record gives its
+views' read-back and its clock figures (``make views-check``, ``make clock-figures``). Release 1.1 has release 1.0's
+outline, pins, supply straps, port budgets and clock periods: its abstract was compared with 1.0's pin by pin.
 
 Placement and pins
 ------------------
@@ -16,7 +17,7 @@ The pin edges follow the data flow, so the block is placed unrotated (R0). Its s
 on the east and west edges and on M5 on the north and south edges, each 0.024 um wide and 0.084 um deep, with 0.096 um
 between neighbouring pins. The bits of a bus run in ascending order, south to north on the west and east edges and
 west to east on the north and south edges. Offsets in the table are pin centres, measured along the edge from the
-south-west corner of the die, as read from the routed DEF of r12.
+south-west corner of the die, as read from the routed DEF of r12 (release 1.0), and equal in r17.
 
 =====  =====  ====  ==================  =============================================================
 edge   layer  pins  offset (um)         ports, in order along the edge
@@ -56,13 +57,13 @@ specification allows 3% static drop per rail (21 mV at 0.7 V), and the chip's dr
 which leaves the chip this share:
 
 =====  ===================  ==================
-rail   block (r12)          left for the chip
+rail   block (r17)          left for the chip
 =====  ===================  ==================
-VSS    1.42% (9.9 mV)       1.58% (11.1 mV)
-VDD    0.79% (5.5 mV)       2.21% (15.5 mV)
+VSS    1.51% (10.6 mV)      1.49% (10.4 mV)
+VDD    0.71% (5.0 mV)       2.29% (16.0 mV)
 =====  ===================  ==================
 
-The block's drop was computed at sign-off's 54.5 mW, which is well above the power at the specification's memory
+The block's drop was computed at sign-off's 54.2 mW, which is well above the power at the specification's memory
 figures (below), so the share holds with margin as long as the memories draw what the specification states.
 
 Power
@@ -74,18 +75,19 @@ activity from a simulation without cell delays, so glitch power is left out).
 ==============================================================  ========  ======================================
 part                                                            power     source
 ==============================================================  ========  ======================================
-standard cells, dynamic                                         11.78 mW  r12 sign-off (3.41 mW of it in the
+standard cells, dynamic                                         11.44 mW  r17 sign-off (3.37 mW of it in the
                                                                           clock network)
-standard cells, leakage                                         0.19 mW   r12 sign-off
+standard cells, leakage                                         0.21 mW   r17 sign-off
 memories at the specification's 1.2 mW per 256x128 macro (6)    9.20 mW   the specification
 and 0.5 mW per 128x64 macro (4)
-block, at the specification's memory figures                    21.2 mW   sum of the above
-sign-off's figure                                               54.5 mW   r12 sign-off
+block, at the specification's memory figures                    20.8 mW   sum of the above
+sign-off's figure                                               54.2 mW   r17 sign-off
 ==============================================================  ========  ======================================
 
-Sign-off's 54.5 mW counts each memory at its typical-only Liberty power (33.3 mW for the ten, 1.29 mW of it leakage)
+Sign-off's 54.2 mW counts each memory at its typical-only Liberty power (33.3 mW for the ten, 1.29 mW of it leakage)
 plus the specification's figure, 42.5 mW in the memories in all. Both memory figures are estimates, and the chip's
-power budget should use the 21.2 mW line unless the real memories are known to draw more.
+power budget should use the 20.8 mW line unless the real memories are known to draw more. Release 1.0 drew 11.97 mW
+in the standard cells and 54.5 mW at sign-off (r12); r17 gives the power of both by group.
 
 Clocks
 ------
@@ -93,39 +95,42 @@ Clocks
 ``clk_core`` (1.0 GHz) and ``clk_fabric`` (500 MHz) are asynchronous to each other. Each has its own tree of SLVT
 buffers in the block, and the four unit clock gates (``u_cg_corr``, ``u_cg_peak``, ``u_cg_dmrs``, ``u_cg_comb``) are
 branches of the ``clk_core`` tree, as are the clock gates that synthesis added. The fourteen memory clock pins hang on
-leaves of the register tree, each behind a buffer of its own (the Sedge-RAD specification, section Clock trees).
+branches of their own from the root of their tree, ahead of the registers (the Sedge-RAD specification, section Clock
+trees): the six grid memories from the root buffer's net through one driver, the profile memories from the
+correlator's unit clock gate.
 
 The table gives the arrival at the sinks from the clock pin in ps, midway between early and late, at the slow corner
-(SS libraries) and the fast corner (FF libraries), each timed in a session of its own on r12's routed layout with
+(SS libraries) and the fast corner (FF libraries), each timed in a session of its own on r17's routed layout with
 sign-off's parasitics. Skew is the largest less the least arrival at the registers of a clock.
 
 =====================================  ======  =======================  =======================
 sinks                                  count   slow: least, mean,       fast: least, mean,
                                                largest                  largest
 =====================================  ======  =======================  =======================
-``clk_core`` registers                 14,290  230.1, 252.6, 270.6      150.5, 165.5, 180.0
-behind ``u_cg_corr``                   1,968   234.4, 251.7, 269.6      153.9, 164.9, 178.2
-behind ``u_cg_peak``                   1,390   234.8, 252.3, 270.6      150.5, 162.4, 174.6
-behind ``u_cg_dmrs``                   4,474   232.8, 252.3, 269.2      153.7, 165.4, 180.0
-behind ``u_cg_comb``                   2,916   230.1, 245.6, 267.4      153.0, 162.9, 176.7
-behind no unit gate                    3,542   239.9, 259.3, 270.3      155.5, 169.5, 178.6
-``clk_core`` memory clock pins         14      295.9, 302.0, 307.3      188.8, 192.5, 195.6
-``clk_core`` skew at the registers     --      40.5                     29.5
-``clk_fabric`` registers               414     95.8, 110.9, 126.3       58.0, 68.3, 78.1
-``clk_fabric`` skew at the registers   --      30.5                     20.1
+``clk_core`` registers                 14,290  231.0, 255.1, 301.8      151.7, 170.1, 193.7
+behind ``u_cg_corr``                   1,968   266.0, 281.4, 301.8      169.7, 181.1, 193.7
+behind ``u_cg_peak``                   1,390   232.8, 248.8, 267.0      152.8, 163.5, 176.6
+behind ``u_cg_dmrs``                   4,474   231.0, 251.4, 266.0      157.0, 169.6, 180.4
+behind ``u_cg_comb``                   2,916   232.2, 249.6, 268.1      156.9, 169.4, 183.4
+behind no unit gate                    3,542   231.3, 252.0, 266.4      151.7, 167.7, 177.1
+``clk_core`` memory clock pins         14      161.4, 195.5, 220.9      101.6, 123.7, 139.9
+``clk_core`` skew at the registers     --      70.9                     42.0
+``clk_fabric`` registers               414     101.2, 113.2, 127.2      62.0, 69.8, 79.0
+``clk_fabric`` skew at the registers   --      26.0                     17.0
 =====================================  ======  =======================  =======================
 
-These figures are the clock-figure part of r13, ``make clock-figures`` with three threads, about three minutes
-a corner. It reads ``build/sedge_rad/6_final.def`` and sign-off's ``SS.spef`` and ``FF.spef`` from
+These figures are ``make clock-figures`` on r17, three threads, about three minutes a corner. It reads
+``build/sedge_rad/6_final.def`` and sign-off's ``SS.spef`` and ``FF.spef`` from
 ``build/signoff/sedge_rad/parasitics/``, and writes ``build/sedge_rad/clocks/clock_figures.txt``.
 
-The means and the skew equal sign-off's figures for r12. Sign-off's clock skew of 41 ps is the largest register spread
-over both clocks, both modes and all corners, which is ``clk_core`` at the slow corner (40.5 ps here). Like this run,
-it leaves out the memory clock pins and the clock gates. Counted with the memory pins, the ``clk_core`` spread at the
-slow corner would be 77.2 ps, because the memory pins arrive about 50 ps after the register mean. That lateness stays
-inside the block, whose timing sign-off closed with it. Sign-off's port skew of 19 ps is a different figure, the
-distance from the mean to the furthest port register (``clk_core``, slow corner), and its clock slew of 29 ps is the
-slowest clock-pin transition at the typical corner, which this run does not measure.
+The registers behind ``u_cg_corr`` come about 30 ps (SS) and 12 ps (FF) after the others, because the eight profile
+memory clock pins load that gate's net, and so the ``clk_core`` skew at the registers is 70.9 ps at SS against the
+specification's tree target of 40 ps (40.5 ps in release 1.0). Sign-off's clock skew figure is 71 ps, and its port
+skew 46.8 ps (``u_corr.peak_high[35]``), within its bar of 50 ps. The block's timing was signed off with this skew.
+Against release 1.0 the chip's tree sees the mean arrival at ``clk_core``'s registers 2.5 ps later at SS (255.1
+against 252.6 ps) and 4.6 ps later at FF (170.1 against 165.5 ps), and at ``clk_fabric``'s 2.3 and 1.5 ps later.
+Sign-off's clock slew is 30 ps, the slowest clock-pin transition at the typical corner, which this run does not
+measure.
 
 Balancing the chip's tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -134,11 +139,11 @@ The block's port budgets (650 ps on the west edge, 450 ps on the east edge and 9
 from the mean clock arrival at the block's registers, not from its clock pins, and the time left outside the block is
 counted from the same edge at the neighbour's registers. The chip's tree must therefore make the mean arrival at the
 block's registers equal to the arrival at the registers across each interface. It delivers ``clk_core`` to the block's
-pin 252.6 ps earlier than to the neighbours' registers at the slow corner and 165.5 ps earlier at the fast corner, and
-``clk_fabric`` 110.9 ps and 68.3 ps earlier. Where the chip's tree cannot track the block's between corners, the
-difference comes out of the budgets, so it should be balanced at both corners. The port registers lie within 19 ps of
-the mean (r12), and the spread of the other registers does not reach the ports. The Liberty views carry the block's
-insertion delay in their arcs, so the chip's timing sees the result directly.
+pin 255.1 ps earlier than to the neighbours' registers at the slow corner and 170.1 ps earlier at the fast corner, and
+``clk_fabric`` 113.2 ps and 69.8 ps earlier. Where the chip's tree cannot track the block's between corners, the
+difference comes out of the budgets, so it should be balanced at both corners. The port registers lie within 46.8 ps
+of the mean (r17), and the spread of the other registers does not reach the ports. The Liberty views carry the
+block's insertion delay in their arcs, so the chip's timing sees the result directly.
 
 Timing budgets
 --------------
@@ -174,8 +179,9 @@ reset, are given in the Sedge-RAD interface, section Resets.
 Test
 ----
 
-The block has full scan with 40 chains of SDFH flops (r12): chains 0 to 37 hold 376 ``clk_core`` flops each and chains
-38 and 39 hold 207 ``clk_fabric`` flops each, so a chain never mixes clocks. ``scan_in[n]`` and ``scan_out[n]`` belong
+The block has full scan with 40 chains of SDFH flops (r17): chains 0 to 37 hold 376 ``clk_core`` flops each and chains
+38 and 39 hold 207 ``clk_fabric`` flops each, so a chain never mixes clocks. Each chain keeps release 1.0's flops and
+ends, but its order follows the clock tree, so the scan chain file of release 1.1 replaces 1.0's. ``scan_in[n]`` and ``scan_out[n]`` belong
 to chain ``n``. Both clocks shift at 100 MHz from the tester with ``scan_en`` at 1, and capture is timed by the
 functional constraints. ``scan_en`` is also the test enable of every clock gate, so every gate is open during shift.
 SDFH has only an inverted output, so the data inverts at every flop of a chain, and the scan chain description among
@@ -234,4 +240,4 @@ The following figures rest on incomplete models or samples and are estimates:
 * The memories' power, and with it the block's power and IR drop, taken from those views plus the specification's
   figures.
 * The standard cells' power, whose activity comes from a simulation without cell delays.
-* The DRC result of r12, since the kit's deck samples 92 of the die's 459 windows in each run.
+* The DRC result of r17, since the kit's deck samples 92 of the die's 459 windows in each run.

@@ -40,6 +40,10 @@ r12    die-area goal, bound  sign-off    +24.2     0        +9.4      --        
 r13    views read back       views       +16.0     0        +10.1     --        --                           13,580
 r14    release bars          sign-off    +24.2     0        +9.4      --        0 extra markers              13,580
 r15    release 1.0 counted   counts      +24.2     0        +9.4      --        not run                      13,580
+r16    recovery trials, t16  final       +18.3     0        +12.1     4         router 0                     12,996
+r17    release 1.1           final       +18.3     0        +12.1     4         router 0                     12,996
+r17    release 1.1           sign-off    +22.4     0        +10.6     --        0 extra markers              12,996
+r17    release 1.1 bars      sign-off    +22.4     0        +10.6     --        0 extra markers              12,996
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -54,4 +58,8 @@ r15 counted release 1.0's repair cells and standard-cell power by cause on a reb
 change. Its timing is that of sign-off's slack check in a run of its parasitics, power and slack checks alone,
 which equals r12's, and no DRC was run.
 
-``layout.png`` is the routed layout of r12 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.
+r16 holds the layout trials of release 1.1 (t1 to t17), each judged on the flow's own reports; the table above gives
+t16, the flow that r17 signs off. r17 is release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone and
+the release run on the same build, with release 1.0's figures beside 1.1's.
+
+``layout.png`` is the routed layout of r17 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

@@ -28,6 +28,7 @@ t12    scan order over the whole chain                        81,489        +29.
 t14    one driver for the grid memories' branches             81,530        +32.0     +10.2     1,517
 t15    buffers that drive nothing removed after stitching     80,883        +18.3     +10.1     1,079
 t16    routed repair keeps 12 ps of hold                      80,956        +18.3     +12.1     1,152
+t17    one driver for the profile memories' branches too      81,319        +20.8     +12.1     1,142
 =====  =====================================================  ============  ========  ========  ==========
 
 t16 is the flow of release 1.1, which r17 signs off. Sign-off's structure check failed on t14 (a first try of r17):
@@ -109,3 +110,13 @@ Not checked
 
 Only t7 and the release build went through sign-off's checks. The trials' hold figures are the flow's own, which
 counts its port budgets from the same register as sign-off since t1 (r12 record).
+
+The correlator's subtree (t17)
+------------------------------
+
+r17 found the registers behind the correlator's unit clock gate clocked about 30 ps after the others at SS, so that
+the ``clk_core`` skew at the registers rose to 70.9 ps: in t16 the eight profile memory clock pins hang on that gate's
+net each by a wire and a buffer of its own. t17 gives them one driver, as the grid memories have. With the flow's
+own extraction (``make clock-figures`` on a SPEF written by the final stage's extraction, slow corner), the register
+skew went from 71.6 ps (t16) to 50.3 ps, the correlator's subtree from 26.6 to 8.6 ps after the registers' mean,
+and the profile memories from 60 ps ahead to 45 ps ahead of the mean. t17 came after r17 had started and is not in release 1.1.

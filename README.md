@@ -8,38 +8,42 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 
 ![Routed layout of sedge_rad: standard cells in grey, the six grid SRAMs and four profile register files in green, pins in red](runs/layout.png)
 
-The picture is the routed layout of r12 from `make picture`: standard cells in grey, M6 and M7 wiring dimmed, the
-memories in green and the pin groups in red, with fill and the M8 and M9 mesh left out.
+The picture is the routed layout of release 1.1 (r17) from `make picture`: standard cells in grey, M6 and M7 wiring
+dimmed, the memories in green and the pin groups in red, with fill and the M8 and M9 mesh left out.
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 1120f5e. `make signoff` from a clean checkout of it gave
-SIGNOFF PASS with every own check passing (r12), and the release run, `signoff run signoff/sedge_rad.toml --release`
-on the same build, gave SIGNOFF PASS against the release bars (r14). The figures below come from those runs; the
-commits after 1120f5e change documents and run records only. The RTL is frozen at commit 1488cb4.
+**Status: release 1.1, signed off.** Release 1.1 is commit 52120b3. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of it gave SIGNOFF PASS with every own check passing, and `signoff run signoff/sedge_rad.toml
+--release` on the same build gave SIGNOFF PASS against the release bars (both in r17). Release 1.1 recovers area
+and power from release 1.0 (commit 1120f5e, r12 and r14) with the same RTL, outline, pins, supply straps, port
+budgets and clock periods. The commits after 52120b3 change documents, run records, `runs/signoff.csv` and the
+project's own report scripts only. The RTL is frozen at commit 1488cb4.
 
 ## Targets and results
 
-Sign-off figures are from r12 (equal in r14); `runs/README.rst` has every run and its record.
+Sign-off figures are from r17 for release 1.1 and r12 for release 1.0; `runs/README.rst` has every run and its
+record.
 
-| target (specification) | measured | run |
-|---|---|---|
-| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | func setup +24.2 ps (SS), +169.5 (TT), +208.0 (FF); func hold +31.2 (SS), +17.5 (TT), +9.4 ps (FF); shift setup +773.7 ps (SS), shift hold as func | r12 |
-| uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | r12 |
-| port budgets 650 / 450 / 900 ps | counted from the mean clock arrival; `sdc`, `constrained`, `clocks` port skew (19 ps) pass | r12 |
-| clocks | skew 41 ps, slew 29 ps; insertion delay at SS 252.6 ps mean to the core registers, 110.9 ps to the fabric registers | r12, r13 |
-| modes: functional and scan shift; full scan, chains of at most 400 flops | 40 chains, 376 flops at most (38 on core_clk, 2 on fabric_clk); a shift through every chain of the routed netlist passes | r12 |
-| clock gating throughout | 4 unit gates and 820 gates from synthesis; every unit gate asserted closed within 16 cycles (128 for the detector) of its unit going idle, in every run of the checked bench | r12 |
-| outline 1.6:1, long side east-west, 53% starting utilization | die 263.52 x 166.32 um = 43,829 um2 against the goal of 43,829 (1.584:1), 53.5% after placement, 55.5% routed | r12 |
-| signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; sign-off `routing` passes with top layer M7 | r12 |
-| SLVT at most 35% of cells | 12.0% routed | r12 |
-| static IR drop at most 3% per rail | 1.42% (9.9 mV) on VSS, 0.79% on VDD | r12 |
-| combiner latency at most 16 cycles, equal for every RE | 15 cycles for every RE: asserted in every bench run on the RTL, and checked for 1,248 symbols in a simulation of the routed netlist | r12 |
-| combiner registers at most 32 sinks after placement | 25 at most, routed | r12 |
-| payload at most 2,800 cycles | 2,510 | r12 |
-| four-root occasion at most 10,500 cycles | 9,934 | r12 |
-| about 50,000 placed cells (an estimate) | planned size 88,839, derived by class in the specification (section Planned size); measured 88,839 placed cells, 73,159 after synthesis | r12 |
-| DRC: no class of error beyond a stock block's; LVS | none; router violations 0; LVS passes | r12 |
-| coverage and mutants | lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 (27 of 30 and 19 of 20 by the bench proper) | r12 |
-| power at the workload | 54.5 mW at sign-off, 42.5 mW of it in the memories; 21.2 mW with the memories at the specification's 9.2 mW | r12 |
+| target (specification or release 1.1) | release 1.1 | release 1.0 | run |
+|---|---|---|---|
+| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | func setup +22.4 ps (SS), +187.5 (TT), +217.5 (FF); func hold +27.8 (SS), +18.0 (TT), +10.6 ps (FF); shift setup +782.6 ps (SS), shift hold as func | setup +24.2, +169.5, +208.0; hold +31.2, +17.5, +9.4; shift +773.7 | r17, r12 |
+| no margin below release 1.0's: setup at least +24.2 ps (func, SS), hold at least +9.4 ps (FF) | hold met (+10.6 ps); **setup missed by 1.8 ps** (+22.4 ps), see Open | | r17 |
+| at most 80,000 placed cells (1.1) | **80,956, missed**, see Open | 88,839 | r17 |
+| at most 11.4 mW in the standard cells at the workload (1.1) | **11.64 mW, missed** (3.37 mW of it in the clock network), see Open | 11.97 mW (3.41 mW) | r17, r15 |
+| uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | same | r17 |
+| port budgets 650 / 450 / 900 ps | counted from the mean clock arrival; `sdc`, `constrained`, `clocks` pass; port skew 46.8 ps (limit 50) | port skew 19 ps | r17 |
+| clocks | skew at the registers 70.9 ps at SS, **missed** against the tree target of 40 ps, see Open (sign-off's figure 71 ps); clock slew 30 ps; insertion delay 255.1 ps mean at SS to the core registers, 113.2 ps to the fabric registers | skew 41 ps, slew 29 ps; 252.6 and 110.9 ps | r17 |
+| modes: functional and scan shift; full scan, chains of at most 400 flops | 40 chains, 376 flops at most, reordered along the clock tree; a shift through every chain of the routed netlist passes | same chains, location order | r17 |
+| clock gating throughout | 4 unit gates and 820 gates from synthesis, each asserted closed within its idle window in every run of the checked bench | same | r17 |
+| outline 1.6:1, long side east-west, 53% starting utilization | die 263.52 x 166.32 um = 43,829 um2 (the locked goal), 53.3% after placement, 54.1% routed; pins and straps of 1.0 (abstract compared pin by pin) | 55.5% routed | r17 |
+| signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; `routing` passes | same | r17 |
+| SLVT at most 35% of cells | 14.8% routed | 12.0% | r17 |
+| static IR drop at most 3% per rail | 1.51% (10.6 mV) | 1.42% | r17 |
+| combiner latency at most 16 cycles, equal for every RE | 15 cycles for every RE, on the RTL and the routed netlist | same | r17 |
+| combiner registers at most 32 sinks after placement | 16 at most, routed | 25 | r17 |
+| payload at most 2,800 cycles; four-root occasion at most 10,500 | 2,510; 9,934 | same | r17 |
+| DRC: no class of error beyond a stock block's; LVS | none; router violations 0; LVS passes | same | r17 |
+| coverage and mutants | lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 | same | r17 |
+| power at the workload | 54.2 mW at sign-off, 42.5 mW of it in the memories; 20.8 mW with the memories at the specification's 9.2 mW | 54.5 mW; 21.2 mW | r17 |
 
 Figures that involve the memories rest on their typical-only Liberty views and are estimates. Sign-off counts each
 memory at its Liberty power plus the specification's 1.2 or 0.5 mW, so the IR drop is computed at 42.5 mW in the
@@ -48,34 +52,46 @@ run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-* The outline is a locked goal, met exactly (43,829 um2).
-* The specification corrects the requirements' estimate of about 50,000 placed cells to a planned size of 88,839,
-  derived by class from the frozen RTL: 14,704 flops, 6,400 inverters beside the QN-only scan flops, 49,671 cells of
-  logic and 16,708 cells that layout adds (8,493 of them hold buffers). `signoff/pending` is empty.
-* The five worst setup paths, the five worst hold paths and the worst shift path are in the record of r12, with where
-  their delay goes and why the flow's timing and sign-off's differ (extraction for setup, the reference register of
-  the port budgets for hold).
-* Bench checks bound into the design hold every unit clock gate to its idle window and every array index that the
-  equivalence reference reads as x to its range, in every run of the checked bench. They catch three of the four
-  mutants that survived before.
-* A msgA done while `rst_fabric_n` is low, and the bound on the delay to `MSGA_COUNT` (three fabric cycles after the
-  last output, thirteen after a fabric reset ends), are stated in the interface description and asserted.
-* The hand-off views, their read-back (r13), the clock figures and the integration notes.
+* Where release 1.0's cells and power went, counted before any change (r15): 5,058 of its 8,493 hold buffers sat on
+  memory inputs clocked after the registers that write them, 2,744 on scan hops into later clock leaves, and 4,632
+  buffers were the timing-driven placer's own repair. `make cell-causes` gives these counts and the standard-cell
+  power by group for any routed build.
+* Hold buffers from 8,493 to 1,152: the memory clocks hang on branches of their own from the root of their tree, 60
+  ps ahead of the registers' mean at SS; the scan chains are reordered along the clock tree; hold repair pads only the ends that miss its
+  margin. The placer keeps no buffers of its own repair, so design repair follows the constraints' limits. The flow
+  reads its constraints with each stage's parasitics, so its port budgets count from sign-off's register (r16).
+* The record of r12 rests on the project's own path script, and the records and the specification speak
+  impersonally. `make ci` runs its parts side by side.
+* The hand-off views, their read-back (12 parts), the abstract compared with release 1.0's pin by pin, the clock
+  figures and the integration notes are renewed for release 1.1.
 
 Open, with figure and cause:
 
+* Placed cells: 80,956 against 80,000. The rest of the way is held by 6,654 inverters beside the QN-only scan flops
+  (ASAP7's only scan flop has QN alone, and synthesis keeps each register's polarity so that sign-off's register check
+  and the equivalence checker pair registers by name): 1,642 sit between two registers that the RTL copies one into
+  the other, 991 before memory write data and 2,847 before logic that reads the register's true value (r17). Synthesis with registers free to
+  go or to hold their complement gave 923 fewer cells but dropped or joined 256 registers (r16).
+* Standard-cell power: 11.64 mW against 11.4 mW. Hold and repair buffers fell from 1.41 to 0.90 mW, but the
+  inverters and logic that now drive the wires the hold buffers drove rose from 3.23 to 3.46 mW, and the registers'
+  clock pins and the clock network (7.29 mW, 63%) follow from the RTL's 14,704 registers and 824 clock gates (r17).
+* Setup at the slow corner: +22.4 ps against release 1.0's +24.2 ps, on
+  `u_dmrs.lanes[1].u_derotate.conj_s1` into `sum_re[32]`. The flow repairs setup to 17 ps on its own extraction,
+  which read +18.3 ps on this path's build against sign-off's +22.4 ps. Hold at the slow corner is +27.8 ps against
+  1.0's +31.2 ps, where 1.0 carried 7,300 more hold buffers.
+* Clock skew at the registers: 70.9 ps at SS against the specification's tree target of 40 ps (40.5 ps in 1.0). The
+  eight profile memory clock pins load the correlator's clock gate net, so the registers behind it come about 30 ps
+  after the others. One driver for those pins (trial t17 of r16, made after r17 started and not in this release)
+  brought the skew to 50.3 ps in the flow's own extraction.
 * The butterfly's positive clamp survives as a mutant; it cannot be reached, by the bound in `tb/README.rst`.
 * Equivalence in CI takes the reference's x as don't care. Every x is accounted for, and each is held by a bench
   assertion, but the strict runs tried did not finish in 25 to 28 minutes (`tools/README.rst`).
 * The bound checkers do not run on the netlists, which are flat, nor at a release, where sign-off counts only the
   bench proper.
-* Fast-corner hold has the smallest margin, +9.4 ps on `sample_data[5]`. The flow reads its constraints before its
-  parasitics, so its port budgets count from a later register than sign-off's and its hold repair of the sample
-  inputs leaves 11.7 ps less than it reports (r12 record).
 * The memories' timing and power are typical-only estimates, the DRC deck samples 92 of 459 windows, and the flow's
-  extraction reads 9.8% more wire capacitance than sign-off's.
+  extraction reads more wire capacitance than sign-off's.
 
 ## RTL freeze
 
@@ -94,6 +110,7 @@ core reset meets the end of a fabric reset, for a failing bench run (design revi
 | `make views-check` | reads each view back: the abstract's pins, the chains on the netlist, each mode's SDC, each Liberty view against flat timing |
 | `make clock-figures` | clock insertion delay and skew of the routed block at both corners, on sign-off's parasitics (after `make signoff`) |
 | `make cell-classes` | the routed block's placed cells by class and unit |
+| `make cell-causes` | hold buffers by endpoint and skew, inverters beside flops by position, design-repair buffers by limit, and standard-cell power by group (after `make signoff`) |
 
 Results go to `build/`, which may be a link to a cache folder. Every result is rebuilt from committed files. To
 rebuild and sign off, run `make signoff` in a clean checkout.
