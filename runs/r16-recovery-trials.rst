@@ -20,7 +20,7 @@ t4     memory clocks on the root net, one buffer              84,924        +11.
 t5     scan chains reordered along the tree                   84,426        +16.1     +12.3     4,400
 t6     memory clocks 100 ps ahead on their branches           83,934        +11.5     +12.6     3,909
 t7     hold repair pads only the ends that miss               81,753        +0.6      +10.1     1,262
-t8     setup margin 17 ps from global routing on; scan       81,744        +32.6     +10.1     1,687
+t8     setup margin 17 ps from global routing on; scan        81,744        +32.6     +10.1     1,687
        hops priced flat at 20 um past -2 ps
 t9     scan order priced by the picoseconds of late clock     81,543        +38.6     +10.1     1,164
 t11    placement and setup repair give slack back             81,407        +31.8     +10.1     1,547
