@@ -4,7 +4,9 @@ r17: release 1.1 against release 1.0
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 52120b3, with the locked files beside it, and
 gave SIGNOFF PASS in 48 minutes (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record). It
 wrote ``runs/signoff.csv``. ``signoff run signoff/sedge_rad.toml --release`` then ran on the same build and gave
-SIGNOFF PASS against the release bars (RELEASE_LINE). The flow of this build is trial t16 of r16, and its routed DEF
+SIGNOFF PASS against the release bars in 42 minutes (29 passed; record 17 of 17, every main figure within 2% of
+the file that the first run wrote). At the release bars the mutants count the bench proper alone, which catches 27
+of 30 and 19 of 20, as in release 1.0 (r14); the survivors are the same four (12, 19, 29, 107). The flow of this build is trial t16 of r16, and its routed DEF
 is byte for byte that of the trial. Release 1.0's figures are r12's and, for the counts by cause and power by
 group, r15's. Release 1.0's commit, rebuilt in this session from a clean checkout, gave 88,839 cells again (r15).
 
