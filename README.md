@@ -65,8 +65,8 @@ Closed in release 1.1:
 * The record of r12 rests on the project's own path script, and the records and the specification speak
   impersonally.
 * `make ci` runs its parts side by side (three jobs) and checks what it checked before: `.ci/run` on a clean clone of
-  commit d97e308 with an empty HOME ended in 587 s, against 1,032 s for release 1.0's sequential run. Its last five
-  minutes ran beside the end of r17's release run, whose remaining check (rtl) used about one core.
+  commit d97e308 with an empty HOME ended in 587 s, against 1,032 s for release 1.0's sequential run. Its first three
+  minutes ran beside the end of r17's release run, whose last check (rtl) used about one core.
 * The hand-off views, their read-back (12 parts), the abstract compared with release 1.0's pin by pin, the clock
   figures and the integration notes are renewed for release 1.1.
 
