@@ -6,9 +6,11 @@ gave SIGNOFF PASS in 48 minutes (28 passed; not applicable: frozen, antenna, reb
 wrote ``runs/signoff.csv``. ``signoff run signoff/sedge_rad.toml --release`` then ran on the same build and gave
 SIGNOFF PASS against the release bars in 42 minutes (29 passed; record 17 of 17, every main figure within 2% of
 the file that the first run wrote). At the release bars the mutants count the bench proper alone, which catches 27
-of 30 and 19 of 20, as in release 1.0 (r14); the survivors are the same four (12, 19, 29, 107). The flow of this build is trial t16 of r16, and its routed DEF
-is byte for byte that of the trial. Release 1.0's figures are r12's and, for the counts by cause and power by
-group, r15's. Release 1.0's commit, rebuilt in this session from a clean checkout, gave 88,839 cells again (r15).
+of 30 and 19 of 20, as in release 1.0 (r14); the survivors are the same four (12, 19, 29, 107).
+
+The flow of this build is trial t16 of r16, and its routed DEF is byte for byte that of the trial. Release 1.0's
+figures are r12's and, for the counts by cause and power by group, r15's. A clean checkout of c8517b2, whose design
+files are release 1.0's (1120f5e), rebuilt 88,839 cells again (r15).
 
 .. code-block:: none
 
