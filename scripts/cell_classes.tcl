@@ -56,6 +56,7 @@ set name_rules {
   {^(clockgate\$_\d+|u_cg_\w+\.u_icg)_clock_buffer\d+$} gate_buffers
   {^u_(grid|prof)_\w+_clock_buffer\d+$}               memory_clock_buffers
   {^clknet_\w+_memory_clock_buffer\d+$}               memory_clock_buffers
+  {^u_cg_\w+_memory_clock_buffer\d+$}                memory_clock_buffers
   {^(input|output)\d+$}                               port_buffers
   {^scan_mode_buffer$}                                port_buffers
   {^load_slew\d+$}                                    slew_buffers

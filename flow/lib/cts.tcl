@@ -121,11 +121,19 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     dict lappend branches [$tap getName] [list $iterm $buffer $place $label $net_name]
   }
 
-  # One driver for the memories on the root buffer's net, at their middle, so that one long wire leaves the
-  # root. Behind a unit clock gate the pins stay on the gate's net: a driver there would clock them later
-  # than the gated registers that write them.
+  # One driver for the memories of each tree net. On the root buffer's net it stands at their middle, so
+  # that one long wire leaves the root. On a unit clock gate's net it stands beside the gate, so that the
+  # gate drives one short stub and its gated registers, whose branches the tree builder balanced without
+  # the memories, are not slowed by the long wire to them (in release 1.1 that wire and the memories' own
+  # buffers on the correlator's gate net clocked its 1,968 registers some 30 ps after the others).
   dict for {root members} $branches {
-    if {[parent_net [$block findNet $root]] eq "NULL"} continue
+    set root_net [$block findNet $root]
+    set gate NULL
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
     set pins {}
     set xs {}
     set ys {}
@@ -135,9 +143,16 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
       lappend xs [lindex $place 0]
       lappend ys [lindex $place 1]
     }
-    set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-    memory_clock_insert $pins $middle [regsub -all {[^A-Za-z0-9_]} $root _]_memory
+    if {$gate ne "NULL"} {
+      lassign [$gate getLocation] x y
+      set driver_place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      set label [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]_memory
+    } else {
+      set driver_place [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      set label [regsub -all {[^A-Za-z0-9_]} $root _]_memory
+    }
+    memory_clock_insert $pins $driver_place $label
   }
 
   # More buffers ahead of each memory's own, until the pin is memory_clock_lead before the registers
@@ -156,19 +171,9 @@ if {$::env(FLOW_CTS_PASS) eq "tree"} {
     }
   }
 
-  # A gated clock of a few registers can be left with no buffer; give it one
-  foreach gate [flow_instances_of ICGx*] {
-    set net [[$gate findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set buffered 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
-    }
-    if {!$buffered} {
-      insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
-        -buffer_name [$gate getName]_clock_buffer -net_name [$net getName]_buffered
-    }
-  }
+  # A gated clock of a few registers is left on its gate's output with no buffer of its own, as the tree
+  # builder balanced it. In release 1.1 a buffer went onto each of those 775 nets after the tree was built,
+  # which clocked their 8,222 registers about 19 ps after the others (slow corner, flow extraction).
   # Scan chains along the tree
   source flow/lib/scan_order.tcl
   scan_reorder [tcl::mathop::+ {*}[dict values $scan_chains_per_clock]] $scan_order_window $scan_order_penalty \
