@@ -96,6 +96,55 @@ proc flow_remove_idle_ties {} {
   }
 }
 
+# Tie cells shared by nearby loads. The router's design repair gives each tied pin a tie cell of its own (411
+# in release 1.1, 256 of them on the profile memories' write masks). Here the loads of each kind of tie are
+# put into squares of max_span microns, each square's loads go in groups of at most max_loads onto one tie
+# cell at their middle, and the ties left without loads are removed. Returns how many went.
+proc flow_share_ties {max_loads max_span} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set step [expr {$max_span * $units}]
+  set before [llength [flow_instances_of TIE*]]
+  foreach pattern {TIEHI* TIELO*} {
+    set squares {}
+    foreach inst [flow_instances_of $pattern] {
+      set output [$inst getFirstOutput]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { error "flow_share_ties: [[$iterm getInst] getName] is not placed" }
+        dict lappend squares "[expr {int($x / $step)}],[expr {int($y / $step)}]" [list $x $y $iterm $inst]
+      }
+    }
+    dict for {square loads} $squares {
+      set loads [lsort -real -index 1 [lsort -real -index 0 $loads]]
+      for {set first 0} {$first < [llength $loads]} {incr first $max_loads} {
+        set group [lrange $loads $first [expr {$first + $max_loads - 1}]]
+        set keeper [lindex $group 0 3]
+        set keeper_net [[$keeper getFirstOutput] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          lassign $load x y iterm inst
+          incr sum_x $x
+          incr sum_y $y
+          if {[$iterm getNet] eq $keeper_net} continue
+          $iterm disconnect
+          $iterm connect $keeper_net
+        }
+        $keeper setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $keeper setPlacementStatus PLACED
+        # The router's repair would give each load its own tie again
+        $keeper_net setDoNotTouch 1
+      }
+    }
+  }
+  flow_remove_idle_ties
+  return [expr {$before - [llength [flow_instances_of TIE*]]}]
+}
+
 # Buffers and tie cells that drive nothing, and then those that drove only them. Returns how many went.
 proc flow_remove_idle_drivers {} {
   set removed 0

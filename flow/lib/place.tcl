@@ -38,6 +38,7 @@ set_dont_touch [get_nets -of_objects [all_outputs]]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+puts "place: [flow_share_ties $tie_share_loads $tie_share_span] tie cells shared by nearby loads removed"
 detailed_placement
 check_placement -verbose
 

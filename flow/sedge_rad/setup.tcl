@@ -43,6 +43,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* I
 set clock_gate_cell ICGx2_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
+# Tied pins share a tie cell: at most this many loads, within squares of this many microns
+set tie_share_loads 16
+set tie_share_span 10
 set buffer_cell BUFx2_ASAP7_75t_R
 
 # Scan
