@@ -37,7 +37,7 @@ proc flow_read_constraints {{parasitics ""}} {
   if {[llength $unmatched]} {
     error "constraints: [llength $unmatched] names match nothing: [join $unmatched {; }]"
   }
-  set_dont_use $::dont_use_cells
+  set_dont_use $::layout_dont_use_cells
   flow_parasitics $parasitics
 }
 

@@ -40,6 +40,10 @@ set macro_lefs [lmap name $macro_masters { string cat $lef_dir/ $name .lef }]
 # come in by the swap after the floorplan. The flop with clear stays free for the reset synchronizer
 # alone, which the chains leave out.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDF* ICGx*DC_*}
+# From placement on, repair may size the scan flops between SDFHx1 and SDFHx3, whose clock pins take the same
+# load: with SDFHx1 alone, 1,440 repair buffers of trial t19 (r16) stood behind a scan flop's weak QN. SDFHx4
+# (a third more clock pin load) and the falling-edge SDFL stay out.
+set layout_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells SDF*] {SDFL* SDFHx4_*}]
 set clock_gate_cell ICGx2_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
