@@ -17,8 +17,9 @@ set memory_clock_lead 100
 
 # Setup and hold
 # The flow's extraction reads about 8 ps more setup delay than sign-off's on the worst paths (r12), so setup is
-# repaired to a margin from global routing on.
-set setup_margin 17
+# repaired to a margin from global routing on. At 17 ps, release 1.1 signed off at +22.4 ps, under release 1.0's
+# +24.2 ps; at 22 ps trial t19 (r16) signed off at +36.1 ps with 78 fewer cells than at 17 (t18).
+set setup_margin 22
 set hold_margin 10
 # On the routed database hold is repaired 2 ps further: sign-off's extraction put four scan hops of r17's first run
 # 0.2 to 1.2 ps under the flow's 10 ps.
