@@ -116,7 +116,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt.hash
 grt: $(BUILD)/5_1_grt.odb
 
 # Detailed route
-$(eval $(call stamp,5_route,$(BUILD)/5_1_grt.def flow/lib/route.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,5_route,$(BUILD)/5_1_grt.def flow/lib/route.tcl flow/lib/vt_recovery.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/route.tcl) > $(BUILD)/logs/5_route.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/5_route.log; exit 1)

@@ -1,6 +1,7 @@
 # Stage: detailed route on M2 to M7
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
+source flow/lib/vt_recovery.tcl
 source $block_dir/clock.tcl
 source $block_dir/route.tcl
 flow_setup
@@ -18,6 +19,8 @@ set ::clock_tree_built 1
 flow_read_constraints extracted
 flow_hook after_constraints
 set extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+# Power recovery on the extracted wires, ahead of the repair
+puts "route: [flow_raise_vt $vt_raise_steps $vt_raise_guard] cells moved to a slower threshold voltage"
 if {[flow_has_hook routed_repair]} {
   flow_hook routed_repair $setup_margin $routed_hold_margin $extract_args
 } else {

@@ -24,6 +24,11 @@ set hold_margin 10
 # On the routed database hold is repaired 2 ps further: sign-off's extraction put four scan hops of r17's first run
 # 0.2 to 1.2 ps under the flow's 10 ps.
 set routed_hold_margin 12
+# Power recovery on the routed database: logic cells with more setup slack than this (ps) move to a slower and less
+# leaky threshold voltage, SLVT to LVT and LVT to RVT. In trial t26 (r16) 15,974 cells moved, and the standard cells
+# drew 11.28 mW at sign-off's power check against 11.44 mW without the step (t21), with setup at SS unchanged.
+set vt_raise_steps {{_SL _L} {_L _R}}
+set vt_raise_guard 40
 
 # Scan chains
 # After the tree each chain is reordered: flops looked at ahead of the old order (here all of a chain's), and
