@@ -29,9 +29,22 @@ t14    one driver for the grid memories' branches             81,530        +32.
 t15    buffers that drive nothing removed after stitching     80,883        +18.3     +10.1     1,079
 t16    routed repair keeps 12 ps of hold                      80,956        +18.3     +12.1     1,152
 t17    one driver for the profile memories' branches too      81,319        +20.8     +12.1     1,142
+t18    t17, no buffer behind the gates that the tree left     80,542        +27.4     +12.0     1,106
+       bare, and the correlator's memory branch driven
+       from beside its gate
+t19    t18 with setup repaired to 22 ps                       80,464        +27.7     +12.1     1,104
+t20    t19 with tied pins sharing tie cells                   80,863        +30.2     +12.1     1,389
+t21    t20 with the shared tie nets kept whole, and scan      78,735        +32.9     +12.1     1,143
+       flops sized between SDFHx1 and SDFHx3
+t22    t19 with the flops sized, ties as before               79,238        +36.0     +12.1     1,415
+t23    t21 with an LVT clock tree                             79,160        +30.4     +12.0     1,482
+t24    t21 with SDFHx3 barred                                 78,969        +35.2     +12.1     1,255
+t25    t21 with power priced against area in repairs          79,280        +30.2     +12.1     1,193
+t26    t21 with logic cells moved to a slower threshold       78,736        +33.0     +12.1     1,144
+       voltage on the routed database
 =====  =====================================================  ============  ========  ========  ==========
 
-t16 is the flow of release 1.1, which r17 signs off. Sign-off's structure check failed on t14 (a first try of r17):
+t16 is the flow of release 1.1, which r17 signs off, and t26 that of release 1.2, which r18 signs off. Sign-off's structure check failed on t14 (a first try of r17):
 the netlist ties ``scan_out`` low through 40 buffers, which the stitch stage takes off the ports, and in release 1.0
 the placer's kept repair had removed them. Left driving nets named after the ports, they counted as 40 nets with
 drivers that can fight. The stitch stage now removes buffers and tie cells that drive nothing, and the layout that
@@ -120,3 +133,66 @@ net each by a wire and a buffer of its own. t17 gives them one driver, as the gr
 own extraction (``make clock-figures`` on a SPEF written by the final stage's extraction, slow corner), the register
 skew went from 71.6 ps (t16) to 50.3 ps, the correlator's subtree from 26.6 to 8.6 ps after the registers' mean,
 and the profile memories from 60 ps ahead to 45 ps ahead of the mean. t17 came after r17 had started and is not in release 1.1.
+
+Trials after release 1.1 (t18 to t26)
+-------------------------------------
+
+Release 1.1 missed three of its targets: placed cells (80,956 against 80,000), standard-cell power (11.64 against
+11.4 mW) and setup at SS (+22.4 against +24.2 ps), and its register skew had risen to 70.9 ps. The trials below
+started from t17 and ran from the stage that changed, in build folders of their own. Sign-off's parasitics, slack
+and power checks (with its clocks and electrical checks on t19, t21 and t26) were run on t19, t21, t23 to t26, each with
+``--only`` into a folder of its own; power is the standard cells' at the workload by ``scripts/power_groups.py``.
+Clock skew is the flow's own extraction of each routed database (a SPEF written by ``extract_parasitics`` with the
+kit's rules) read by ``scripts/clock_figures.tcl`` at the slow corner.
+
+=====  ============  ==============  =============  ===========  ===============================================
+trial  sign-off      sign-off hold   standard-cell  flow skew    note
+       setup SS ps   FF ps           power mW       SS ps
+=====  ============  ==============  =============  ===========  ===============================================
+t17    --            --              --             50.3         registers behind ``u_cg_corr`` 259.3 ps mean,
+                                                                 the others 247.6 to 250.6
+t18    --            --              --             29.4
+t19    +36.1         +10.0           11.505         28.7         sign-off's skew 28.1 ps, port skew 10.8 ps
+t21    +39.9         +11.1           11.440         28.1         sign-off's skew 30.0 ps, port skew 12.6 ps
+t23    +38.2         +9.0            11.560         34.7         insertion 269.4 ps against 243.8 (t21)
+t24    +42.9         +10.2           11.474         --
+t25    +38.4         +10.6           11.501         25.5
+t26    +39.7         +11.1           11.283         --           sign-off's skew 30.0 ps, port skew 12.6 ps;
+                                                                 SLVT 5.6% of the cells (12.9% in t21)
+=====  ============  ==============  =============  ===========  ===============================================
+
+Clock gates left bare (t18). In t17 the 8,222 registers behind the 775 buffers that the clock stage put on the
+gated clocks that the tree left bare came 275.1 ps after the clock pin at SS on average, against 256.2 ps for the
+other registers (arrival_max_rise on the flow's extraction): the tree builder had balanced those gates without the
+buffers. t18 leaves them bare, and drives the correlator's profile memory branch from beside its gate, so that the
+gate no longer drives the long wire to the memories (in t17 its output slew was 28.1 ps against 14.8 and 15.9 ps at
+the combiner's and the DMRS estimator's gates). The register skew fell from 50.3 to 29.4 ps, and the 775 buffers went. Sign-off's clocks
+check passes with the gates driving their registers (t19).
+
+Setup margin (t19). At 17 ps, release 1.1 signed off at +22.4 ps; at 22 ps t19 signed off at +36.1 ps with 78 fewer
+cells than t18.
+
+Tie cells (t20, t21). Design repair gives each tied pin a tie cell of its own: 411 in t17, of which 256 tie the
+profile memories' write masks high and 145 tie register D pins. t20 shares them after placement's repair, up to 16
+loads within 10 um (49 tie cells), but the clock stage's repair split them into 411 again; the layout's other repairs
+then came out 399 cells larger than t19. In t21 the shared nets are kept whole, and they stay at 49.
+
+Scan flop sizes (t21, t22, t24). In t19 1,440 repair buffers stood behind a scan flop's QN, which SDFHx1 drives
+weakly: 553 for slew and 887 for setup. The cell list that keeps scan flops out of synthesis also kept them from
+being sized in layout. With SDFHx2 and SDFHx3 free for the layout's repairs (the same clock pin load
+as SDFHx1), 2,148 flops were sized up, setup repair buffers fell from 2,786 to 1,570, and the layout came to 78,735
+cells (t21); the flops alone, without the shared ties, gave 79,238 (t22). The registers' power rose from 3.918 to
+4.090 mW, since the flops now drive the loads that the buffers drove, and the standard cells fell to 11.440 mW.
+With SDFHx3 barred (t24) the cells were 78,969 and the power 11.474 mW.
+
+What did not help. An LVT clock tree (t23) drew more power (11.560 mW), with 25 ps more insertion delay and hold at
+FF of +9.0 ps, under release 1.0's +9.4 ps. Power priced against area in placement and repair (t25) gave 545 more
+cells and 11.501 mW.
+
+Threshold voltage (t26). On the routed database, before the routed repair, logic cells move one step to a slower
+and less leaky flavour (SLVT to LVT, then LVT to RVT) where the worst setup slack through them stays over 40 ps
+(``flow/lib/vt_recovery.tcl``): 5,741 of 8,059 SLVT candidates and 10,233 of 21,005 LVT candidates moved. The flavours
+share their layout but for the implants, so no wire changed. The standard cells came to 11.283 mW (logic 2.963 to
+2.856 mW, repair buffers 0.807 to 0.773, leakage 0.175 to 0.119), and the placed cells, setup and hold stayed as in
+t21. The step takes about six minutes of the routed stage.
+
