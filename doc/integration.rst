@@ -5,10 +5,12 @@ Integration notes
 block of 263.52 x 166.32 um, long side east-west. Samples from the front-end FFT enter on the west edge, symbols and
 reports leave on the east edge towards the PUSCH decoder and the control processor's queue, the AHB-Lite port is on
 the north edge, and the scan ports, ``clk_core`` and ``rst_core_n`` are on the south edge. This page gives what the
-chip needs to place, connect, time, power and test the block. Every figure names its run in ``runs/``. r17 is the whole
-sign-off build of release 1.1 that the layout, sign-off and power figures come from, and the same record gives its
-views' read-back and its clock figures (``make views-check``, ``make clock-figures``). Release 1.1 has release 1.0's
-outline, pins, supply straps, port budgets and clock periods: its abstract was compared with 1.0's pin by pin.
+chip needs to place, connect, time, power and test the block. Every figure names its run in ``runs/``. r18 is the whole
+sign-off build of release 1.2 that the layout, sign-off and power figures come from, and the same record gives its
+views' read-back and its clock figures (``make views-check``, ``make clock-figures``). Release 1.2 replaces release
+1.1 and has release 1.0's outline, pins, supply straps, port budgets and clock periods, as 1.1 had: its abstract was
+compared with 1.0's pin by pin. The views that change are the netlist, parasitics, timing views, SDC files and scan
+chain file.
 
 Placement and pins
 ------------------
@@ -17,7 +19,7 @@ The pin edges follow the data flow, so the block is placed unrotated (R0). Its s
 on the east and west edges and on M5 on the north and south edges, each 0.024 um wide and 0.084 um deep, with 0.096 um
 between neighbouring pins. The bits of a bus run in ascending order, south to north on the west and east edges and
 west to east on the north and south edges. Offsets in the table are pin centres, measured along the edge from the
-south-west corner of the die, as read from the routed DEF of r12 (release 1.0), and equal in r17.
+south-west corner of the die, as read from the routed DEF of r12 (release 1.0), and equal in r17 and r18.
 
 =====  =====  ====  ==================  =============================================================
 edge   layer  pins  offset (um)         ports, in order along the edge
@@ -57,13 +59,13 @@ specification allows 3% static drop per rail (21 mV at 0.7 V), and the chip's dr
 which leaves the chip this share:
 
 =====  ===================  ==================
-rail   block (r17)          left for the chip
+rail   block (r18)          left for the chip
 =====  ===================  ==================
-VSS    1.51% (10.6 mV)      1.49% (10.4 mV)
-VDD    0.71% (5.0 mV)       2.29% (16.0 mV)
+VSS    1.59% (11.1 mV)      1.41% (9.9 mV)
+VDD    0.75% (5.3 mV)       2.25% (15.7 mV)
 =====  ===================  ==================
 
-The block's drop was computed at sign-off's 54.2 mW, which is well above the power at the specification's memory
+The block's drop was computed at sign-off's 53.8 mW, which is well above the power at the specification's memory
 figures (below), so the share holds with margin as long as the memories draw what the specification states.
 
 Power
@@ -75,19 +77,20 @@ activity from a simulation without cell delays, so glitch power is left out).
 ==============================================================  ========  ======================================
 part                                                            power     source
 ==============================================================  ========  ======================================
-standard cells, dynamic                                         11.44 mW  r17 sign-off (3.37 mW of it in the
+standard cells, dynamic                                         11.16 mW  r18 sign-off (3.13 mW of it in the
                                                                           clock network)
-standard cells, leakage                                         0.21 mW   r17 sign-off
+standard cells, leakage                                         0.12 mW   r18 sign-off
 memories at the specification's 1.2 mW per 256x128 macro (6)    9.20 mW   the specification
 and 0.5 mW per 128x64 macro (4)
-block, at the specification's memory figures                    20.8 mW   sum of the above
-sign-off's figure                                               54.2 mW   r17 sign-off
+block, at the specification's memory figures                    20.5 mW   sum of the above
+sign-off's figure                                               53.8 mW   r18 sign-off
 ==============================================================  ========  ======================================
 
-Sign-off's 54.2 mW counts each memory at its typical-only Liberty power (33.3 mW for the ten, 1.29 mW of it leakage)
+Sign-off's 53.8 mW counts each memory at its typical-only Liberty power (33.3 mW for the ten, 1.29 mW of it leakage)
 plus the specification's figure, 42.5 mW in the memories in all. Both memory figures are estimates, and the chip's
-power budget should use the 20.8 mW line unless the real memories are known to draw more. Release 1.0 drew 11.97 mW
-in the standard cells and 54.5 mW at sign-off (r12); r17 gives the power of both by group.
+power budget should use the 20.5 mW line unless the real memories are known to draw more. Release 1.0 drew 11.97 mW
+in the standard cells and 54.5 mW at sign-off (r12), release 1.1 11.64 and 54.2 mW (r17); r18 gives the power of all
+three by group.
 
 Clocks
 ------
@@ -97,39 +100,39 @@ buffers in the block, and the four unit clock gates (``u_cg_corr``, ``u_cg_peak`
 branches of the ``clk_core`` tree, as are the clock gates that synthesis added. The fourteen memory clock pins hang on
 branches of their own from the root of their tree, ahead of the registers (the Sedge-RAD specification, section Clock
 trees): the six grid memories from the root buffer's net through one driver, the profile memories from the
-correlator's unit clock gate.
+correlator's unit clock gate through one driver beside it.
 
 The table gives the arrival at the sinks from the clock pin in ps, midway between early and late, at the slow corner
-(SS libraries) and the fast corner (FF libraries), each timed in a session of its own on r17's routed layout with
+(SS libraries) and the fast corner (FF libraries), each timed in a session of its own on r18's routed layout with
 sign-off's parasitics. Skew is the largest less the least arrival at the registers of a clock.
 
 =====================================  ======  =======================  =======================
 sinks                                  count   slow: least, mean,       fast: least, mean,
                                                largest                  largest
 =====================================  ======  =======================  =======================
-``clk_core`` registers                 14,290  231.0, 255.1, 301.8      151.7, 170.1, 193.7
-behind ``u_cg_corr``                   1,968   266.0, 281.4, 301.8      169.7, 181.1, 193.7
-behind ``u_cg_peak``                   1,390   232.8, 248.8, 267.0      152.8, 163.5, 176.6
-behind ``u_cg_dmrs``                   4,474   231.0, 251.4, 266.0      157.0, 169.6, 180.4
-behind ``u_cg_comb``                   2,916   232.2, 249.6, 268.1      156.9, 169.4, 183.4
-behind no unit gate                    3,542   231.3, 252.0, 266.4      151.7, 167.7, 177.1
-``clk_core`` memory clock pins         14      161.4, 195.5, 220.9      101.6, 123.7, 139.9
-``clk_core`` skew at the registers     --      70.9                     42.0
-``clk_fabric`` registers               414     101.2, 113.2, 127.2      62.0, 69.8, 79.0
-``clk_fabric`` skew at the registers   --      26.0                     17.0
+``clk_core`` registers                 14,290  230.4, 244.5, 260.4      153.5, 164.0, 176.2
+behind ``u_cg_corr``                   1,968   233.8, 247.0, 257.7      156.9, 165.7, 173.0
+behind ``u_cg_peak``                   1,390   233.6, 246.8, 256.2      155.0, 163.5, 169.5
+behind ``u_cg_dmrs``                   4,474   234.4, 246.5, 258.9      158.3, 166.0, 176.2
+behind ``u_cg_comb``                   2,916   233.5, 242.8, 256.5      154.9, 163.2, 175.2
+behind no unit gate                    3,542   230.4, 241.3, 260.4      153.5, 161.3, 171.9
+``clk_core`` memory clock pins         14      160.5, 206.3, 239.9      101.3, 131.2, 152.8
+``clk_core`` skew at the registers     --      30.0                     22.7
+``clk_fabric`` registers               414     100.8, 104.3, 109.1      60.9, 64.5, 67.7
+``clk_fabric`` skew at the registers   --      8.2                      6.8
 =====================================  ======  =======================  =======================
 
-These figures are ``make clock-figures`` on r17, three threads, about three minutes a corner. It reads
+These figures are ``make clock-figures`` on r18, three threads, about three minutes a corner. It reads
 ``build/sedge_rad/6_final.def`` and sign-off's ``SS.spef`` and ``FF.spef`` from
 ``build/signoff/sedge_rad/parasitics/``, and writes ``build/sedge_rad/clocks/clock_figures.txt``.
 
-The registers behind ``u_cg_corr`` come about 30 ps (SS) and 12 ps (FF) after the others, because the eight profile
-memory clock pins load that gate's net, and so the ``clk_core`` skew at the registers is 70.9 ps at SS against the
-specification's tree target of 40 ps (40.5 ps in release 1.0). Sign-off's clock skew figure is 71 ps, and its port
-skew 46.8 ps (``u_corr.peak_high[35]``), within its bar of 50 ps. The block's timing was signed off with this skew.
-Against release 1.0 the chip's tree sees the mean arrival at ``clk_core``'s registers 2.5 ps later at SS (255.1
-against 252.6 ps) and 4.6 ps later at FF (170.1 against 165.5 ps), and at ``clk_fabric``'s 2.3 and 1.5 ps later.
-Sign-off's clock slew is 30 ps, the slowest clock-pin transition at the typical corner, which this run does not
+The ``clk_core`` skew at the registers is 30.0 ps at SS, within the specification's tree target of 40 ps (70.9 ps in
+release 1.1, 40.5 ps in release 1.0). Sign-off's clock skew figure is 30 ps, and its port skew 12.6 ps, within its bar
+of 50 ps. Against release 1.1 the chip's tree sees the mean arrival at ``clk_core``'s registers 10.6 ps earlier at SS
+(244.5 against 255.1 ps) and 6.1 ps earlier at FF (164.0 against 170.1 ps), and at ``clk_fabric``'s 8.9 and 5.3 ps
+earlier (104.3 and 64.5 ps). Against release 1.0 ``clk_core``'s mean comes 8.1 ps earlier at SS and 1.5 ps earlier
+at FF, and ``clk_fabric``'s 6.6 and 3.8 ps earlier. A chip tree balanced to release 1.1 must take these differences
+up. Sign-off's clock slew is 30 ps, the slowest clock-pin transition at the typical corner, which this run does not
 measure.
 
 Balancing the chip's tree
@@ -139,10 +142,10 @@ The block's port budgets (650 ps on the west edge, 450 ps on the east edge and 9
 from the mean clock arrival at the block's registers, not from its clock pins, and the time left outside the block is
 counted from the same edge at the neighbour's registers. The chip's tree must therefore make the mean arrival at the
 block's registers equal to the arrival at the registers across each interface. It delivers ``clk_core`` to the block's
-pin 255.1 ps earlier than to the neighbours' registers at the slow corner and 170.1 ps earlier at the fast corner, and
-``clk_fabric`` 113.2 ps and 69.8 ps earlier. Where the chip's tree cannot track the block's between corners, the
-difference comes out of the budgets, so it should be balanced at both corners. The port registers lie within 46.8 ps
-of the mean (r17), and the spread of the other registers does not reach the ports. The Liberty views carry the
+pin 244.5 ps earlier than to the neighbours' registers at the slow corner and 164.0 ps earlier at the fast corner, and
+``clk_fabric`` 104.3 ps and 64.5 ps earlier. Where the chip's tree cannot track the block's between corners, the
+difference comes out of the budgets, so it should be balanced at both corners. The port registers lie within 12.6 ps
+of the mean (r18), and the spread of the other registers does not reach the ports. The Liberty views carry the
 block's insertion delay in their arcs, so the chip's timing sees the result directly.
 
 Timing budgets
@@ -179,9 +182,10 @@ reset, are given in the Sedge-RAD interface, section Resets.
 Test
 ----
 
-The block has full scan with 40 chains of SDFH flops (r17): chains 0 to 37 hold 376 ``clk_core`` flops each and chains
+The block has full scan with 40 chains of SDFH flops (r18): chains 0 to 37 hold 376 ``clk_core`` flops each and chains
 38 and 39 hold 207 ``clk_fabric`` flops each, so a chain never mixes clocks. Each chain keeps release 1.0's flops and
-ends, but its order follows the clock tree, so the scan chain file of release 1.1 replaces 1.0's. ``scan_in[n]`` and ``scan_out[n]`` belong
+ends, but its order follows the clock tree, so the scan chain file of release 1.2 replaces 1.1's and 1.0's; 2,148 of
+its flops are SDFHx2 or SDFHx3, sized by the layout's repair. ``scan_in[n]`` and ``scan_out[n]`` belong
 to chain ``n``. Both clocks shift at 100 MHz from the tester with ``scan_en`` at 1, and capture is timed by the
 functional constraints. ``scan_en`` is also the test enable of every clock gate, so every gate is open during shift.
 SDFH has only an inverted output, so the data inverts at every flop of a chain, and the scan chain description among
@@ -240,4 +244,4 @@ The following figures rest on incomplete models or samples and are estimates:
 * The memories' power, and with it the block's power and IR drop, taken from those views plus the specification's
   figures.
 * The standard cells' power, whose activity comes from a simulation without cell delays.
-* The DRC result of r17, since the kit's deck samples 92 of the die's 459 windows in each run.
+* The DRC result of r18, since the kit's deck samples 92 of the die's 459 windows in each run.
