@@ -44,6 +44,10 @@ r16    recovery trials, t16  final       +18.3     0        +12.1     4         
 r17    release 1.1           final       +18.3     0        +12.1     4         router 0                     12,996
 r17    release 1.1           sign-off    +22.4     0        +10.6     --        0 extra markers              12,996
 r17    release 1.1 bars      sign-off    +22.4     0        +10.6     --        0 extra markers              12,996
+r16    recovery trials, t26  final       +32.8     0        +12.1     4         router 0                     12,879
+r18    release 1.2           final       +32.8     0        +12.1     4         router 0                     12,879
+r18    release 1.2           sign-off    +39.7     0        +11.1     --        0 extra markers              12,879
+r18    release 1.2 bars      sign-off    +39.7     0        +11.1     --        0 extra markers              12,879
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -58,8 +62,10 @@ r15 counted release 1.0's repair cells and standard-cell power by cause on a reb
 change. Its timing is that of sign-off's slack check in a run of its parasitics, power and slack checks alone,
 which equals r12's, and no DRC was run.
 
-r16 holds the layout trials of release 1.1 (t1 to t17), each judged on the flow's own reports; the table above gives
-t16, the flow that r17 signs off. r17 is release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone and
-the release run on the same build, with release 1.0's figures beside 1.1's.
+r16 holds the layout trials of releases 1.1 (t1 to t17) and 1.2 (t18 to t26), each judged on the flow's own reports
+and six of the later ones on sign-off's parasitics, slack and power checks; the table above gives t16, the flow that
+r17 signs off, and t26, the flow that r18 signs off. r17 is release 1.1 and r18 release 1.2: each is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone and the release run on the same build, r17 with release 1.0's figures
+beside 1.1's, r18 with 1.0's and 1.1's beside 1.2's.
 
-``layout.png`` is the routed layout of r17 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.
+``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

@@ -40,7 +40,7 @@ t22    t19 with the flops sized, ties as before               79,238        +36.
 t23    t21 with an LVT clock tree                             79,160        +30.4     +12.0     1,482
 t24    t21 with SDFHx3 barred                                 78,969        +35.2     +12.1     1,255
 t25    t21 with power priced against area in repairs          79,280        +30.2     +12.1     1,193
-t26    t21 with logic cells moved to a slower threshold       78,736        +33.0     +12.1     1,144
+t26    t21 with logic cells moved to a slower threshold       78,736        +32.8     +12.1     1,144
        voltage on the routed database
 =====  =====================================================  ============  ========  ========  ==========
 
