@@ -8,42 +8,43 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 
 ![Routed layout of sedge_rad: standard cells in grey, the six grid SRAMs and four profile register files in green, pins in red](runs/layout.png)
 
-The picture is the routed layout of release 1.1 (r17) from `make picture`: standard cells in grey, M6 and M7 wiring
+The picture is the routed layout of release 1.2 (r18) from `make picture`: standard cells in grey, M6 and M7 wiring
 dimmed, the memories in green and the pin groups in red, with fill and the M8 and M9 mesh left out.
 
-**Status: release 1.1, signed off.** Release 1.1 is commit 52120b3. `make signoff SIGNOFF_FLAGS=--record` from a
+**Status: release 1.2, signed off.** Release 1.2 is commit 0fc3aa4. `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of it gave SIGNOFF PASS with every own check passing, and `signoff run signoff/sedge_rad.toml
---release` on the same build gave SIGNOFF PASS against the release bars (both in r17). Release 1.1 recovers area
-and power from release 1.0 (commit 1120f5e, r12 and r14) with the same RTL, outline, pins, supply straps, port
-budgets and clock periods. The commits after 52120b3 change documents, run records, `runs/signoff.csv` and the
-project's own report scripts only. The RTL is frozen at commit 1488cb4.
+--release` on the same build gave SIGNOFF PASS against the release bars (both in r18). Release 1.2 completes the area
+and power recovery that release 1.1 (commit 52120b3, r17) began from release 1.0 (commit 1120f5e, r12 and r14),
+with the same RTL, synthesis, outline, pins, supply straps, port budgets and clock periods; only the layout flow
+changed. It replaces release 1.1, which missed its cell, power and setup targets. The commits after 0fc3aa4 change
+documents, run records and `runs/signoff.csv` only. The RTL is frozen at commit 1488cb4.
 
 ## Targets and results
 
-Sign-off figures are from r17 for release 1.1 and r12 for release 1.0; `runs/README.rst` has every run and its
-record.
+Sign-off figures are from r18 for release 1.2, r17 for release 1.1 and r12 for release 1.0; `runs/README.rst` has
+every run and its record.
 
-| target (specification or release 1.1) | release 1.1 | release 1.0 | run |
-|---|---|---|---|
-| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | func setup +22.4 ps (SS), +187.5 (TT), +217.5 (FF); func hold +27.8 (SS), +18.0 (TT), +10.6 ps (FF); shift setup +782.6 ps (SS), shift hold as func | setup +24.2, +169.5, +208.0; hold +31.2, +17.5, +9.4; shift +773.7 | r17, r12 |
-| no margin below release 1.0's: setup at least +24.2 ps (func, SS), hold at least +9.4 ps (FF) | hold met (+10.6 ps); **setup missed by 1.8 ps** (+22.4 ps), see Open | | r17 |
-| at most 80,000 placed cells (1.1) | **80,956, missed**, see Open | 88,839 | r17 |
-| at most 11.4 mW in the standard cells at the workload (1.1) | **11.64 mW, missed** (3.37 mW of it in the clock network), see Open | 11.97 mW (3.41 mW) | r17, r15 |
-| uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | same | r17 |
-| port budgets 650 / 450 / 900 ps | counted from the mean clock arrival; `sdc`, `constrained`, `clocks` pass; port skew 46.8 ps (limit 50) | port skew 19 ps | r17 |
-| clocks | skew at the registers 70.9 ps at SS, **missed** against the tree target of 40 ps, see Open (sign-off's figure 71 ps); clock slew 30 ps; insertion delay 255.1 ps mean at SS to the core registers, 113.2 ps to the fabric registers | skew 41 ps, slew 29 ps; 252.6 and 110.9 ps | r17 |
-| modes: functional and scan shift; full scan, chains of at most 400 flops | 40 chains, 376 flops at most, reordered along the clock tree; a shift through every chain of the routed netlist passes | same chains, location order | r17 |
-| clock gating throughout | 4 unit gates and 820 gates from synthesis, each asserted closed within its idle window in every run of the checked bench | same | r17 |
-| outline 1.6:1, long side east-west, 53% starting utilization | die 263.52 x 166.32 um = 43,829 um2 (the locked goal), 53.3% after placement, 54.1% routed; pins and straps of 1.0 (abstract compared pin by pin) | 55.5% routed | r17 |
-| signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; `routing` passes | same | r17 |
-| SLVT at most 35% of cells | 14.8% routed | 12.0% | r17 |
-| static IR drop at most 3% per rail | 1.51% (10.6 mV) | 1.42% | r17 |
-| combiner latency at most 16 cycles, equal for every RE | 15 cycles for every RE, on the RTL and the routed netlist | same | r17 |
-| combiner registers at most 32 sinks after placement | 16 at most, routed | 25 | r17 |
-| payload at most 2,800 cycles; four-root occasion at most 10,500 | 2,510; 9,934 | same | r17 |
-| DRC: no class of error beyond a stock block's; LVS | none; router violations 0; LVS passes | same | r17 |
-| coverage and mutants | lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 | same | r17 |
-| power at the workload | 54.2 mW at sign-off, 42.5 mW of it in the memories; 20.8 mW with the memories at the specification's 9.2 mW | 54.5 mW; 21.2 mW | r17 |
+| target (specification or recovery) | release 1.2 | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| core 1.0 GHz at SS, 0.63 V, 100 C; fabric 500 MHz; shift 100 MHz | func setup +39.7 ps (SS), +183.3 (TT), +214.8 (FF); func hold +26.7 (SS), +17.9 (TT), +11.1 ps (FF); shift setup +778.6 ps (SS), shift hold as func | setup +22.4, +187.5, +217.5; hold +27.8, +18.0, +10.6; shift +782.6 | setup +24.2, +169.5, +208.0; hold +31.2, +17.5, +9.4; shift +773.7 | r18, r17, r12 |
+| no margin below release 1.0's: setup at least +24.2 ps (func, SS), hold at least +9.4 ps (FF) | met (+39.7 and +11.1 ps); every setup figure and hold at TT and FF at or above 1.0's, hold at SS +26.7 ps against 1.0's +31.2 ps, see Open | hold met, setup missed | | r18 |
+| at most 80,000 placed cells | **78,736, met** | 80,956, missed | 88,839 | r18, r17 |
+| at most 11.4 mW in the standard cells at the workload | **11.28 mW, met**, 3.13 mW of it (27.7%) in the clock network | 11.64 mW (3.37 mW), missed | 11.97 mW (3.41 mW) | r18, r17, r15 |
+| uncertainty 30 / 60 ps setup, 8 ps hold; 5% OCV, 10% on memories | in the SDC; sign-off `sdc` passes | same | same | r18 |
+| port budgets 650 / 450 / 900 ps | counted from the mean clock arrival; `sdc`, `constrained`, `clocks` pass; port skew 12.6 ps (limit 50) | port skew 46.8 ps | port skew 19 ps | r18 |
+| clocks | skew at the registers 30.0 ps at SS against the tree target of 40 ps (sign-off's figure 30 ps); clock slew 30 ps; insertion delay 244.5 ps mean at SS to the core registers, 104.3 ps to the fabric registers | skew 70.9 ps; 255.1 and 113.2 ps | skew 41 ps; 252.6 and 110.9 ps | r18 |
+| modes: functional and scan shift; full scan, chains of at most 400 flops | 40 chains, 376 flops at most, reordered along the clock tree; a shift through every chain of the routed netlist passes | same | same chains, location order | r18 |
+| clock gating throughout | 4 unit gates and 820 gates from synthesis, each asserted closed within its idle window in every run of the checked bench | same | same | r18 |
+| outline 1.6:1, long side east-west, 53% starting utilization | die 263.52 x 166.32 um = 43,829 um2 (the locked goal), 53.3% after placement, 53.8% routed; pins and straps of 1.0 (abstract compared pin by pin) | 54.1% routed | 55.5% routed | r18 |
+| signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; `routing` passes | same | same | r18 |
+| SLVT at most 35% of cells | 5.6% routed | 14.8% | 12.0% | r18 |
+| static IR drop at most 3% per rail | 1.59% (11.1 mV) | 1.51% | 1.42% | r18 |
+| combiner latency at most 16 cycles, equal for every RE | 15 cycles for every RE, on the RTL and the routed netlist | same | same | r18 |
+| combiner registers at most 32 sinks after placement | 27 at most, routed | 16 | 25 | r18 |
+| payload at most 2,800 cycles; four-root occasion at most 10,500 | 2,510; 9,934 | same | same | r18 |
+| DRC: no class of error beyond a stock block's; LVS | none; router violations 0; LVS passes | same | same | r18 |
+| coverage and mutants | lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 | same | same | r18 |
+| power at the workload | 53.8 mW at sign-off, 42.5 mW of it in the memories; 20.5 mW with the memories at the specification's 9.2 mW | 54.2 mW; 20.8 mW | 54.5 mW; 21.2 mW | r18 |
 
 Figures that involve the memories rest on their typical-only Liberty views and are estimates. Sign-off counts each
 memory at its Liberty power plus the specification's 1.2 or 0.5 mW, so the IR drop is computed at 42.5 mW in the
@@ -52,42 +53,44 @@ run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
 
+Closed in release 1.2 (trials t18 to t26 of r16, release in r18):
+
+* Placed cells 80,956 to 78,736. The 775 buffers that release 1.1 put behind the gated clocks that the tree left bare
+  are gone; tied pins share a tie cell, up to 16 within 10 um (411 tie cells to 49); and repair may size scan flops
+  between SDFHx1 and SDFHx3, which took 1,007 setup repair buffers out.
+* Standard-cell power 11.64 to 11.28 mW. Besides the cells above, logic cells with more than 40 ps of setup slack
+  move to a slower, less leaky threshold voltage on the routed database (15,974 cells; SLVT share 14.8% to 5.6%).
+* Setup at SS +22.4 to +39.7 ps: the flow repairs setup to a margin of 22 ps (17 before).
+* Register skew at SS 70.9 to 30.0 ps: the correlator's memory branch is driven from beside its gate, and the
+  registers behind the bare gates are no longer clocked about 19 ps after the others.
+* `.ci/run` on a clean clone of commit 198cf5e with an empty HOME passed in 540 s, after r18's release run had
+  ended.
+
 Closed in release 1.1:
 
 * Where release 1.0's cells and power went, counted before any change (r15): 5,058 of its 8,493 hold buffers sat on
   memory inputs clocked after the registers that write them, 2,744 on scan hops into later clock leaves, and 4,632
   buffers were the timing-driven placer's own repair. `make cell-causes` gives these counts and the standard-cell
   power by group for any routed build.
-* Hold buffers from 8,493 to 1,152: the memory clocks hang on branches of their own from the root of their tree, 60
-  ps ahead of the registers' mean at SS; the scan chains are reordered along the clock tree; hold repair pads only the ends that miss its
-  margin. The placer keeps no buffers of its own repair, so design repair follows the constraints' limits. The flow
-  reads its constraints with each stage's parasitics, so its port budgets count from sign-off's register (r16).
+* Hold buffers from 8,493 to 1,152: the memory clocks hang on branches of their own from the root of their tree; the
+  scan chains are reordered along the clock tree; hold repair pads only the ends that miss its margin. The placer
+  keeps no buffers of its own repair, so design repair follows the constraints' limits. The flow reads its
+  constraints with each stage's parasitics, so its port budgets count from sign-off's register (r16).
 * The record of r12 rests on the project's own path script, and the records and the specification speak
   impersonally.
 * `make ci` runs its parts side by side (three jobs) and checks what it checked before: `.ci/run` on a clean clone of
-  commit d97e308 with an empty HOME ended in 587 s, against 1,032 s for release 1.0's sequential run. Its first three
-  minutes ran beside the end of r17's release run, whose last check (rtl) used about one core.
-* The hand-off views, their read-back (12 parts), the abstract compared with release 1.0's pin by pin, the clock
-  figures and the integration notes are renewed for release 1.1.
+  commit d97e308 with an empty HOME ended in 587 s, against 1,032 s for release 1.0's sequential run.
+* The hand-off views, their read-back, the abstract compared with release 1.0's pin by pin, the clock figures and the
+  integration notes are renewed for each release (r18 for 1.2).
 
 Open, with figure and cause:
 
-* Placed cells: 80,956 against 80,000. The rest of the way is held by 6,654 inverters beside the QN-only scan flops
-  (ASAP7's only scan flop has QN alone, and synthesis keeps each register's polarity so that sign-off's register check
-  and the equivalence checker pair registers by name): 1,642 sit between two registers that the RTL copies one into
-  the other, 991 before memory write data and 2,847 before logic that reads the register's true value (r17). Synthesis with registers free to
-  go or to hold their complement gave 923 fewer cells but dropped or joined 256 registers (r16).
-* Standard-cell power: 11.64 mW against 11.4 mW. Hold and repair buffers fell from 1.41 to 0.90 mW, but the
-  inverters and logic that now drive the wires the hold buffers drove rose from 3.23 to 3.46 mW, and the registers'
-  clock pins and the clock network (7.29 mW, 63%) follow from the RTL's 14,704 registers and 824 clock gates (r17).
-* Setup at the slow corner: +22.4 ps against release 1.0's +24.2 ps, on
-  `u_dmrs.lanes[1].u_derotate.conj_s1` into `sum_re[32]`. The flow repairs setup to 17 ps on its own extraction,
-  which read +18.3 ps on this path's build against sign-off's +22.4 ps. Hold at the slow corner is +27.8 ps against
-  1.0's +31.2 ps, where 1.0 carried 7,300 more hold buffers.
-* Clock skew at the registers: 70.9 ps at SS against the specification's tree target of 40 ps (40.5 ps in 1.0). The
-  eight profile memory clock pins load the correlator's clock gate net, so the registers behind it come about 30 ps
-  after the others. One driver for those pins (trial t17 of r16, made after r17 started and not in this release)
-  brought the skew to 50.3 ps in the flow's own extraction.
+* Hold at SS: +26.7 ps in both modes, under release 1.0's +31.2 ps, on `u_comb.u_scale.p_re[9]` into
+  `u_comb.carry[10][10]`. The target's smallest hold margin (+9.4 ps at FF) is met with +11.1 ps; release 1.0's
+  larger SS figure came with 7,349 more hold buffers. Read as a floor for every mode and corner, this is a miss.
+* The inverters beside the QN-only scan flops (6,614 in release 1.2) remain the largest class that layout cannot
+  touch: synthesis keeps each register's polarity so that sign-off's register check and the equivalence checker
+  pair registers by name (r17, r16).
 * The butterfly's positive clamp survives as a mutant; it cannot be reached, by the bound in `tb/README.rst`.
 * Equivalence in CI takes the reference's x as don't care. Every x is accounted for, and each is held by a bench
   assertion, but the strict runs tried did not finish in 25 to 28 minutes (`tools/README.rst`).
