@@ -3,7 +3,11 @@
 DESIGN ?= sedge_rad
 BUILD ?= build/$(DESIGN)
 MACROS ?= fakeram_256x128 fakeregfile_128x64
-CHECKS := build/checks
+CHECKS ?= build/checks
+CHECK_TARGETS ?= scripts/targets.tcl
+FLOW_BLOCK_DIR ?= flow/$(DESIGN)
+# The layout checks read the level's flow settings and targets
+CHECK_ENV = FLOW_SETUP=$(FLOW_BLOCK_DIR)/setup.tcl CHECK_TARGETS=$(CHECK_TARGETS)
 CHECK_SIM := poppy
 CHECK_SIM_OPTIONS := --seed 1 --threads 2 --build-threads 2
 LAYOUT_CHECK := openroad -exit -no_splash
@@ -30,7 +34,7 @@ checks: check-placed check-fourstate
 
 # One layout check: make run-layout RUN_CHECK=NAME RUN_DEF=FILE [RUN_CHAINS=FILE]
 run-layout:
-	@CHECK_DEF=$(RUN_DEF) CHECK_CHAINS=$(RUN_CHAINS) $(LAYOUT_CHECK) scripts/check_$(RUN_CHECK).tcl \
+	@$(CHECK_ENV) CHECK_DEF=$(RUN_DEF) CHECK_CHAINS=$(RUN_CHAINS) $(LAYOUT_CHECK) scripts/check_$(RUN_CHECK).tcl \
 	  > $(CHECKS)/$(RUN_CHECK).log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/$(RUN_CHECK).log; exit $$status
 
 # Placed layout: floorplan, scan chains, combiner fanout and SLVT share
@@ -60,7 +64,7 @@ $(CHECKS)/cells.v: scripts/cell_models.py $(CHECK_LIBS)
 run-shift: $(CHECKS)/cells.v
 	@mkdir -p $(RUN_DIR)
 	@rm -f $(RUN_DIR)/chains.txt
-	@CHECK_DEF=$(RUN_DEF) CHECK_CHAINS=$(RUN_DIR)/chains.txt $(LAYOUT_CHECK) scripts/check_scan.tcl \
+	@$(CHECK_ENV) CHECK_DEF=$(RUN_DEF) CHECK_CHAINS=$(RUN_DIR)/chains.txt $(LAYOUT_CHECK) scripts/check_scan.tcl \
 	  > $(RUN_DIR)/trace.log 2>&1 || true
 	@test -s $(RUN_DIR)/chains.txt || (tail -1 $(RUN_DIR)/trace.log; echo "scan_shift: FAIL (cannot run) no chain list"; exit 1)
 	@printf '%s\n' $(CHECKS)/cells.v $(CHECK_MACRO_MODELS) $(RUN_NETLIST) tools/fourstate/scan_tb.sv > $(RUN_DIR)/files.f
@@ -126,7 +130,7 @@ views-check:
 	@status=0; \
 	part() { \
 	  log=$(VIEWS_WORK)/$$1.log; shift; \
-	  env CHECK_THREADS=$(CHECK_THREADS) CHECK_WORK=$(VIEWS_WORK) "$$@" > $$log 2>&1 || status=1; \
+	  env $(CHECK_ENV) CHECK_THREADS=$(CHECK_THREADS) CHECK_WORK=$(VIEWS_WORK) "$$@" > $$log 2>&1 || status=1; \
 	  grep -v -E '^(\[(INFO|WARNING) |Warning [0-9]+:|read |wrote )' $$log; \
 	}; \
 	part files CHECK_VIEWS_PART=files CHECK_VIEWS=$(VIEWS_DIR) $(LAYOUT_CHECK) $(VIEWS_CHECK); \
@@ -280,5 +284,14 @@ check-selftest: $(CHECKS)/cells.v
 	expect pass views_model_good "views_model_slow: PASS" model tests/cases/checks/views_block.lib; \
 	$(BAD) liberty_short_setup tests/cases/checks/views_block.lib $(SELFTEST)/short_setup.lib; \
 	expect fail views_liberty_short_setup "FAIL ([^)]*) tolerance: 1 arcs" model $(SELFTEST)/short_setup.lib; \
+	mkdir -p $(SELFTEST)/grade/constraints; cp constraints/*.sdc $(SELFTEST)/grade/constraints; \
+	sed -i 's/-period 900 /-period 1000 /' $(SELFTEST)/grade/constraints/sedge_rad_1g1_func.sdc; \
+	expect pass grade_constraints_good "grade_constraints: PASS" \
+	  python3 scripts/grade_constraints.py --level sedge_rad_1g1 --period 900 --check; \
+	expect fail grade_constraints_stale "grade_constraints: FAIL (1 files)" \
+	  python3 scripts/grade_constraints.py --level sedge_rad_1g1 --period 900 --check --root $(SELFTEST)/grade; \
+	sed -i '/^create_clock -name core_clk/d' $(SELFTEST)/grade/constraints/sedge_rad_func.sdc; \
+	expect fail grade_constraints_no_clock "grade_constraints: FAIL (cannot run) .*matched 0 times" \
+	  python3 scripts/grade_constraints.py --level sedge_rad_1g1 --period 900 --check --root $(SELFTEST)/grade; \
 	echo "check-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
