@@ -8,16 +8,23 @@
 # only when it differs, and each stage depends on its stamp.
 
 DESIGN := sedge_rad
-BUILD := build/$(DESIGN)
-FLOW_BLOCK_DIR := flow/$(DESIGN)
+# Speed grade: empty for the 1.0 GHz grade (sign-off level sedge_rad), 1g1 for core_clk at 900 ps (level
+# sedge_rad_1g1). Each level has its own settings, constraints, design file and build folder.
+GRADE ?=
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD := build/$(LEVEL)
+FLOW_BLOCK_DIR := flow/$(LEVEL)
 MACROS := fakeram_256x128 fakeregfile_128x64
-SDC_FUNC := constraints/$(DESIGN)_func.sdc
-SDC_FILES := $(SDC_FUNC) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_interface.sdc
-DESIGN_JSON := design.json
+SDC_FUNC := constraints/$(LEVEL)_func.sdc
+SDC_FILES := $(SDC_FUNC) constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL)_interface.sdc
+DESIGN_JSON := design$(if $(GRADE),_$(GRADE)).json
+CHECKS := build/checks$(if $(GRADE),_$(GRADE))
+CHECK_TARGETS := scripts/targets$(if $(GRADE),_$(GRADE)).tcl
 
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/grade.mk
 include tools/checks.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -29,10 +36,20 @@ REFERENCE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach ma
 
 FLOW_LIB := flow/lib/common.tcl flow/lib/checks.tcl
 BLOCK_SETUP := $(FLOW_BLOCK_DIR)/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
+# A grade's block files start from the 1.0 GHz grade's
+ifneq ($(GRADE),)
+BLOCK_SETUP += $(wildcard $(FLOW_BLOCK_DIR)/*.tcl flow/$(DESIGN)/*.tcl) tools/grade.mk
+SYNTH_SCRIPT := tools/synth_grade.tcl
+SYNTHESIZE := synthesize_grade
+else
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE := synthesize
+endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff cell-classes \
+  constraints-check ci-grade \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
@@ -50,10 +67,10 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 
 # Synthesis
 SYNTH_NETLIST := $(BUILD)/1_synth.v
-$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(BLOCK_SETUP) $(SDC_FILES)))
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.hash
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	$(call synthesize,$(BUILD)/synth,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	$(call $(SYNTHESIZE),$(BUILD)/synth,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	cp $(BUILD)/synth/$(DESIGN).v $@
 	cat $(BUILD)/synth/synth_report.txt
 synth: $(SYNTH_NETLIST)
@@ -164,8 +181,15 @@ $(REFERENCE): $(BUILD)/stamps/reference.hash
 equivalence: $(REFERENCE) $(BUILD)/3_place.odb
 	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(BUILD)/3_place.v,$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
 
+# Each speed grade's constraints against what the 1.0 GHz grade's give at its period
+GRADE_PERIODS := sedge_rad_1g1:900
+constraints-check:
+	@for grade in $(GRADE_PERIODS); do \
+	  python3 scripts/grade_constraints.py --level $${grade%:*} --period $${grade#*:} --check || exit 1; \
+	done
+
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_place.def
 
 # Model self-checks
 model-check:
@@ -173,7 +197,7 @@ model-check:
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/function$(if $(GRADE),_$(GRADE))
 
 # Continuous integration, the README's test command. Its parts run side by side: the checks of the sources
 # beside the flow through placement and the checks that follow it.
@@ -195,7 +219,7 @@ cell-classes: $(BUILD)/6_final.def
 
 # Repair cells of the routed block by cause, and standard-cell power by group, from the classes of the cell count
 # and the fast-corner parasitics and the power of each instance that sign-off wrote (after make signoff)
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 CAUSES_THREADS ?= 4
 cell-causes: cell-classes
 	@CAUSES_DEF=$(BUILD)/6_final.def CAUSES_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef CAUSES_CLASSES=$(CELL_INSTANCES) \
@@ -209,13 +233,14 @@ cell-causes: cell-classes
 # cells by class (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 signoff: final check-routed check-fourstate cell-classes
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty
 # view of each corner and the constraints of each mode at each corner from sessions of their own
 VIEWS := $(BUILD)/views
 VIEW_THREADS ?= 8
 VIEW_MODES := func shift
+VIEW_SDC_SCRIPT := $(if $(GRADE),$(FLOW_BLOCK_DIR)/views_sdc.tcl,flow/lib/views.tcl)
 VIEW_ENV = $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_THREADS=$(VIEW_THREADS)
 views: final
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -229,7 +254,7 @@ views: final
 	  for mode in $(VIEW_MODES); do \
 	    log=$(BUILD)/logs/views_$${mode}_$$corner.log; \
 	    $(VIEW_ENV) FLOW_VIEW_PART=sdc FLOW_VIEW_CORNER=$$corner FLOW_VIEW_MODE=$$mode \
-	      $(call run_stage,flow/lib/views.tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	      $(call run_stage,$(VIEW_SDC_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
 	done
 	ls -l $(VIEWS)
@@ -237,14 +262,14 @@ views: final
 # Clock insertion delay and skew of the routed block at each corner, on the parasitics that sign-off
 # extracted (make signoff leaves both). Each corner is timed in a session of its own, since a session
 # with both loaded mixes their latencies.
-CLOCK_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+CLOCK_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
 CLOCK_FIGURES := $(BUILD)/clocks
 clock-figures:
 	@mkdir -p $(CLOCK_FIGURES)
 	@rm -f $(CLOCK_FIGURES)/*.txt
 	@for corner in slow:SS fast:FF; do \
 	  name=$${corner%:*}; \
-	  CLOCK_DEF=$(ROUTED_DEF) CLOCK_CORNER=$$name CLOCK_SPEF=$(CLOCK_PARASITICS)/$${corner#*:}.spef \
+	  $(CHECK_ENV) CLOCK_DEF=$(ROUTED_DEF) CLOCK_CORNER=$$name CLOCK_SPEF=$(CLOCK_PARASITICS)/$${corner#*:}.spef \
 	    CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(CLOCK_FIGURES)/$$name.txt \
 	    $(LAYOUT_CHECK) -threads 3 scripts/clock_figures.tcl > $(CLOCK_FIGURES)/$$name.log 2>&1; status=$$?; \
 	  closing=$$(grep '^clock_figures: ' $(CLOCK_FIGURES)/$$name.log | tail -1); \

@@ -1,6 +1,6 @@
 # Shared procedures of the layout checks, sourced from the repository's root
 
-source scripts/targets.tcl
+source [expr {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne "" ? $::env(CHECK_TARGETS) : "scripts/targets.tcl"}]
 
 set check_failures {}
 

@@ -249,7 +249,9 @@ if {[ord::get_db_block] eq "NULL"} {
   }
   set_thread_count [expr {[info exists ::env(PATHS_THREADS)] ? $::env(PATHS_THREADS) : 2}]
   interp create flow_settings
-  flow_settings eval [list source flow/sedge_rad/setup.tcl]
+  # PATHS_LEVEL picks a speed grade's settings and constraints (default sedge_rad, the 1.0 GHz grade)
+  set level [expr {[info exists ::env(PATHS_LEVEL)] ? $::env(PATHS_LEVEL) : "sedge_rad"}]
+  flow_settings eval [list source flow/$level/setup.tcl]
   foreach lef [concat [flow_settings eval {set tech_lef}] [flow_settings eval {set cell_lefs}] \
                  [flow_settings eval {set macro_lefs}]] {
     read_lef $lef
@@ -266,7 +268,7 @@ if {[ord::get_db_block] eq "NULL"} {
   # The functional constraints hold scan_en low only where this is set
   set ::env(SIGNOFF_MODE) $::env(PATHS_MODE)
   set ::clock_tree_built 1
-  source constraints/sedge_rad_$::env(PATHS_MODE).sdc
+  source constraints/${level}_$::env(PATHS_MODE).sdc
   read_spef $::env(PATHS_SPEF)
   foreach budget [list $core_outside $fabric_outside] {
     if {[dict exists $budget -reference_pin]} {
