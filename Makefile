@@ -36,9 +36,13 @@ REFERENCE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach ma
 
 FLOW_LIB := flow/lib/common.tcl flow/lib/checks.tcl
 BLOCK_SETUP := $(FLOW_BLOCK_DIR)/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
-# A grade's block files start from the 1.0 GHz grade's
+# A grade's block files start from the 1.0 GHz grade's, and two of them source files of their own:
+# $(call block_file,NAME) lists what a stage reads for the block file NAME.
+block_file = $(FLOW_BLOCK_DIR)/$(1)$(if $(GRADE), flow/$(DESIGN)/$(1) $(GRADE_SOURCES_$(1)))
+GRADE_SOURCES_floorplan.tcl := $(FLOW_BLOCK_DIR)/pins.tcl
+GRADE_SOURCES_route.tcl := $(FLOW_BLOCK_DIR)/vt_recovery.tcl
 ifneq ($(GRADE),)
-BLOCK_SETUP += $(wildcard $(FLOW_BLOCK_DIR)/*.tcl flow/$(DESIGN)/*.tcl) tools/grade.mk
+BLOCK_SETUP += flow/$(DESIGN)/setup.tcl tools/grade.mk
 SYNTH_SCRIPT := tools/synth_grade.tcl
 SYNTHESIZE := synthesize_grade
 else
@@ -49,7 +53,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff cell-classes \
-  constraints-check ci-grade \
+  constraints-check ci-grade signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
@@ -77,7 +81,7 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan: outline, macros, pins, taps and power grid
 $(eval $(call stamp,2_1_floorplan,$(SYNTH_NETLIST) flow/lib/floorplan.tcl $(FLOW_LIB) $(BLOCK_SETUP) \
-  $(FLOW_BLOCK_DIR)/floorplan.tcl $(FLOW_BLOCK_DIR)/pdn.tcl $(SDC_FILES)))
+  $(call block_file,floorplan.tcl) $(call block_file,pdn.tcl) $(SDC_FILES)))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1_floorplan.hash
 	@mkdir -p $(BUILD)/logs
 	$(STAGE_ENV) FLOW_NETLIST=$(SYNTH_NETLIST) $(call run_stage,flow/lib/floorplan.tcl) > $(BUILD)/logs/2_1_floorplan.log 2>&1 \
@@ -111,13 +115,13 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/3_place.hash
 place: $(BUILD)/3_place.odb
 
 # Clock tree, with the memory clock pins on the register tree
-$(eval $(call stamp,4_1_cts,$(BUILD)/3_place.def flow/lib/cts.tcl flow/lib/scan_order.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,4_1_cts,$(BUILD)/3_place.def flow/lib/cts.tcl flow/lib/scan_order.tcl $(call block_file,clock.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/4_1_cts.hash
 	$(STAGE_ENV) FLOW_CTS_PASS=tree $(call run_stage,flow/lib/cts.tcl) > $(BUILD)/logs/4_1_cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/4_1_cts.log; exit 1)
 
 # Setup and hold repair behind the tree
-$(eval $(call stamp,4_cts,$(BUILD)/4_1_cts.def flow/lib/cts.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,4_cts,$(BUILD)/4_1_cts.def flow/lib/cts.tcl $(call block_file,clock.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/4_cts.hash
 	$(STAGE_ENV) FLOW_CTS_PASS=repair $(call run_stage,flow/lib/cts.tcl) > $(BUILD)/logs/4_cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/4_cts.log; exit 1)
@@ -125,7 +129,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/4_cts.hash
 cts: $(BUILD)/4_cts.odb
 
 # Global route, with repair on its wires
-$(eval $(call stamp,5_1_grt,$(BUILD)/4_cts.def flow/lib/grt.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,5_1_grt,$(BUILD)/4_cts.def flow/lib/grt.tcl $(call block_file,clock.tcl) $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/grt.tcl) > $(BUILD)/logs/5_1_grt.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/5_1_grt.log; exit 1)
@@ -133,7 +137,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt.hash
 grt: $(BUILD)/5_1_grt.odb
 
 # Detailed route
-$(eval $(call stamp,5_route,$(BUILD)/5_1_grt.def flow/lib/route.tcl flow/lib/vt_recovery.tcl $(FLOW_BLOCK_DIR)/clock.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,5_route,$(BUILD)/5_1_grt.def flow/lib/route.tcl flow/lib/vt_recovery.tcl $(call block_file,clock.tcl) $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/route.tcl) > $(BUILD)/logs/5_route.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/5_route.log; exit 1)
@@ -141,7 +145,7 @@ route: $(BUILD)/5_route.odb
 
 # Fill and the final views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-$(eval $(call stamp,6_final,$(BUILD)/5_route.def flow/lib/finish.tcl flow/lib/gds_merge.py $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,6_final,$(BUILD)/5_route.def flow/lib/finish.tcl flow/lib/gds_merge.py $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/finish.tcl) > $(BUILD)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
@@ -152,7 +156,7 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
 final: $(BUILD)/6_final.odb
 
 # ECO round on the routed database: the block's edits, repair and an incremental route
-$(eval $(call stamp,7_eco,$(BUILD)/6_final.def flow/lib/eco.tcl $(FLOW_BLOCK_DIR)/eco.tcl $(FLOW_BLOCK_DIR)/route.tcl $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(eval $(call stamp,7_eco,$(BUILD)/6_final.def flow/lib/eco.tcl $(call block_file,eco.tcl) $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/7_eco.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/eco.tcl) > $(BUILD)/logs/7_eco.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/7_eco.log; exit 1)
@@ -199,12 +203,19 @@ model-check:
 signoff-function:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/function$(if $(GRADE),_$(GRADE))
 
+# Sign-off of the bench alone, at the level's clock
+signoff-bench:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out build/signoff/bench$(if $(GRADE),_$(GRADE))
+
 # Continuous integration, the README's test command. Its parts run side by side: the checks of the sources
-# beside the flow through placement and the checks that follow it.
-CI_JOBS ?= 3
+# beside the flow through placement and the checks that follow it, for the 1.0 GHz grade and for grade 1G1
+# (its constraints against the 1.0 GHz grade's, its bench at 900 ps and its flow through placement).
+CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
-ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest
+ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1g1 constraints-check signoff-bench ci-flow check-placed
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
