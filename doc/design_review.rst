@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no part in writing it and were given only
-the requirements and the plan. Each finding was worked through as a concrete case. The table keeps the failing case,
-its severity, what changed in the plan, and the testbench run (described in the testbench's notes) or layout run (in
-the run records) that covers it. Bench runs are named by their ``+test`` plusarg.
+the requirements and the plan, and its section on speed grade 1G1 once more, with release 1.2's records beside it.
+Each finding was worked through as a concrete case. The table keeps the failing case, its severity, what changed in
+the plan, and the testbench run (described in the testbench's notes) or layout run (in the run records) that covers
+it. Bench runs are named by their ``+test`` plusarg.
 
 First review
 ------------
@@ -181,3 +182,54 @@ same way. C4 changed the RTL after its freeze, with the failing bench run as the
        The core holds a msgA done back for 16 cycles after it sees the fabric reset end, so that event is counted
        late rather than lost.
      - ``fabric_reset`` (second part: 63 trials over the core reset's start and width).
+
+Speed grade 1G1
+---------------
+
+The plan's section on speed grade 1G1 and its draft limits were reviewed before any layout of the grade. The plan and
+the limits were fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The draft scaled the port budgets with the period (585 ps west, 405 ps east). The chip's wires do not get
+       shorter, so a block signed off there would be up to 65 ps short at the chip.
+     - high
+     - The 1.0 GHz grade's 650, 450 and 900 ps stay. About 170 to 200 ps remain to the first sample register, and
+       370 to 400 ps for the ``sym_ready`` and ``rpt_ready`` cones.
+     - Run r19's table: on release 1.2's layout at 900 ps the sample ports pass (+24.9 ps at ``sample_ready``) and
+       the two ready inputs miss by about 50 ps. In release 1.3 (r21) sign-off's ``sdc`` and ``slack`` pass, and
+       the worst setup path of the grade is ``sym_ready`` to the queue count, at +19.7 ps.
+   * - G2
+     - Release 1.2's 11.28 mW at 900 ps is 12.54 mW, so a cap of 13.0 mW left 0.46 mW for every faster cell.
+     - medium
+     - At most 13.5 mW in the standard cells at the workload, a locked goal on sign-off's total less the memories,
+       with the workload run at the grade's period.
+     - r20 (12.87 to 13.10 mW over three trials) and r21, with the power by group against release 1.2.
+   * - G3
+     - A shorter clock tree was taken as the main lever, but the clock's share of the worst paths is 4 to 28 ps, while
+       each needs about 63 ps.
+     - medium
+     - Release 1.2's tree settings and scan ordering stay; useful skew only on early capture registers, with hold at
+       FF checked.
+     - r19's clock-share column (-4 to 36 ps, median 13 ps, over the 80 worst endpoints). No skew was applied, since
+       the grade met 900 ps without it (r20, r21).
+   * - G4
+     - An RTL change after synthesis and layout trials throws them away and re-signs the 1.0 GHz grade, which had
+       1,264 cells, 0.117 mW and 1.7 ps of hold to spare.
+     - medium
+     - Timing alone at 900 ps on release 1.2's routed database first; its table decides any RTL change.
+     - r19: no path needs more than synthesis, threshold voltage and skew can give, so the RTL and the 1.0 GHz grade
+       stay as release 1.2 signed them off.
+   * - G5
+     - The outline is fixed, and release 1.2 placed 53.3% of 41,990 um2, so faster adders had no area budget.
+     - medium
+     - At most 56% placed (about 1,130 um2 of cells more); threshold swaps before sizing.
+     - The floorplan check holds the grade to 53% within 3 points; r20 and r21 give 53.3% placed and 54.2% routed.
