@@ -10,7 +10,8 @@ sign-off build of release 1.2 that the layout, sign-off and power figures come f
 views' read-back and its clock figures (``make views-check``, ``make clock-figures``). Release 1.2 replaces release
 1.1 and has release 1.0's outline, pins, supply straps, port budgets and clock periods, as 1.1 had: its abstract was
 compared with 1.0's pin by pin. The views that change are the netlist, parasitics, timing views, SDC files and scan
-chain file.
+chain file. Release 1.3 adds speed grade 1G1 at 900 ps (r21), in the last section; the 1.0 GHz grade's
+figures above stay those of release 1.2.
 
 Placement and pins
 ------------------
@@ -245,3 +246,50 @@ The following figures rest on incomplete models or samples and are estimates:
   figures.
 * The standard cells' power, whose activity comes from a simulation without cell delays.
 * The DRC result of r18, since the kit's deck samples 92 of the die's 459 windows in each run.
+
+Speed grade 1G1
+---------------
+
+``sedge_rad_1g1`` is the same block with ``clk_core`` closed at 900 ps (1.11 GHz) at SS, 0.63 V, 100 C. Its outline,
+pins, supply straps, layers, port budgets, drivers and loads are the 1.0 GHz grade's, so everything above about
+placement, pins, supplies, resets and test holds for it. ``scripts/compare_abstracts.py`` finds its LEF abstract
+equal to release 1.0's in outline and all 422 pins (r21). Its views come from ``make GRADE=1g1 views`` into
+``build/sedge_rad_1g1/views/`` under the same file names; the Liberty library and cell are ``sedge_rad`` in both
+grades, so a chip takes one grade's views or the other's. The chip must feed it a 900 ps ``clk_core``; the fabric
+clock and scan shift are unchanged.
+
+=====================================  ======================  ======================
+figure (r21, sign-off)                 1G1                     1.0 GHz (r18)
+=====================================  ======================  ======================
+IR drop, VSS                           1.63% (11.4 mV)         1.59% (11.1 mV)
+IR drop, VDD                           0.84% (5.9 mV)          0.75% (5.3 mV)
+left for the chip, VSS / VDD           1.37% / 2.16%           1.41% / 2.25%
+standard cells at the workload         13.10 mW                11.28 mW
+of it the clock network                3.98 mW                 3.13 mW
+standard-cell leakage                  0.15 mW                 0.12 mW
+sign-off's total                       59.2 mW                 53.8 mW
+block at the specification's memory    22.3 mW                 20.5 mW
+figures
+=====================================  ======================  ======================
+
+The memories draw 46.1 mW at sign-off (typical-only views plus the specification's figures, an estimate), against
+9.2 mW by the specification. The chip's power budget should use the 22.3 mW line unless the real memories are known to
+draw more.
+
+Mean clock arrival at the registers in ps from the clock pin, at the slow and fast corners (``make GRADE=1g1
+clock-figures`` on r21 with sign-off's parasitics):
+
+=====================================  ===================  ===================  ====================
+sinks                                  1G1, SS / FF         1.0 GHz, SS / FF     1G1 less 1.0 GHz
+=====================================  ===================  ===================  ====================
+``clk_core`` registers, mean           244.3 / 163.1        244.5 / 164.0        -0.2 / -0.9
+``clk_core`` skew at the registers     23.6 / 18.0          30.0 / 22.7          --
+``clk_fabric`` registers, mean         119.2 / 81.0         104.3 / 64.5         +14.9 / +16.5
+``clk_fabric`` skew at the registers   12.7 / 12.7          8.2 / 6.8            --
+=====================================  ===================  ===================  ====================
+
+A chip tree balanced to the 1.0 GHz grade needs no change on ``clk_core`` for the grade, within 1 ps, but must deliver
+``clk_fabric`` to the grade's pin 14.9 ps (SS) and 16.5 ps (FF) earlier than to the 1.0 GHz grade's. The port
+registers lie within 10.0 ps of the mean. Inside the block the grade keeps 100 ps less for each core port path than
+the 1.0 GHz grade: 250 ps for ``sample_*`` and 450 ps for ``sym_*`` and ``rpt_*``, less uncertainty. Its worst
+setup path at sign-off is ``sym_ready`` into the symbol queue's count, with +19.7 ps.

@@ -48,6 +48,15 @@ r16    recovery trials, t26  final       +32.8     0        +12.1     4         
 r18    release 1.2           final       +32.8     0        +12.1     4         router 0                     12,879
 r18    release 1.2           sign-off    +39.7     0        +11.1     --        0 extra markers              12,879
 r18    release 1.2 bars      sign-off    +39.7     0        +11.1     --        0 extra markers              12,879
+r19    1.2 at 900 ps         SS only     -60.3     -53,000  --        --        --                           12,879
+r20    grade 1G1, g1         final       +24.4     0        +12.1     4         router 0                     12,988
+r20    grade 1G1, g1         sign-off    +23.2     0        +10.9     --        not run                      12,988
+r20    grade 1G1, g2         sign-off    +30.8     0        +9.8      --        not run                      13,039
+r20    grade 1G1, g3         final       +16.4     0        +12.1     1         router 0                     13,025
+r20    grade 1G1, g3         sign-off    +19.7     0        +10.9     --        not run                      13,025
+r21    release 1.3, 1G1      final       +16.4     0        +12.1     1         router 0                     13,025
+r21    release 1.3, 1G1      sign-off    +19.7     0        +10.9     --        0 extra markers              13,025
+r21    release 1.3 bars      sign-off    +19.7     0        +10.9     --        0 extra markers              13,025
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -67,5 +76,11 @@ and six of the later ones on sign-off's parasitics, slack and power checks; the 
 r17 signs off, and t26, the flow that r18 signs off. r17 is release 1.1 and r18 release 1.2: each is ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone and the release run on the same build, r17 with release 1.0's figures
 beside 1.1's, r18 with 1.0's and 1.1's beside 1.2's.
+
+r19 to r21 are speed grade 1G1 (``make GRADE=1g1``, core_clk at 900 ps). r19 times release 1.2's routed database
+with the grade's constraints on sign-off's parasitics of it, and changes nothing. r20 holds the grade's layout trials
+g1 to g3, each judged by sign-off's parasitics, slack and power checks; g3 is the flow that r21 signs off. r21 is
+release 1.3: ``make GRADE=1g1 signoff SIGNOFF_FLAGS=--record`` in a clean clone and the release run on the same
+build, with release 1.2's figures beside the grade's. ``layout_1g1.png`` is r21's routed layout.
 
 ``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

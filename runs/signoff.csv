@@ -14,3 +14,19 @@ sedge_rad,setup_slack_ns,0.039745
 sedge_rad,synth_cells,73159
 sedge_rad,timed_endpoints,62815
 sedge_rad,wire_length_um,543001
+sedge_rad_1g1,bench_occasion_cycles,9934
+sedge_rad_1g1,bench_payload_cycles,2510
+sedge_rad_1g1,cell_area_um2,13024.6
+sedge_rad_1g1,core_area_um2,41990.4
+sedge_rad_1g1,die_area_um2,43828.6
+sedge_rad_1g1,excepted_endpoints,695
+sedge_rad_1g1,exceptions,12
+sedge_rad_1g1,hold_slack_ns,0.01092
+sedge_rad_1g1,max_delays_ns,2.25
+sedge_rad_1g1,period_ns,0.9
+sedge_rad_1g1,power_mw,59.2108
+sedge_rad_1g1,setup_slack_ns,0.019677
+sedge_rad_1g1,std_cell_power_mw,13.0996
+sedge_rad_1g1,synth_cells,73960
+sedge_rad_1g1,timed_endpoints,62815
+sedge_rad_1g1,wire_length_um,544644

@@ -1,5 +1,5 @@
-# Failing setup endpoints of one corner, by unit and path class, with what a lower threshold voltage, a faster
-# adder or useful skew could give the worst path to each
+# Failing setup endpoints of one corner (or all under PATHS_SLACK_MAX), by unit and path class, with what a lower
+# threshold voltage, a faster adder or useful skew could give the worst path to each
 #
 # Loads the layout as path_breakdown.tcl does (its PATHS_* variables), and writes PATHS_TABLE, a tab-separated
 # line for each of the PATHS_ROWS worst failing endpoints. Figures in ps:
@@ -21,6 +21,8 @@ foreach variable {PATHS_TABLE} {
   }
 }
 set rows [expr {[info exists ::env(PATHS_ROWS)] ? $::env(PATHS_ROWS) : 60}]
+# PATHS_SLACK_MAX (ps) lists endpoints up to that slack instead of the failing ones alone
+set slack_limit [expr {[info exists ::env(PATHS_SLACK_MAX)] ? $::env(PATHS_SLACK_MAX) : 0}]
 
 proc table_unit {name} {
   set name [string map {\\ ""} $name]
@@ -56,21 +58,21 @@ proc table_path_cells {text} {
 
 set_cmd_units -time ps
 set ends {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_limit] {
   if {[$end is_unconstrained]} continue
   set endpin [[$end path] pin]
   lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name $endpin] \
     [endpoint_class $endpin [[[$end path] start_path] pin]]]
 }
 set ends [lsort -real -index 0 $ends]
-puts "\npath_table: [llength $ends] failing setup endpoints"
+puts "\npath_table: [llength $ends] setup endpoints with less than $slack_limit ps of slack"
 
-# Failing endpoints by unit and class
+# Those endpoints by unit and class
 set groups {}
 foreach entry $ends {
   lassign $entry slack name class
   set key [list [table_unit $name] $class]
-  if {![dict exists $groups $key]} { dict set groups $key [list 0 0.0 0.0] }
+  if {![dict exists $groups $key]} { dict set groups $key [list 0 $slack 0.0] }
   lassign [dict get $groups $key] count worst total
   dict set groups $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
 }
