@@ -19,7 +19,8 @@ passing, and `signoff run signoff/sedge_rad_1g1.toml --release` on the same buil
 The 1.0 GHz grade is release 1.2's (commit 0fc3aa4, r18): no file of its RTL, bench, constraints, synthesis, flow or
 sign-off configuration changed, every stage stamp of its build equals r18's, and its sign-off runs were therefore
 not repeated (r21). `make signoff` still builds and signs off the 1.0 GHz grade by default. The commits after e9d5839
-change documents, run records and `runs/signoff.csv` only. The RTL is frozen at commit 1488cb4.
+change documents, run records, `runs/signoff.csv` and an option of the path table script only. The RTL is frozen at
+commit 1488cb4.
 
 ## Targets and results, grade 1G1
 
