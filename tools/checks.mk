@@ -177,7 +177,8 @@ SELFTEST_CASES := \
   long_chain,scan,chain_0 mixed_clocks,scan,chain_0 unchained,scan,coverage scan_enable,scan,scan_enable \
   fanout,fanout,combiner_fanout slvt,vt,slvt_share truncated,scan,reading
 
-check-selftest: $(CHECKS)/cells.v
+# Some cases read the placed layout and netlist, so the self-test waits for placement
+check-selftest: $(CHECKS)/cells.v $(PLACED_DEF)
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@$(STANDIN) --def $(SELFTEST)/standin.def
 	@$(STANDIN) --def $(SELFTEST)/small.def --verilog $(SELFTEST)/small.v --abstract $(SELFTEST)/small.lef \
