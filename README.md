@@ -15,12 +15,12 @@ layout (r21) is `runs/layout_1g1.png`.
 
 **Status: release 1.3, both grades signed off.** Release 1.3 is commit e9d5839 (tag release-1.3). For grade 1G1,
 `make GRADE=1g1 signoff SIGNOFF_FLAGS=--record` from a clean checkout of it gave SIGNOFF PASS with every own check
-passing, and `signoff run signoff/sedge_rad_1g1.toml --release` on the same build gave SIGNOFF PASS against the release bars (both in r21).
-The 1.0 GHz grade is release 1.2's (commit 0fc3aa4, r18): no file of its RTL, bench, constraints, synthesis, flow or
-sign-off configuration changed, every stage stamp of its build equals r18's, and its sign-off runs were therefore
-not repeated (r21). `make signoff` still builds and signs off the 1.0 GHz grade by default. The commits after e9d5839
-change documents, run records, `runs/signoff.csv` and an option of the path table script only. The RTL is frozen at
-commit 1488cb4.
+passing, and `signoff run signoff/sedge_rad_1g1.toml --release` on the same build gave SIGNOFF PASS against the
+release bars (both in r21). The 1.0 GHz grade is release 1.2's (commit 0fc3aa4, r18): no file of its RTL, bench,
+constraints, synthesis, flow or sign-off configuration changed, every stage stamp of its build equals r18's, and its
+sign-off runs were therefore not repeated (r21). `make signoff` still builds and signs off the 1.0 GHz grade by
+default. The commits after e9d5839 change documents, run records, `runs/signoff.csv`, an option of the path table
+script and the order of CI's parts only. The RTL is frozen at commit 1488cb4.
 
 ## Targets and results, grade 1G1
 
@@ -98,7 +98,8 @@ Closed in release 1.3 (grade 1G1; runs r19 to r21):
 * The recovery's guard is 36 ps, 4% of the period, and the grade's recovery counts the slack of each moved cell's
   drivers as well as its own. No useful skew was needed.
 * `make ci` also checks the grade: its constraints against the 1.0 GHz grade's, its bench at 900 ps, its flow through
-  placement with the placed checks, equivalence and early sign-off.
+  placement with the placed checks, equivalence and early sign-off. `.ci/run` on a clean clone of commit c7a54af
+  with an empty HOME passed in 597 s, four parts side by side.
 * Release 1.2's hold at SS (+26.7 ps against release 1.0's +31.2 ps) meets the recovery's stated floors (setup at
   least +24.2 ps at SS, hold at least +9.4 ps at FF), and is listed as met.
 
@@ -155,7 +156,7 @@ Closed in release 1.1:
   constraints with each stage's parasitics, so its port budgets count from sign-off's register (r16).
 * The record of r12 rests on the project's own path script, and the records and the specification speak
   impersonally.
-* `make ci` runs its parts side by side (three jobs) and checks what it checked before: `.ci/run` on a clean clone of
+* `make ci` ran its parts side by side (three jobs) and checks what it checked before: `.ci/run` on a clean clone of
   commit d97e308 with an empty HOME ended in 587 s, against 1,032 s for release 1.0's sequential run.
 * The hand-off views, their read-back, the abstract compared with release 1.0's pin by pin, the clock figures and the
   integration notes are renewed for each release (r18 for 1.2).
