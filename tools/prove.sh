@@ -50,6 +50,7 @@ account_x() {
       for (i = 1; i <= n; i++) listed[list[i]] = 0
     }
     function place(where, what) {
+      sub(/^.*\/rtl\//, "rtl/", where)
       if (where in listed) listed[where]++
       else wrong[++count] = where " " what
     }
