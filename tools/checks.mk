@@ -150,8 +150,8 @@ views-check:
 	    CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
 	    CHECK_ARCS=$(VIEWS_WORK)/arcs_$$corner.txt $(TIMING_CHECK) $(VIEWS_CHECK); \
 	  part model_$$corner CHECK_VIEWS_PART=model CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-	    CHECK_SDC=$(VIEWS_DIR)/model/$(DESIGN)_$$corner.sdc CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-	    CHECK_ARCS=$(VIEWS_WORK)/arcs_$$corner.txt $(TIMING_CHECK) $(VIEWS_CHECK); \
+	    CHECK_LIBRARY=$(LEVEL)_$$corner CHECK_SDC=$(VIEWS_DIR)/model/$(DESIGN)_$$corner.sdc \
+	    CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_ARCS=$(VIEWS_WORK)/arcs_$$corner.txt $(TIMING_CHECK) $(VIEWS_CHECK); \
 	done; \
 	passed=$$(cat $(VIEWS_WORK)/*.log | grep -c '^views_[a-z_]*: PASS'); \
 	failed=$$(cat $(VIEWS_WORK)/*.log | grep -c '^views_[a-z_]*: FAIL'); \
@@ -279,12 +279,16 @@ check-selftest: $(CHECKS)/cells.v $(PLACED_DEF)
 	expect pass views_chains_good "views_chains: PASS" chains $(SELFTEST)/small_chains.txt; \
 	$(BAD) chains_swapped $(SELFTEST)/small_chains.txt $(SELFTEST)/chains_swapped.txt; \
 	expect fail views_chains_swapped "FAIL ([^)]*) chain_5" chains $(SELFTEST)/chains_swapped.txt; \
-	model() { env CHECK_VIEWS_PART=model CHECK_CORNER=slow CHECK_LIBERTY=$$1 CHECK_SDC=tests/cases/checks/views_block.sdc \
+	model() { env CHECK_VIEWS_PART=model CHECK_CORNER=slow CHECK_LIBERTY=$$1 CHECK_LIBRARY=$${2-sedge_rad_standin} \
+	  CHECK_SDC=tests/cases/checks/views_block.sdc \
 	  CHECK_NETLIST=tests/cases/checks/views_block.v CHECK_ARCS=tests/cases/checks/views_block_arcs.txt \
 	  CHECK_WORK=$(SELFTEST)/views $(TIMING_CHECK) $(VIEWS_CHECK); }; \
 	expect pass views_model_good "views_model_slow: PASS" model tests/cases/checks/views_block.lib; \
 	$(BAD) liberty_short_setup tests/cases/checks/views_block.lib $(SELFTEST)/short_setup.lib; \
 	expect fail views_liberty_short_setup "FAIL ([^)]*) tolerance: 1 arcs" model $(SELFTEST)/short_setup.lib; \
+	expect fail views_liberty_other_level "FAIL ([^)]*) library: views_block.lib names its library sedge_rad_standin, not sedge_rad_1g1_slow" \
+	  model tests/cases/checks/views_block.lib sedge_rad_1g1_slow; \
+	expect fail views_liberty_no_level "FAIL (cannot run) CHECK_LIBRARY is not set" model tests/cases/checks/views_block.lib ""; \
 	mkdir -p $(SELFTEST)/grade/constraints; cp constraints/*.sdc $(SELFTEST)/grade/constraints; \
 	sed -i 's/-period 900 /-period 1000 /' $(SELFTEST)/grade/constraints/sedge_rad_1g1_func.sdc; \
 	expect pass grade_constraints_good "grade_constraints: PASS" \
