@@ -884,6 +884,7 @@ flat {
 model {
   # Port arcs of the Liberty view on a scratch design, against the flat ones
   set corner [check_env $check_name CHECK_CORNER]
+  set expected_library [check_env $check_name CHECK_LIBRARY]
   set liberty [input_file CHECK_LIBERTY]
   set flat_file [input_file CHECK_ARCS]
   set ports [netlist_ports [input_file CHECK_NETLIST]]
@@ -899,6 +900,11 @@ model {
     check_abort $check_name "$liberty has no cell $design"
   }
   set library [[$cell liberty_library] name]
+  if {$library ne $expected_library} {
+    check_fail library "[file tail $liberty] names its library $library, not $expected_library"
+  } else {
+    check_pass library "[file tail $liberty] names its library $library, cell $design"
+  }
   set port_faults {}
   foreach {name direction} $ports {
     set pin [get_lib_pins -quiet $library/$design/$name]

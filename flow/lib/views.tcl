@@ -4,6 +4,16 @@ set views $::env(FLOW_VIEWS)
 set part $::env(FLOW_VIEW_PART)
 set corner [expr {[info exists ::env(FLOW_VIEW_CORNER)] ? $::env(FLOW_VIEW_CORNER) : "slow"}]
 
+# The Liberty library takes the sign-off level's name and the corner, so that the views of each level and
+# corner are told apart
+if {![info exists ::env(FLOW_VIEW_LIBRARY)] || $::env(FLOW_VIEW_LIBRARY) eq ""} {
+  error "views: FLOW_VIEW_LIBRARY is not set; it names the Liberty library of the views after the sign-off level (such as sedge_rad_1g1)"
+}
+set library $::env(FLOW_VIEW_LIBRARY)_$corner
+
+# Settings of the place-and-route tool for the views
+if {[info exists ::env(FLOW_VIEW_HOOK)]} { source $::env(FLOW_VIEW_HOOK) }
+
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -230,6 +240,92 @@ if {$part eq "sdc"} {
 }
 
 # Liberty view, with the constraints it was made from for the read-back
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# Sign-off's timer takes the inputs of a gate one by one, also where one net drives two of them. The
+# place-and-route tool may take those as switching together, which made release 1.3's AHB hold checks of
+# grade 1G1 up to 17.6 ps longer than flat timing, so the hook view_timing has it time the view as sign-off does.
+flow_hook view_timing
+set liberty $views/${design}_$corner.lib
+write_timing_model -library_name $library $liberty
 file mkdir $views/model
 write_sdc $views/model/${design}_$corner.sdc
+
+# Input checks raised to path timing
+# The model leaves out paths through an arc between two outputs of one cell (CON to SN of the full and half
+# adders), so an input whose worst path takes that arc gets too short a check: sym_ready setup of grade 1G1
+# came out 9 ps short in release 1.3. Each setup and hold table whose zero-slew value (the ports' slew in
+# these constraints) falls short of the worst path timed here is raised by the shortfall.
+set clock_ports {}
+foreach clock [all_clocks] {
+  dict set clock_ports [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+set needed {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in [dict values $clock_ports]} continue
+  foreach edge {rise fall} {
+    foreach side {max min} kind {setup hold} {
+      foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end is_unconstrained] || [$end is_output_delay] || [$end is_path_delay]} continue
+        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+        set latency [$end target_clk_delay]
+        set value [expr {1e12 * (($side eq "max" ? $data - $latency : $latency - $data) + [$end margin])}]
+        set key [list $name [dict get $clock_ports [get_name [$end target_clk]]] ${kind}_rising $edge]
+        if {![dict exists $needed $key] || $value > [dict get $needed $key]} { dict set needed $key $value }
+      }
+    }
+  }
+}
+
+set input [open $liberty]
+set lines [split [read $input] "\n"]
+close $input
+set output [open $liberty w]
+set pin ""
+set related ""
+set type ""
+set table ""
+set raised {}
+set found {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("(.*)"\) \{} $line -> pin]} {
+    set table ""
+  } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+    set related ""
+    set type ""
+    set table ""
+  } elseif {[regexp {^\s*related_pin : "(.*)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> group]} {
+    set table [expr {$group in {rise_constraint fall_constraint} ? [list $pin $related $type [string range $group 0 3]] : ""}]
+    set offset 0.0
+    set first 1
+  } elseif {$table ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+    if {$first && [dict exists $needed $table]} {
+      dict set found $table 1
+      set shortfall [expr {[dict get $needed $table] - [lindex [split $numbers ,] 0]}]
+      if {$shortfall > 0.05} {
+        set offset [expr {ceil($shortfall * 100) / 100}]
+        lappend raised [list $offset {*}$table]
+      }
+    }
+    set first 0
+    if {$offset > 0} {
+      set line $head[join [lmap number [split $numbers ,] { format %.2f [expr {$number + $offset}] }] ,]$tail
+    }
+  }
+  puts $output $line
+}
+close $output
+
+set missing {}
+foreach key [dict keys $needed] {
+  if {![dict exists $found $key]} { lappend missing $key }
+}
+foreach entry [lsort -real -decreasing -index 0 $raised] {
+  puts [format "views: %s %s to %s (%s) raised by %.2f ps" [lindex $entry 1] [lindex $entry 3] [lindex $entry 2] \
+    [lindex $entry 4] [lindex $entry 0]]
+}
+puts "views: $library at $corner, [llength $raised] of [dict size $needed] input checks raised to path timing"
+if {[llength $missing]} {
+  error "views: [llength $missing] input checks of path timing have no table in the model, first [lindex $missing 0]"
+}
