@@ -11,28 +11,55 @@ DESIGN := sedge_rad
 # Speed grade: empty for the 1.0 GHz grade (sign-off level sedge_rad), 1g1 for core_clk at 900 ps (level
 # sedge_rad_1g1). Each level has its own settings, constraints, design file and build folder.
 GRADE ?=
-LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+# Functional ECO: empty for the grade's released layout, eco1 for functional ECO 1 on it (level sedge_rad_eco1
+# or sedge_rad_1g1_eco1). An ECO level keeps its grade's settings and constraints, takes its sources from the
+# patches in eco/ applied to a copy, and starts from the grade's routed database in BASE_BUILD.
+ECO ?=
+BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
+LEVEL_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+BASE_BUILD := build/$(BASE_LEVEL)
 BUILD := build/$(LEVEL)
-FLOW_BLOCK_DIR := flow/$(LEVEL)
+FLOW_BLOCK_DIR := flow/$(BASE_LEVEL)
 MACROS := fakeram_256x128 fakeregfile_128x64
-SDC_FUNC := constraints/$(LEVEL)_func.sdc
-SDC_FILES := $(SDC_FUNC) constraints/$(LEVEL)_shift.sdc constraints/$(LEVEL)_interface.sdc
-DESIGN_JSON := design$(if $(GRADE),_$(GRADE)).json
-CHECKS := build/checks$(if $(GRADE),_$(GRADE))
-CHECK_TARGETS := scripts/targets$(if $(GRADE),_$(GRADE)).tcl
+SDC_FUNC := constraints/$(BASE_LEVEL)_func.sdc
+SDC_FILES := $(SDC_FUNC) constraints/$(BASE_LEVEL)_shift.sdc constraints/$(BASE_LEVEL)_interface.sdc
+DESIGN_JSON := design$(LEVEL_SUFFIX).json
+CHECKS := build/checks$(LEVEL_SUFFIX)
+CHECK_TARGETS := scripts/targets$(LEVEL_SUFFIX).tcl
 
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 include tools/grade.mk
+include tools/eco.mk
 include tools/checks.mk
+# The ECO's RTL instantiates tie cells, whose models the four-state check of the RTL needs
+CHECK_GATE_MODEL += $(if $(ECO),$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# Sources of an ECO: a copy of the RTL, bench and model with the ECO's patches applied, shared by both grades
+ifneq ($(ECO),)
+ECO_SOURCES := build/$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_ORIGINALS := $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
+$(ECO_SOURCES)/.applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
+	@test -n "$(ECO_PATCHES)" || (echo "eco-sources: no patch eco/$(ECO)_*.patch"; exit 1)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+$(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_SOURCES)/.applied ;
+endif
+eco-sources: $(if $(ECO),$(ECO_SOURCES)/.applied)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 REFERENCE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# The ECO's RTL instantiates tie cells
+REFERENCE_LIBS += $(if $(ECO),$(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
 
 FLOW_LIB := flow/lib/common.tcl flow/lib/checks.tcl
 BLOCK_SETUP := $(FLOW_BLOCK_DIR)/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
@@ -52,7 +79,7 @@ endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture ci ci-flow equivalence early signoff cell-classes \
+.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level ci ci-flow equivalence early signoff cell-classes \
   constraints-check ci-grade signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
@@ -145,14 +172,51 @@ route: $(BUILD)/5_route.odb
 
 # Fill and the final views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+merge_gds = klayout -zz -r flow/lib/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/6_final.def \
+  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" -rd output=$(BUILD)/6_final.gds -rd top=$(DESIGN) \
+  > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+ifeq ($(ECO),)
 $(eval $(call stamp,6_final,$(BUILD)/5_route.def flow/lib/finish.tcl flow/lib/gds_merge.py $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/finish.tcl) > $(BUILD)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
-	klayout -zz -r flow/lib/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/6_final.def \
-	  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" -rd output=$(BUILD)/6_final.gds -rd top=$(DESIGN) \
-	  > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+	$(merge_gds)
+else
+# An ECO level's final database is its grade's released one after the ECO stage: the new registers' cones
+# from the patched netlist, the edits of eco/../flow/ECO/edits.tcl, spare cells, an incremental route, a repair
+# that moves no start cell, and fill. The grade's routed database must first equal its release's.
+ECO_CONES := $(BUILD)/eco/cones.tcl
+ECO_KEEP_eco1 := u_regs.u_revision.*
+$(eval $(call stamp,eco_cones,$(SYNTH_NETLIST) $(BASE_BUILD)/1_synth.v scripts/eco_cones.py))
+$(ECO_CONES): $(BUILD)/stamps/eco_cones.hash
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --patched $(SYNTH_NETLIST) --frozen $(BASE_BUILD)/1_synth.v \
+	  $(foreach pattern,$(ECO_KEEP_$(ECO)),--keep '$(pattern)') --prefix $(ECO)_ --out $@
+$(eval $(call stamp,6_final,$(BASE_BUILD)/6_final.def $(ECO_CONES) flow/lib/eco_stage.tcl flow/lib/eco_edit.tcl \
+  flow/$(ECO)/edits.tcl flow/lib/gds_merge.py tools/eco_hooks.tcl tools/eco.mk $(call block_file,clock.tcl) $(call block_file,route.tcl) $(FLOW_LIB) \
+  $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash | base-check
+	@mkdir -p $(BUILD)/logs
+	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_CONES=$(ECO_CONES) ECO_EDITS=flow/$(ECO)/edits.tcl \
+	  $(call run_eco_stage,flow/lib/eco_stage.tcl) > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+	$(merge_gds)
+$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.def: base-final ;
+base-final:
+	$(MAKE) --no-print-directory ECO= final
+endif
+
+# The grade's routed database, synthesis netlist and stage stamps against its release's, before an ECO
+# starts from them: make run-base-check RELEASES=FILE RELEASE_DIR=DIR checks the lines of FILE under DIR
+RELEASES ?= eco/releases.sha256
+base-check: $(if $(ECO),base-final,final)
+	@$(MAKE) --no-print-directory run-base-check RELEASE_DIR=$(BASE_BUILD)
+run-base-check:
+	@grep ' $(RELEASE_DIR)/' $(RELEASES) > $(RELEASE_DIR).release.sha256 || true
+	@test -s $(RELEASE_DIR).release.sha256 || (echo "base-check: FAIL (cannot run) no release lines for $(RELEASE_DIR)"; exit 1)
+	@sha256sum --check --strict --quiet $(RELEASE_DIR).release.sha256 \
+	  && echo "base-check: PASS $(RELEASE_DIR) equals its release in $$(wc -l < $(RELEASE_DIR).release.sha256) files" \
+	  || (echo "base-check: FAIL (1 levels) $(RELEASE_DIR) differs from its release"; exit 1)
 final: $(BUILD)/6_final.odb
 
 # ECO round on the routed database: the block's edits, repair and an incremental route
@@ -182,8 +246,12 @@ $(eval $(call stamp,reference,$(DESIGN_JSON) $(RTL_FILES) tools/tools.mk))
 $(REFERENCE): $(BUILD)/stamps/reference.hash
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call reference,$@,$(RTL_FILES)) > $(@D)/reference.log 2>&1 || (tail -20 $(@D)/reference.log; exit 1)
-equivalence: $(REFERENCE) $(BUILD)/3_place.odb
-	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(BUILD)/3_place.v,$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+# (an ECO level's routed netlist, which no flow through placement gives)
+EQUIVALENCE_NETLIST := $(if $(ECO),$(BUILD)/6_final.v,$(BUILD)/3_place.v)
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
+equivalence: $(REFERENCE) $(EQUIVALENCE_NETLIST)
+	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(EQUIVALENCE_NETLIST),$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
 
 # Each speed grade's constraints against what the 1.0 GHz grade's give at its period
 GRADE_PERIODS := sedge_rad_1g1:900
@@ -219,12 +287,13 @@ ci-grade:
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
+# (an ECO level's cells come from its grade's stages and its own)
 STAGE_LOGS := $(foreach stage,2_1_floorplan 2_2_scan_swap 3_1_prestitch 3_2_stitch 3_place 4_1_cts 4_cts 5_1_grt \
-  5_route 6_final,$(BUILD)/logs/$(stage).log)
+  5_route 6_final,$(BASE_BUILD)/logs/$(stage).log) $(if $(ECO),$(BUILD)/logs/6_final.log)
 CELL_INSTANCES := $(BUILD)/reports/6_final.cell_instances.tsv
 cell-classes: $(BUILD)/6_final.def
 	@mkdir -p $(BUILD)/reports
-	@CHECK_DEF=$(BUILD)/6_final.def CHECK_LOGS="$(STAGE_LOGS)" CHECK_REPORT=$(CELL_CLASSES) CHECK_INSTANCES=$(CELL_INSTANCES) \
+	@$(CHECK_ENV) CHECK_DEF=$(BUILD)/6_final.def CHECK_LOGS="$(STAGE_LOGS)" CHECK_REPORT=$(CELL_CLASSES) CHECK_INSTANCES=$(CELL_INSTANCES) \
 	  openroad -exit -no_splash scripts/cell_classes.tcl > $(BUILD)/logs/cell_classes.log 2>&1; status=$$?; \
 	  grep -v '^\[' $(BUILD)/logs/cell_classes.log; exit $$status
 
@@ -243,7 +312,14 @@ cell-causes: cell-classes
 # Whole sign-off of the routed block, with the own checks of the routed database and netlist and its
 # cells by class (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-signoff: final check-routed check-fourstate cell-classes
+# make signoff also signs off the grade's ECO levels after it. SIGNOFF_BASE=skip leaves out the grade's own
+# sign-off when its routed database, netlist and stage stamps equal its release's (base-check), which was
+# signed off with them.
+ECOS := eco1
+SIGNOFF_BASE ?= run
+signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
+	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
+signoff-level: final check-routed check-fourstate cell-classes
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty
@@ -252,7 +328,8 @@ VIEWS := $(BUILD)/views
 VIEW_THREADS ?= 8
 VIEW_MODES := func shift
 VIEW_SDC_SCRIPT := $(if $(GRADE),$(FLOW_BLOCK_DIR)/views_sdc.tcl,flow/lib/views.tcl)
-VIEW_ENV = $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_THREADS=$(VIEW_THREADS)
+VIEW_ENV = $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_THREADS=$(VIEW_THREADS) FLOW_VIEW_LIBRARY=$(LEVEL) \
+  FLOW_VIEW_HOOK=tools/view_hooks.tcl
 views: final
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds

@@ -49,6 +49,10 @@ set classes {
   setup_logic          {setup repair: logic rebuilt}
   hold_buffers         {hold repair: buffers}
 }
+# A functional ECO's layout names the cells of its patch and its spare cells in its targets
+if {[info exists eco_function_names]} {
+  lappend classes eco_function {ECO patch: function} spares {spare cells}
+}
 
 # Cells by the names that synthesis and the steps of the flow give them
 set name_rules {
@@ -113,7 +117,14 @@ foreach inst [$block getInsts] {
   }
   incr placed
   set class ""
-  if {[is_register $inst]} {
+  if {[info exists eco_function_names] && [match_any $name $eco_spare_names]} {
+    set kind($id) cell
+    set class spares
+  } elseif {[info exists eco_function_names] && [match_any $name $eco_function_names]} {
+    set kind($id) [expr {[is_register $inst] ? "flop" : "cell"}]
+    set unit($id) [unit_of_name $name]
+    set class eco_function
+  } elseif {[is_register $inst]} {
     set kind($id) flop
     set unit($id) [unit_of_name $name]
     if {$unit($id) ne ""} {

@@ -13,6 +13,11 @@ GROUPS = [
     ("logic", ["logic", "synthesis_buffers", "ties", "setup_logic"]),
     ("repair buffers", ["port_buffers", "placement_buffers", "slew_buffers", "setup_buffers", "hold_buffers"]),
 ]
+# Groups of a functional ECO's layout, shown where its cells are classed
+ECO_GROUPS = [
+    ("ECO patch", ["eco_function"]),
+    ("spare cells", ["spares"]),
+]
 
 
 def fail(text):
@@ -45,9 +50,11 @@ def main():
     class_of = {row["instance"].replace("\\", ""): row["class"] for row in classes}
     if not class_of:
         fail(f"{args.classes} holds no cells")
+    present = set(class_of.values())
+    groups = GROUPS + [(group, names) for group, names in ECO_GROUPS if present & set(names)]
 
     group_of = {}
-    for group, names in GROUPS:
+    for group, names in groups:
         for name in names:
             group_of[name] = group
     sums = {}
@@ -81,7 +88,7 @@ def main():
     counts = {}
     for name, cell_class in class_of.items():
         counts[group_of[cell_class]] = counts.get(group_of[cell_class], 0) + 1
-    for group, names in GROUPS:
+    for group, names in groups:
         values = sums.get(group, [0.0] * 4)
         lines.append(f"{group:<26} {counts.get(group, 0):>7,} {values[0] * 1e3:>9.3f} {values[1] * 1e3:>10.3f} "
                      f"{values[2] * 1e3:>8.3f} {values[3] * 1e3:>8.3f} {100 * values[3] / total[3]:>5.1f}%")
@@ -91,7 +98,7 @@ def main():
                  f"{macros[2] * 1e3:>8.3f} {macros[3] * 1e3:>8.3f}")
     lines.append("")
     lines.append("By class (mW):")
-    for group, names in GROUPS:
+    for group, names in groups:
         for name in names:
             values = class_sums.get(name, [0.0] * 4)
             lines.append(f"  {name:<24} {values[3] * 1e3:>8.3f}  ({group})")
