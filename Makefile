@@ -80,7 +80,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level ci ci-flow equivalence early signoff cell-classes \
-  constraints-check ci-grade signoff-bench \
+  constraints-check ci-grade ci-eco signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
@@ -228,9 +228,12 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/7_eco.hash
 eco: $(BUILD)/7_eco.odb
 
 # Picture of the routed layout
+# (an ECO level's picture marks the cells of its patch and its spare cells)
+PICTURE_PATCH_eco1 := eco1_* u_regs.u_revision.* u_regs.shadow?168?* u_regs.snapshot?168?* u_regs.u_cfg_rx.cfg?168?*
 $(eval $(call stamp,picture,$(BUILD)/6_final.def flow/lib/picture.py))
 $(BUILD)/layout.png: $(BUILD)/stamps/picture.hash
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/6_final.def -rd output=$@ \
+	  $(if $(ECO),-rd patch="$(PICTURE_PATCH_$(ECO))" -rd spares="spare_*") \
 	  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
 picture: $(BUILD)/layout.png
@@ -269,21 +272,26 @@ model-check:
 
 # Sign-off of the sources alone: lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/function$(if $(GRADE),_$(GRADE))
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/function$(LEVEL_SUFFIX)
 
 # Sign-off of the bench alone, at the level's clock
 signoff-bench:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out build/signoff/bench$(if $(GRADE),_$(GRADE))
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out build/signoff/bench$(LEVEL_SUFFIX)
 
 # Continuous integration, the README's test command. Its parts run side by side: the checks of the sources
 # beside the flow through placement and the checks that follow it, for the 1.0 GHz grade and for grade 1G1
-# (its constraints against the 1.0 GHz grade's, its bench at 900 ps and its flow through placement).
+# (its constraints against the 1.0 GHz grade's, its bench at 900 ps and its flow through placement), and for
+# functional ECO 1 the patched sources' lock, design, bench, coverage and mutants with the four-state check, and
+# their bench at 900 ps. The ECO levels' layouts start from routed databases, so their flow is make signoff's.
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
-ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade
+ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g1 constraints-check signoff-bench ci-flow check-placed
+ci-eco:
+	$(MAKE) --no-print-directory ECO=eco1 eco-sources signoff-function check-fourstate
+	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco1 signoff-bench
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt

@@ -1,8 +1,14 @@
 # Picture of the routed block for the README: klayout -zz -r flow/lib/picture.py -rd def_file=DEF -rd lefs="..." -rd output=PNG
 # Cells are drawn as grey outlines and M6 and M7 as dim wires; fill, decap and tap cells, the lower routing and the
 # M8 and M9 mesh are left out so that the cells, memories and pins stay legible at 900 pixels.
+# An ECO's picture marks its patch and its spare cells: -rd patch="PATTERNS" -rd spares="PATTERNS" (instance names,
+# * as wildcard), drawn as enlarged boxes in yellow and in magenta.
+import fnmatch
 import re
 import pya
+
+patch_patterns = globals().get("patch", "").split()
+spare_patterns = globals().get("spares", "").split()
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -12,6 +18,7 @@ lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.special_routing_datatype = 5
+lefdef.produce_inst_names = True
 layout = pya.Layout(True)
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -19,6 +26,23 @@ top = layout.top_cell()
 # physical-only cells
 for inst in [inst for inst in top.each_inst() if inst.cell.name.startswith(("FILLER", "DECAP", "TAPCELL"))]:
     inst.delete()
+
+# cells of an ECO's patch and spare cells
+marked = {204: [], 205: []}
+for inst in top.each_inst():
+    name = str(inst.property(1) or "").replace("\\", "")
+    for layer_number, patterns in ((204, patch_patterns), (205, spare_patterns)):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            marked[layer_number].append(inst.bbox())
+mark_grow = round(1.5 / layout.dbu)
+for layer_number, boxes in marked.items():
+    layer = layout.layer(layer_number, 0)
+    for box in boxes:
+        top.shapes(layer).insert(box.enlarged(mark_grow, mark_grow))
+if patch_patterns or spare_patterns:
+    print(f"picture: {len(marked[204])} patch cells and {len(marked[205])} spare cells marked")
+    if patch_patterns and not marked[204] or spare_patterns and not marked[205]:
+        raise RuntimeError("picture: FAIL (cannot run) a pattern of marked cells matched nothing")
 
 # die outline apart from the cell outlines
 outline = layout.find_layer(31, 0)
@@ -74,6 +98,8 @@ show("22/0", 0x1C6A6A, 0x1C6A6A)
 show("200/0", 0xC8F0A0, 0x000000, width=2)
 show("201/0", 0x000000, 0x000000)
 show("203/0", 0xFF4040, 0xFF4040)
+show("205/0", 0xFF40FF, 0xFF40FF)
+show("204/0", 0xFFFF00, 0xFFFF00)
 view.max_hier()
 view.zoom_fit()
 view.save_image(output, 900, 580)
