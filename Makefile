@@ -79,7 +79,7 @@ endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level ci ci-flow equivalence early signoff cell-classes \
+.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers ci ci-flow equivalence early signoff cell-classes \
   constraints-check ci-grade ci-eco signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
@@ -201,6 +201,14 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash | base-check
 	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_CONES=$(ECO_CONES) ECO_EDITS=flow/$(ECO)/edits.tcl \
 	  $(call run_eco_stage,flow/lib/eco_stage.tcl) > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
 	$(merge_gds)
+# Registers whose next state the ECO changes, by random simulation of the frozen and patched netlists
+ECO_REGISTERS := build/eco_registers/$(LEVEL).txt
+$(eval $(call stamp,eco_registers,$(SYNTH_NETLIST) $(BASE_BUILD)/1_synth.v scripts/eco_registers.py scripts/eco_cones.py))
+$(ECO_REGISTERS): $(BUILD)/stamps/eco_registers.hash
+	@mkdir -p $(@D)
+	python3 scripts/eco_registers.py --frozen $(BASE_BUILD)/1_synth.v --patched $(SYNTH_NETLIST) \
+	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --out $@
+eco-registers: $(ECO_REGISTERS)
 $(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.def: base-final ;
 base-final:
 	$(MAKE) --no-print-directory ECO= final
