@@ -261,8 +261,10 @@ $(REFERENCE): $(BUILD)/stamps/reference.hash
 EQUIVALENCE_NETLIST := $(if $(ECO),$(BUILD)/6_final.v,$(BUILD)/3_place.v)
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
+# (whose cells come from its grade's synthesis, with whose hints it is proved)
+EQUIVALENCE_HINTS := $(if $(ECO),$(BASE_BUILD),$(BUILD))/synth/hints
 equivalence: $(REFERENCE) $(EQUIVALENCE_NETLIST)
-	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(EQUIVALENCE_NETLIST),$(BUILD)/synth/hints,$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_HINTS),$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
 
 # Each speed grade's constraints against what the 1.0 GHz grade's give at its period
 GRADE_PERIODS := sedge_rad_1g1:900

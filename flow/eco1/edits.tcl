@@ -58,18 +58,24 @@ eco_cell eco1_read_12 AO21x1_ASAP7_75t_R {A1 n:assoc_read A2 n:single_estimate_n
 eco_redirect u_regs.ahb_hrdata\[12\] D n:read_12
 
 # Association: with SINGLE_ESTIMATE set, a failed first estimate reports (state REPORT, report valid) where
-# the old next state was the retry, DECIDE from ESTIMATE. The old next state is DECIDE there only with the core
-# out of reset, so no reset term is needed. The condition on the present state and the field comes from register
-# outputs, so that the old next state passes one or two gates more.
+# the old next state was the retry, DECIDE from ESTIMATE. From ESTIMATE the old next state is IDLE, DECIDE,
+# COMBINE, REPORT or ESTIMATE, so bit 0 set with bit 1 clear marks DECIDE, and no reset term is needed. The
+# condition on the present state and the field comes from register outputs, so that the old next state passes
+# one or two gates more.
 eco_cell eco1_estimate_a NAND2x1_ASAP7_75t_R {A q:u_assoc.state[2] B q:u_assoc.state[0] Y n:estimate_a}
 eco_cell eco1_single_n OR3x1_ASAP7_75t_R {A n:estimate_a B q:u_assoc.state[1] C q:u_regs.u_cfg_rx.cfg[168] Y n:single_n}
-eco_cell eco1_state_0 OA31x2_ASAP7_75t_R {A1 n:single_n A2 d:u_assoc.state[1] A3 d:u_assoc.state[2] B1 d:u_assoc.state[0] Y n:state_0}
+eco_cell eco1_state_0 OA21x2_ASAP7_75t_R {A1 n:single_n A2 d:u_assoc.state[1] B d:u_assoc.state[0] Y n:state_0}
 eco_redirect u_assoc.state\[0\] D n:state_0
-eco_cell eco1_no_retry_a NOR2x1_ASAP7_75t_R {A d:u_assoc.state[1] B n:single_n Y n:no_retry_a}
-eco_cell eco1_state_2 AO21x1_ASAP7_75t_R {A1 n:no_retry_a A2 d:u_assoc.state[0] B d:u_assoc.state[2] Y n:state_2}
+eco_cell eco1_no_retry NOR2x1_ASAP7_75t_R {A d:u_assoc.state[1] B n:single_n Y n:no_retry}
+eco_cell eco1_state_2 AO21x1_ASAP7_75t_R {A1 n:no_retry A2 d:u_assoc.state[0] B d:u_assoc.state[2] Y n:state_2}
 eco_redirect u_assoc.state\[2\] D n:state_2
-eco_cell eco1_no_retry_b NOR3x1_ASAP7_75t_R {A d:u_assoc.state[1] B d:u_assoc.state[2] C n:single_n Y n:no_retry_b}
-eco_cell eco1_report_valid AO21x1_ASAP7_75t_R {A1 n:no_retry_b A2 d:u_assoc.state[0] B d:u_assoc.rpt_valid Y n:report_valid}
+
+# The report valid flop loads in every cycle, while the state's data is of use only when its clock gate opens,
+# so its term also takes the gate's enable.
+eco_cell eco1_single_gated_n OR4x1_ASAP7_75t_R {A n:estimate_a B q:u_assoc.state[1] C q:u_regs.u_cfg_rx.cfg[168] D n:state_enable_n Y n:single_gated_n}
+eco_cell eco1_state_enable_n INVx1_ASAP7_75t_R {A e:u_assoc.state[0] Y n:state_enable_n}
+eco_cell eco1_no_retry_gated NOR2x1_ASAP7_75t_R {A d:u_assoc.state[1] B n:single_gated_n Y n:no_retry_gated}
+eco_cell eco1_report_valid AO21x1_ASAP7_75t_R {A1 n:no_retry_gated A2 d:u_assoc.state[0] B d:u_assoc.rpt_valid Y n:report_valid}
 eco_redirect u_assoc.rpt_valid D n:report_valid
 
 # Gates that nothing reads any more go; both ties of every REVISION bit stay
