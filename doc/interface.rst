@@ -116,6 +116,25 @@ bits        field
 
 Other report types are not used.
 
+Association outcome
+^^^^^^^^^^^^^^^^^^^
+
+Outcomes 3, 4 and 5 come without an estimate, as the specification's association section describes. Otherwise the
+strongest detection is estimated first, and the outcome is 0 when its DMRS quality passes. When it fails and the
+second strongest detection lies in this grid's PUSCH occasion, that one is estimated too, and the outcome is 1 if its
+quality passes and 2 (fallback) if not, with two estimates run. With no second detection in the grid a failed first
+estimate gives outcome 2 with one estimate run.
+
+``ASSOC.SINGLE_ESTIMATE`` bounds a msgA to one estimate. At 0, the reset value, the unit retries as above, so
+software that writes 0 to the bit behaves exactly as on releases 1.2 and 1.3. At 1 the second detection is never
+taken: a failed first estimate gives outcome 2 with one estimate run (``[43:42]`` = 1), and the report names the
+strongest detection with its quality bit 0 and its ``Ntot``, as if there were no second detection in the grid.
+Outcomes 0, 3, 4 and 5, the detection reports and the symbols of an equalized msgA do not depend on the bit. Like
+every configuration field it reaches the core by a commit, so each msgA is processed with the value in the snapshot
+that the core held when the msgA started. For example, the ``outcomes`` case's second msgA (strongest detection 3
+fails, detection 10 in the grid passes) gives outcome 1 with two estimates at 0, and outcome 2 with one estimate,
+naming preamble 3, at 1.
+
 Registers
 ---------
 
@@ -134,6 +153,7 @@ offset    name            access  reset        fields
                                                with nothing committed
 0x010     ``IRQ_ENABLE``  RW      0            ``[2:0]``
 0x014     ``MSGA_COUNT``  RO      0            ``[15:0]`` msgAs done since the fabric reset, wraps
+0x018     ``REVISION``    RO      0x01         ``[7:0]`` change level, ``[31:8]`` read 0 (functional ECO 1 only)
 0x020     ``NCS``         RW      8            ``[7:0]`` cyclic shift Ncs, 2 to 139
 0x024     ``THRESHOLD``   RW      0x0A00       ``[15:0]`` detection factor, Q8.8
 0x028     ``ROOT0``       RW      0            ``[7:0]`` U, ``[15:8]`` V, both 0 to 138
@@ -141,7 +161,8 @@ offset    name            access  reset        fields
 0x030     ``ROOT2``       RW      0            as ROOT0
 0x034     ``ROOT3``       RW      0            as ROOT0
 0x038     ``ASSOC``       RW      0            ``[2:0]`` NPPR_LOG2, ``[5:4]`` NDMRS_LOG2 (0 to 2),
-                                               ``[11:8]`` GRID_OCCASION
+                                               ``[11:8]`` GRID_OCCASION, ``[12]`` SINGLE_ESTIMATE
+                                               (functional ECO 1 only)
 0x03C     ``DMRS_MASK``   RW      0x0004       ``[13:0]`` DMRS symbols, 1 to 4 bits set
 0x040     ``GOLD``        RW      0            ``[15:0]`` N_ID, ``[16]`` n_SCID, ``[31:24]`` SLOT (0 to 159)
 0x044     ``AVG_SCALE``   RW      5461         ``[15:0]`` ``round(65536 / (12 Nsym))``
@@ -150,6 +171,24 @@ offset    name            access  reset        fields
 
 Configuration registers (0x020 to 0x048) are shadows: a write changes what the next commit sends and nothing else.
 The core's behaviour for values outside the stated ranges is not specified.
+
+Change levels
+^^^^^^^^^^^^^
+
+Functional ECO 1 adds ``REVISION`` and ``ASSOC.SINGLE_ESTIMATE``. The levels ``sedge_rad_eco1`` and
+``sedge_rad_1g1_eco1`` carry both. Releases 1.2 and 1.3 (levels ``sedge_rad`` and ``sedge_rad_1g1``) carry neither,
+and software can tell them apart by a read of 0x018.
+
+=============================  ================================  ==========================================
+transfer or field              releases 1.2 and 1.3              ``sedge_rad_eco1``, ``sedge_rad_1g1_eco1``
+=============================  ================================  ==========================================
+read of 0x018                  ERROR, like every unmapped word   OKAY, 0x00000001
+write of 0x018                 ERROR, nothing changes            OKAY, nothing changes
+``ASSOC[12]``                  unused: writes ignored, reads 0   SINGLE_ESTIMATE, RW, reset 0
+``ASSOC`` after 0xFFFFFFFF     reads 0x00000F37                  reads 0x00001F37
+=============================  ================================  ==========================================
+
+Every other word outside the register table (0x01C, 0x04C to 0xFFC) still answers ERROR at every level.
 
 Commit and configuration transfer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
