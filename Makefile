@@ -51,6 +51,23 @@ $(ECO_SOURCES)/.applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
 	touch $@
 $(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_SOURCES)/.applied ;
+
+# Test cases of an ECO: the patched model writes every case in the copy; the ECO's own cases are committed, and
+# the check holds both them and the frozen cases to what the patched model writes
+ECO_CASES_eco1 := single_estimate strict_quality
+FROZEN_CASES := basic workload outcomes windows ncs13 ncs2 framing extremes
+eco-cases: $(ECO_SOURCES)/.applied
+	rm -rf $(ECO_SOURCES)/tests
+	python3 $(ECO_SOURCES)/model/gen_cases.py --quiet
+	for case in $(ECO_CASES_$(ECO)); do mkdir -p tests/cases/$$case && cp $(ECO_SOURCES)/tests/cases/$$case/* tests/cases/$$case/ || exit 1; done
+eco-cases-check: $(ECO_SOURCES)/.applied
+	@test -n "$(ECO_CASES_$(ECO))" || (echo "eco-cases-check: FAIL (cannot run) no cases of $(ECO)"; exit 1)
+	@rm -rf $(ECO_SOURCES)/tests
+	@python3 $(ECO_SOURCES)/model/gen_cases.py --quiet
+	@for case in $(FROZEN_CASES) $(ECO_CASES_$(ECO)); do \
+	  diff -r tests/cases/$$case $(ECO_SOURCES)/tests/cases/$$case > /dev/null \
+	    || { echo "eco-cases-check: FAIL (1 cases) $$case differs from the patched model's"; exit 1; }; \
+	done; echo "eco-cases-check: PASS $(FROZEN_CASES) $(ECO_CASES_$(ECO)) equal the patched model's"
 endif
 eco-sources: $(if $(ECO),$(ECO_SOURCES)/.applied)
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -79,7 +96,7 @@ endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers ci ci-flow equivalence early signoff cell-classes \
+.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cases eco-cases-check ci ci-flow equivalence early signoff cell-classes \
   constraints-check ci-grade ci-eco signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
@@ -300,7 +317,7 @@ ci-parts: model-check signoff-function ci-flow check-placed check-fourstate chec
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g1 constraints-check signoff-bench ci-flow check-placed
 ci-eco:
-	$(MAKE) --no-print-directory ECO=eco1 eco-sources signoff-function check-fourstate
+	$(MAKE) --no-print-directory ECO=eco1 eco-sources eco-cases-check signoff-function check-fourstate
 	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco1 signoff-bench
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
