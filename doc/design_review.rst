@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no part in writing it and were given only
-the requirements and the plan, and its section on speed grade 1G1 once more, with release 1.2's records beside it.
+the requirements and the plan, its section on speed grade 1G1 once more, with release 1.2's records beside it, and
+its section on functional ECO 1 with the released RTL, bench and sign-off configurations beside it.
 Each finding was worked through as a concrete case. The table keeps the failing case, its severity, what changed in
 the plan, and the testbench run (described in the testbench's notes) or layout run (in the run records) that covers
 it. Bench runs are named by their ``+test`` plusarg.
@@ -233,3 +234,58 @@ the limits were fixed for each finding.
      - medium
      - At most 56% placed (about 1,130 um2 of cells more); threshold swaps before sizing.
      - The floorplan check holds the grade to 53% within 3 points; r20 and r21 give 53.3% placed and 54.2% routed.
+
+Functional ECO 1
+----------------
+
+The plan's section on functional ECO 1 was reviewed against the requirements, the released RTL, interface, bench and
+sign-off configurations before the patch was written. The plan was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A retry enable that resets to 1 is cleared by every present write of ASSOC, since every bench case writes 0
+       to the unused bits. The ``outcomes`` case's second msgA then gives outcome 2 with one estimate instead of
+       outcome 1 with two, and ``windows`` and ``stress`` fail the same way.
+     - high
+     - The field is ``ASSOC[12]`` SINGLE_ESTIMATE, reset 0, where 0 keeps today's behaviour.
+     - r22: the locked bench on the patched RTL with no bench patch passes 11 of its 12 runs, ``outcomes``,
+       ``windows`` and ``stress`` among them; ``ahb`` fails only on the ASSOC mask (E2). With the bench patch all
+       twelve pass on the patched RTL and, in r24, on both ECO netlists (sign-off's ``bench`` and ``gatesim``).
+   * - E2
+     - The bench must change locked checks, and no run can be added: ``ahb`` writes 0xFFFFFFFF to ASSOC and expects
+       0xF37 where the ECO reads 0x1F37, and its unmapped list holds 0x018. The bench has twelve runs, the most
+       that sign-off takes.
+     - medium
+     - The patch changes exactly the ASSOC mask and the unmapped list, lists them in its header, and puts the new
+       tests inside the ``ahb`` and ``outcomes`` runs.
+     - ``eco/eco1_bench.patch`` (its header lists every changed line) against the locked bench; r22 gives the
+       new tests' mutants and the runs that fail on the unpatched RTL.
+   * - E3
+     - About 400 spare cells include scan flops with inputs tied and outputs open; the chain check counts every
+       scan flop as a register and fails on one that is on no chain.
+     - medium
+     - Spare cells carry the prefix ``spare_``, which the ECO levels' chain check exempts, with the reason, in
+       ``scripts/targets_eco1.tcl`` and ``scripts/targets_1g1_eco1.tcl``.
+     - The chain check and the shift simulation on each ECO netlist (r22, r24): every register on one chain, 42
+       exempt by name (the 40 spare flops and the core reset synchronizer's two stages).
+   * - E4
+     - Sign-off's lock check wants each configuration to include the locked limits file of its own name, and only
+       the grades' files were locked.
+     - medium
+     - ``sedge_rad_eco1.limits.toml`` and ``sedge_rad_1g1_eco1.limits.toml`` are locked, each repeating its grade's
+       limits, and each ECO configuration includes its own.
+     - ``signoff run --only lock,design`` on each ECO configuration in r22 and in every CI run.
+   * - E5
+     - "No worse than the base by 5 ps" lets hold at FF fall from +11.1 to +6.1 ps, below the +9.4 ps floor that
+       release 1.2 kept, and flat chip timing has read hold a few ps worse than the block alone.
+     - low
+     - Hold at FF at least +9.4 ps on both ECO levels.
+     - Sign-off's hold at FF for each ECO level (r24).
