@@ -96,7 +96,7 @@ endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cases eco-cases-check ci ci-flow equivalence early signoff cell-classes \
+.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
   constraints-check ci-grade ci-eco signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
@@ -218,6 +218,12 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash | base-check
 	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_CONES=$(ECO_CONES) ECO_EDITS=flow/$(ECO)/edits.tcl \
 	  $(call run_eco_stage,flow/lib/eco_stage.tcl) > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
 	$(merge_gds)
+# Cells that the ECO added, removed and resized, by class, against its grade's routed database
+eco-changes: cell-classes
+	@$(MAKE) --no-print-directory ECO= cell-classes > /dev/null
+	@python3 scripts/eco_changes.py --start $(BASE_BUILD)/reports/6_final.cell_instances.tsv --result $(CELL_INSTANCES) \
+	  --report $(BUILD)/reports/6_final.eco_changes.txt
+
 # Registers whose next state the ECO changes, by random simulation of the frozen and patched netlists
 ECO_REGISTERS := build/eco_registers/$(LEVEL).txt
 $(eval $(call stamp,eco_registers,$(SYNTH_NETLIST) $(BASE_BUILD)/1_synth.v scripts/eco_registers.py scripts/eco_cones.py))
