@@ -689,11 +689,17 @@ chains {
     check_pass links "every link of $flop_total flops traced on the netlist with its inversions; [join $summary {; }]"
   }
 
-  # Every scan flop of the netlist on exactly one chain
+  # Every scan flop of the netlist on exactly one chain, but those that the targets exempt by name (the spare
+  # flops of an ECO level)
   set missing {}
   set scan_flops 0
+  set exempt 0
   foreach name [array names instance] {
     if {[match_any [[$instance($name) getMaster] getName] $scan_flop_masters]} {
+      if {[match_any $name $scan_exempt_registers]} {
+        incr exempt
+        continue
+      }
       incr scan_flops
       if {![dict exists $on_chain $name]} {
         lappend missing $name
@@ -703,7 +709,8 @@ chains {
   if {[llength $missing]} {
     check_fail coverage "[llength $missing] of $scan_flops scan flops are on no chain, first [lindex $missing 0]"
   } else {
-    check_pass coverage "all $scan_flops scan flops of the netlist described, the longest chain $longest flops"
+    set text "all $scan_flops scan flops of the netlist described, the longest chain $longest flops"
+    check_pass coverage "$text, $exempt exempt by name"
   }
   if {[llength $enable_faults]} {
     check_fail scan_enable "[llength $enable_faults] flops, first [lindex $enable_faults 0]"
