@@ -220,10 +220,13 @@ file                             contents
 ``sedge_rad_scan_chains.txt``    each chain's clock, length, ports, flop order and inversions
 ===============================  ==================================================================================
 
-The timing views are written one corner a session, from the ``func`` constraints with ``scan_en`` free, so that the
+Each Liberty file holds the cell ``sedge_rad`` in a library named after the level and the corner
+(``sedge_rad_slow`` and ``sedge_rad_fast`` here). The timing views are written one corner a session, from the ``func`` constraints with ``scan_en`` free, so that the
 scan ports keep their arcs, and without the port drivers, which belong to the chip. Their setup and hold checks
 already hold the block's 5% derates, while their clock-to-output delays are nominal: the chip's own 5% derate on the
-view's delays brings them to the block's flat timing. The view cannot carry a ``set_max_delay -ignore_clock_latency``
+view's delays brings them to the block's flat timing. The timing model leaves out paths through an arc between two outputs of one
+cell (an adder's carry to its sum), so each input check that falls short of the worst path timed in the same session
+is raised to it; on release 1.3's views that raised ``sym_ready``'s setup by up to 13.5 ps (r23). The view cannot carry a ``set_max_delay -ignore_clock_latency``
 bound. ``rst_fabric_n`` into the core's reset synchronizer and ``scan_en`` into the other clock's flops stand in it as
 plain setup checks, and ``rst_core_n``'s recovery check as a setup check, so the chip should give those paths the
 block's own exceptions.
@@ -254,8 +257,9 @@ Speed grade 1G1
 pins, supply straps, layers, port budgets, drivers and loads are the 1.0 GHz grade's, so everything above about
 placement, pins, supplies, resets and test holds for it. ``scripts/compare_abstracts.py`` finds its LEF abstract
 equal to release 1.0's in outline and all 422 pins (r21). Its views come from ``make GRADE=1g1 views`` into
-``build/sedge_rad_1g1/views/`` under the same file names; the Liberty library and cell are ``sedge_rad`` in both
-grades, so a chip takes one grade's views or the other's. The chip must feed it a 900 ps ``clk_core``; the fabric
+``build/sedge_rad_1g1/views/`` under the same file names. The cell is ``sedge_rad`` in both grades and the Liberty
+library takes the level's name and the corner (``sedge_rad_slow``, ``sedge_rad_1g1_fast``), so a chip takes one
+grade's views or the other's. The chip must feed it a 900 ps ``clk_core``; the fabric
 clock and scan shift are unchanged.
 
 =====================================  ======================  ======================
@@ -293,3 +297,106 @@ A chip tree balanced to the 1.0 GHz grade needs no change on ``clk_core`` for th
 registers lie within 10.0 ps of the mean. Inside the block the grade keeps 100 ps less for each core port path than
 the 1.0 GHz grade: 250 ps for ``sample_*`` and 450 ps for ``sym_*`` and ``rpt_*``, less uncertainty. Its worst
 setup path at sign-off is ``sym_ready`` into the symbol queue's count, with +19.7 ps.
+
+Functional ECO 1
+----------------
+
+``sedge_rad_eco1`` and ``sedge_rad_1g1_eco1`` are releases 1.2 and 1.3 with functional ECO 1 made on their routed
+databases (run records r22 and r24). Outline, pins and their order, the supply straps on M8 and M9, the clock trees,
+the port budgets, drivers and loads are those of their releases, so everything above holds for them but what this
+section says. Sign-off's frozen check holds the ports, pins, pin order, outline, the place of every start cell and
+M8 and M9 to the release, and the clock tree but for the sinks listed below. ``scripts/compare_abstracts.py`` finds
+both levels' LEF abstracts equal to release 1.0's in outline and all 422 pins (r24).
+
+Registers and revision
+^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO levels add ``REVISION`` at 0x018 and ``ASSOC[12]`` SINGLE_ESTIMATE (the interface, section Change levels). A
+read of 0x018 tells the levels apart: releases 1.2 and 1.3 answer ERROR there, the ECO levels OKAY with 0x00000001.
+Driver code that writes 0 to the unused bits of ASSOC sees no change in behaviour.
+
+REVISION's eight bits come from the cells ``u_regs.u_revision.bits[N].u_high`` (TIEHIx1) and ``.u_low`` (TIELOx1),
+placed side by side, both kept. Bit N of the read register takes its value through pin A2 of the AO22 cell
+``eco1_read_N``, which is wired to ``u_high`` for bit 0 and to ``u_low`` for bits 1 to 7. A later metal-only change
+sets another level by moving those A2 connections from one tie of the pair to the other, on the signal layers alone.
+Bits 31 to 8 read 0.
+
+Scan chains
+^^^^^^^^^^^
+
+The three new registers are scan flops, each stitched in front of the nearest chained flop of its clock, so three
+chains gain one flop and their inversion changes. Test patterns must be made again from each ECO level's scan chain
+file.
+
+==============================  =================================  =================================
+new register                    ``sedge_rad_eco1``                 ``sedge_rad_1g1_eco1``
+==============================  =================================  =================================
+``u_regs.u_cfg_rx.cfg[168]``    chain 22, position 297             chain 16, position 132
+``u_regs.shadow[168]``          chain 38, position 182             chain 39, position 70
+``u_regs.snapshot[168]``        chain 39, position 126             chain 39, position 3
+chains after the ECO            22: 377 flops, inverting;          16: 377 flops, inverting;
+                                38 and 39: 208 flops, not          39: 209 flops, inverting
+                                inverting
+==============================  =================================  =================================
+
+Each takes its clock from the leaf clock net of a neighbour of the same clock gate or clock (``clk_fabric`` leaf
+nets for the shadow bit, the snapshot's and the core copy's clock gate outputs for the others); these are the only
+sinks that the clock trees gain, besides the spare flops' tied clock pins.
+
+Spare cells
+^^^^^^^^^^^
+
+Each ECO level holds 400 spare cells for later metal-only changes, about 0.5% of its cells, in 40 groups of ten
+named ``spare_G_K``:
+
+====  ===============  ====================================================================
+K     cell             use
+====  ===============  ====================================================================
+1     INVx1            inverter
+2     BUFx2            buffer
+3     NAND2x1          two-input NAND
+4     NOR2x1           two-input NOR
+5     AOI21x1          and-or-invert
+6     OAI21x1          or-and-invert
+7     AO22x1           2:1 multiplexer, with the group's inverter on the select (the kit has
+                       no multiplexer cell)
+8     SDFHx1           scan flop
+9     TIEHIx1          constant 1
+tie   TIELOx1          constant 0; its net ``spare_G_low`` ties every input and clock pin of
+                       the group
+====  ===============  ====================================================================
+
+The groups stand at 40 of the 80 points of a 10 by 8 grid over the core, leaving out the points within 5 um of a
+memory, each legalized into free sites around its point; ``runs/layout_eco1.png`` and ``runs/layout_1g1_eco1.png``
+show them in magenta. The spare cells are under dont_touch in the database, so repair leaves them alone, and their
+outputs are open. A metal-only change takes the pins of the cells it needs off ``spare_G_low`` and wires them to the
+logic on M1 to M7; a spare flop takes its clock from the nearest leaf clock net of its domain and ``SE`` from the
+``scan_en`` tree, and joins a chain if it must be scanned. The spares draw leakage only, 0.04 uW on each level at the workload (r24).
+
+The chain check and the views' read-back exempt the ``spare_`` prefix, since the spare flops are on no chain until a
+change uses them.
+
+Clocks and figures
+^^^^^^^^^^^^^^^^^^
+
+Mean clock arrival and register skew in ps (``make ECO=eco1 clock-figures``, each corner in a session of its own, with
+the parasitics of sign-off runs on r24's layouts), against the releases (r18, r21):
+
+=====================================  ======================  ======================  ======================  ======================
+figure, SS / FF                        ``sedge_rad_eco1``      release 1.2             ``sedge_rad_1g1_eco1``  release 1.3
+=====================================  ======================  ======================  ======================  ======================
+``clk_core`` registers, mean           244.6 / 164.0           244.5 / 164.0           244.3 / 163.1           244.3 / 163.1
+``clk_core`` skew at the registers     30.0 / 22.7             30.0 / 22.7             23.6 / 18.1             23.6 / 18.0
+``clk_fabric`` registers, mean         104.6 / 64.7            104.3 / 64.5            119.3 / 81.0            119.2 / 81.0
+=====================================  ======================  ======================  ======================  ======================
+
+A chip tree balanced to a release needs no change for its ECO level. Power, IR drop and the other figures are in
+the README's tables and r24.
+
+Views
+^^^^^
+
+``make ECO=eco1 views`` (``GRADE=1g1`` for the grade) writes each ECO level's views under the same file names into
+its own build folder. Every level's Liberty library carries its name and the corner, ``sedge_rad_eco1_slow`` or
+``sedge_rad_1g1_eco1_fast`` for instance, and the cell stays ``sedge_rad``, so a chip takes any level's views in
+place of another's.

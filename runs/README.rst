@@ -57,6 +57,15 @@ r20    grade 1G1, g3         sign-off    +19.7     0        +10.9     --        
 r21    release 1.3, 1G1      final       +16.4     0        +12.1     1         router 0                     13,025
 r21    release 1.3, 1G1      sign-off    +19.7     0        +10.9     --        0 extra markers              13,025
 r21    release 1.3 bars      sign-off    +19.7     0        +10.9     --        0 extra markers              13,025
+r22    ECO 1 on 1.2, rd 1    final       +18.5     0        +12.1     --        router 0                     12,930
+r22    ECO 1 on 1.2, rd 2    final       +32.8     0        +12.1     --        router 0                     12,930
+r22    ECO 1 on 1.2, rd 2    sign-off    +37.6     0        +11.1     --        0 extra markers              12,930
+r22    ECO 1 on 1.2, rd 4    final       +32.8     0        +12.1     --        router 0                     12,930
+r22    ECO 1 on 1.3, rd 4    final       +16.4     0        +12.1     --        router 0                     13,076
+r22    ECO 1 on 1.3, rd 4    sign-off    +18.9     0        +11.3     --        0 extra markers              13,076
+r23    views, both grades    views       --        --       --        --        --                           --
+r24    release 1.4, ECO      sign-off    +38.0     0        +11.1     --        0 extra markers              12,930
+r24    release 1.4, 1G1 ECO  sign-off    +18.9     0        +11.3     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the

@@ -5,22 +5,46 @@ takes a msgA as frequency-domain samples from the front-end FFT (four antennas, 
 preambles of four Zadoff-Chu roots, associates the strongest with its PUSCH occasion and DMRS port, estimates the
 channel from the DMRS and equalizes the payload with a single-layer MMSE combiner. It is one flat ASAP7 block,
 `sedge_rad`, with six 256x128 SRAMs and four 128x64 register files, in two speed grades of the same RTL, outline and
-pins: `sedge_rad` closed at 1.0 GHz at the slow corner, and `sedge_rad_1g1` closed at 900 ps (1.11 GHz).
+pins: `sedge_rad` closed at 1.0 GHz at the slow corner, and `sedge_rad_1g1` closed at 900 ps (1.11 GHz). Functional
+ECO 1 (ASSOC[12] SINGLE_ESTIMATE and a REVISION register) is made on each grade's routed database as the levels
+`sedge_rad_eco1` and `sedge_rad_1g1_eco1`.
 
 ![Routed layout of sedge_rad: standard cells in grey, the six grid SRAMs and four profile register files in green, pins in red](runs/layout.png)
 
 The picture is the routed layout of release 1.2 (r18) from `make picture`: standard cells in grey, M6 and M7 wiring
 dimmed, the memories in green and the pin groups in red, with fill and the M8 and M9 mesh left out. The 1G1 grade's
-layout (r21) is `runs/layout_1g1.png`.
+layout (r21) is `runs/layout_1g1.png`; `runs/layout_eco1.png` and `runs/layout_1g1_eco1.png` mark functional ECO 1's
+patch cells in yellow and its spare cells in magenta (r24).
 
-**Status: release 1.3, both grades signed off.** Release 1.3 is commit e9d5839 (tag release-1.3). For grade 1G1,
-`make GRADE=1g1 signoff SIGNOFF_FLAGS=--record` from a clean checkout of it gave SIGNOFF PASS with every own check
-passing, and `signoff run signoff/sedge_rad_1g1.toml --release` on the same build gave SIGNOFF PASS against the
-release bars (both in r21). The 1.0 GHz grade is release 1.2's (commit 0fc3aa4, r18): no file of its RTL, bench,
-constraints, synthesis, flow or sign-off configuration changed, every stage stamp of its build equals r18's, and its
-sign-off runs were therefore not repeated (r21). `make signoff` still builds and signs off the 1.0 GHz grade by
-default. The commits after e9d5839 change documents, run records, `runs/signoff.csv`, an option of the path table
-script and the order of CI's parts only. The RTL is frozen at commit 1488cb4.
+**Status: release 1.4 candidate; both ECO levels signed off by their record runs, the release-bar runs not yet made.** Release 1.4 is to be commit 2f371b3. In clean clones of it, `make signoff SIGNOFF_BASE=skip
+SIGNOFF_FLAGS=--record` and `make GRADE=1g1 signoff SIGNOFF_BASE=skip SIGNOFF_FLAGS=--record` rebuilt both grades from
+synthesis, found each one's routed DEF, synthesized netlist and eleven stage stamps equal to its release's
+(`make base-check`), built the ECO levels and passed every own check of their routed databases; the sign-off runs
+inside them were stopped by the kernel for lack of memory, and `signoff run signoff/NAME.toml --record` on the same
+builds gave SIGNOFF PASS with 29 checks passed on each level (`sedge_rad_eco1` in 69 minutes, `sedge_rad_1g1_eco1` in 71), and `runs/signoff.csv` holds all four levels (r24). The release-bar runs (`signoff run signoff/NAME.toml --release`) on the recorded builds have not been made yet; an earlier one on grade 1G1's ECO build, before its record row existed, passed every check but `record` (r24). The release is not tagged until they pass. The grades stay releases 1.2 (commit 0fc3aa4, r18) and 1.3 (commit e9d5839,
+r21), whose sign-off runs were not repeated, since their files and stage stamps equal the releases'. The commits after
+2f371b3 change documents, run records, pictures, `runs/signoff.csv`, the views' read-back of the chains and a report
+script only; none feeds a stage or a sign-off configuration. The RTL of the grades is frozen at commit 1488cb4; the
+ECO's RTL is `eco/eco1_rtl.patch` on it.
+
+## Targets and results, functional ECO 1
+
+Figures are sign-off's on the ECO levels in r24 (`sedge_rad_eco1` from the record run in a clean clone;
+`sedge_rad_1g1_eco1` from the same clone's runs, whose layout is byte-equal to r22's) unless the run says otherwise;
+r22 gives the rounds that led to them and the registers that the ECO changes.
+
+| target of each ECO level | `sedge_rad_eco1` (on release 1.2) | `sedge_rad_1g1_eco1` (on release 1.3) | run |
+|---|---|---|---|
+| frozen: ports, pins, pin order, outline, placement of start cells, clock tree (added sinks only, listed), M8 and M9 | kept: `frozen` passes 9 of 9; the three new registers and the 40 spare flops are the listed sinks | kept, the same | r24 |
+| at most 200 cells added for the function, at most 100 removed; spare cells apart; nets rerouted recorded | 73 added for the function (the 3 registers, 30 cells of their cones and the REVISION ties, 40 gates of the edits), 0 removed, 0 moved, 0 resized; 400 spare cells; 198 nets rerouted | 75 added for the function, 0 removed, 0 moved, 4 resized (threshold voltage, in the repair); 400 spare cells; 218 nets rerouted | r24 |
+| setup at least release less 5 ps at SS in func (+34.7 / +14.7 ps), at least 0 everywhere | func +38.0 ps (SS), +182.2 (TT), +213.6 (FF); shift +778.6 ps (SS) | func +18.9 ps (SS), +93.9 (TT), +121.9 (FF); shift +683.7 ps (SS) | r24 |
+| hold at least +9.4 ps at FF (review E5), at least 0 everywhere | +26.6 (SS), +17.9 (TT), +11.1 ps (FF) | +24.8 (SS), +16.9 (TT), +11.3 ps (FF) | r24 |
+| standard-cell power at the workload at most 11.4 / 13.5 mW | **11.28 mW, met** (release 1.2: 11.28) | **13.10 mW, met** (release 1.3: 13.10) | r24 |
+| placed utilization at most 56%; `clk_core` register skew at SS at most 40 ps; mean insertion delay within 2 ps of the release | 54.0%; skew 30.0 ps; insertion 244.6 / 164.0 ps at SS / FF (release 1.2: 244.5 / 164.0) | 54.3%; skew 23.6 ps; insertion 244.3 / 163.1 ps at SS / FF, as release 1.3 | r24 |
+| chains, fanout, IR drop, SLVT, latency, bench cycles, DRC, LVS, the grade's other limits | chains of 377 flops at most, shift through every chain passes; fanout 27; IR VSS 1.59%, VDD 0.75%; SLVT 5.6%; 15 cycles; 2,510 / 9,934 cycles; DRC no class beyond a stock block's, router 0; LVS passes | chains of 377 at most, shift passes; fanout 28; IR VSS 1.63%, VDD 0.84%; SLVT 7.8%; 15 cycles; 2,510 / 9,934 cycles at 900 ps; DRC and LVS as for the 1.0 GHz level | r24 |
+| equivalence with the patched RTL and its synthesized netlist | `equiv` and `rtl` pass | `equiv` and `rtl` pass | r24 |
+| bench, coverage, mutants on the patched RTL | 16 of 16; lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 | the bench at 900 ps, 16 of 16 | r22, r24 |
+| views and read-back; abstract against release 1.0's | 12 of 12 parts; outline and all 422 pins the same | 12 of 12; the same | r24 |
 
 ## Targets and results, grade 1G1
 
@@ -42,7 +66,7 @@ its trials.
 | scan chains of at most 400 flops; clock gating | 40 chains, 376 flops at most, shift through every chain passes; 4 unit and 820 synthesis gates | r21 |
 | payload at most 2,800 cycles; occasion at most 10,500 | 2,510; 9,934 (bench at 900 ps) | r21 |
 | DRC, LVS, coverage, mutants | no class beyond a stock block's, router 0, LVS passes; lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 | r21 |
-| hand-off views and their read-back | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC per mode and corner, scan chains; read-back 11 of 12 parts pass, the slow Liberty view's `sym_ready` setup arc is 9.0 ps optimistic (see Open) | r21 |
+| hand-off views and their read-back | GDS, LEF, Liberty at both corners (library `sedge_rad_1g1_slow` and `_fast`), netlist, SPEF, SDC per mode and corner, scan chains; read-back 12 of 12 parts since the views' fix of release 1.4 (11 of 12 in release 1.3) | r23 |
 
 Placed cells: 80,290 (release 1.2: 78,736). Sign-off's total power 59.2 mW, 46.1 mW of it in the memories at their
 typical-only views (an estimate).
@@ -80,6 +104,67 @@ memories against the 9.2 mW that the specification states. The DRC deck samples 
 run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
+
+Closed in release 1.4 (functional ECO 1 and the views; runs r22 to r24):
+
+* The specification gives ASSOC[12] SINGLE_ESTIMATE, REVISION at 0x018 and the outcome rule, and which levels carry
+  them (interface, section Change levels; plan, section Functional ECO 1). The RTL, model and bench changes are
+  patches in `eco/` that `make ECO=eco1` applies to a copy; the bench patch's header lists its changed lines, and
+  the new tests sit in the `ahb` and `outcomes` runs. On the patched RTL the bench passes 16 of 16 at both periods,
+  mutants 29 of 30 and 20 of 20, coverage as before; the patched bench fails on the frozen RTL (r22).
+* `make eco-registers` lists the registers whose next state the patched netlist changes against the frozen one:
+  three new and 43 changed on each grade (r22).
+* The ECO is one scripted stage on each released routed database: the new registers' cones copied from the patched
+  netlist, 40 gates that turn the changed registers' old next states into the new ones, 400 spare cells, the new
+  registers stitched into the nearest chains, legalization around locked start cells, an incremental route and a
+  repair that moves no start cell. Sign-off's `equiv` and `rtl` prove both ECO netlists; the first round's
+  equivalence found one register wrong, which the third round fixed (r22).
+* The rebuilt grades equal their releases: `make base-check` holds the routed DEF, synthesized netlist and stage
+  stamps to `eco/releases.sha256`, and passed in both clean clones (r24).
+* The views: grade 1G1's slow Liberty view was 9.0 ps optimistic on `sym_ready` setup because the timing model leaves
+  out paths through an adder's carry-to-sum arc, and 15.6 to 17.6 ps pessimistic on six `ahb_hwdata` hold arcs
+  because the view's session timed gate inputs on one net together. Both are fixed in the views' generation; every
+  level's read-back passes 12 of 12, and each level's Liberty library carries its own name (r23, r24).
+* `make ci` adds each ECO configuration's lock, design and bench on the patched RTL, with mutants and coverage, the
+  cases' check against the patched model and the four-state reset check. `.ci/run` on a clean clone of 2f371b3 with
+  an empty HOME passed in 1,003 s, with both release clones' flows running beside it.
+
+Open, with figure and cause:
+
+* Release 1.4's release-bar runs, `signoff run signoff/sedge_rad_eco1.toml --release` and the same for
+  `sedge_rad_1g1_eco1`, on the recorded builds. The first sign-off runs of r24 were stopped by the kernel for lack of
+  memory, with two sign-off runs and the views' builds on the machine at once; the record runs then took 69 and 71
+  minutes side by side, at seven cores each, and the release runs have not been made since.
+* The ECO levels' own equivalence runs (`make ECO=eco1 equivalence`) ended with no answer (20 and 27 minutes); sign-off's
+  `equiv` and `rtl` prove the ECO netlists, with 2,314 of 45,683 of `rtl`'s compare points resting on random cycles,
+  as for the releases (r22, `tools/README.rst`).
+* The bench patch also lets a case take its samples from another case's folder, so the new cases need no samples of
+  their own; its header lists those lines beside the two changed locked checks. The `ahb` run's IDLE transfer to
+  0x018 stays, since IDLE gets OKAY anywhere.
+* `flow/lib/eco_edit.tcl` repeats the scan stitch stage's clock-root walk, because that stage script is frozen with
+  release 1.2.
+* On grade 1G1's ECO level the slowest data pin is the new read-data gate's input from the old read value,
+  233.8 ps of the 250 ps limit at SS (`eco1_read_5/B1`).
+* Grade 1G1's `flow/sedge_rad_1g1/floorplan.tcl` repeats the 1.0 GHz grade's macro rows, blockages and taps, and
+  `tools/synth_grade.tcl` repeats `tools/synth.tcl`, because the 1.0 GHz grade's files stay as release 1.2 signed them
+  off and cannot take a fixed core or a settings argument. They should become one when the 1.0 GHz grade is next
+  rebuilt.
+* The 1.0 GHz grade's recovery checks only a moved cell's own slack, although a slower flavour loads its drivers more;
+  its routed repair follows and release 1.2 signed off. The grade checks the drivers too.
+* Grade 1G1's `clk_fabric` registers are clocked 14.9 ps later at SS (119.2 ps) and 16.5 ps later at FF than
+  release 1.2's; the chip's tree must take that up (integration notes).
+* The flow's placement and clock-tree stages keep the platform's wire values, which were not compared with sign-off's;
+  after the fix 1 to 4 ps remain on two of the five worst paths, untraced, and the global-route estimate reads the
+  clock nets 15% high.
+* The inverters beside the QN-only scan flops (6,824 in the grade, 6,614 in release 1.2) remain the largest class
+  that layout cannot touch: synthesis keeps each register's polarity so that sign-off's register check and the
+  equivalence checker pair registers by name (r17, r16).
+* The butterfly's positive clamp survives as a mutant; it cannot be reached, by the bound in `tb/README.rst`.
+* Equivalence in CI takes the reference's x as don't care. Every x is accounted for, and each is held by a bench
+  assertion, but the strict runs tried did not finish in 25 to 28 minutes (`tools/README.rst`).
+* The bound checkers do not run on the netlists, which are flat, nor at a release, where sign-off counts only the
+  bench proper.
+* The memories' timing and power are typical-only estimates, and the DRC deck samples 92 of 459 windows.
 
 Closed in release 1.3 (grade 1G1; runs r19 to r21):
 
@@ -171,11 +256,16 @@ core reset meets the end of a fabric reset, for a failing bench run (design revi
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off and the own checks; for grade 1G1 its constraints check, its bench at 900 ps, and its flow through placement with the same checks |
+| `make ci` | the test command: model self-checks, sign-off of the lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off and the own checks; for grade 1G1 its constraints check, its bench at 900 ps, and its flow through placement with the same checks; for functional ECO 1 the lock, design, bench, coverage and mutants on the patched RTL, the cases against the patched model, the four-state reset check and the bench at 900 ps |
+| `make ECO=eco1 ...` | any target below for functional ECO 1 on the grade (level `sedge_rad_eco1`, or `sedge_rad_1g1_eco1` with `GRADE=1g1`; results in `build/LEVEL/`, patched sources in `build/eco1/src/`); `final` runs the ECO stage on the grade's routed database |
 | `make GRADE=1g1 ...` | any target below for speed grade 1G1 (level `sedge_rad_1g1`, results in `build/sedge_rad_1g1/`); without `GRADE` the targets build the 1.0 GHz grade |
 | `make constraints-check` | the grade's constraints against what `scripts/grade_constraints.py` writes from the 1.0 GHz grade's |
 | `make` | synthesis and the layout flow through routing, fill and the merged GDS, with the picture |
-| `make signoff` | the whole flow from a clean checkout, the own checks of the routed block, the cell count by class and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | the whole flow from a clean checkout, the own checks of the routed block, the cell count by class and the whole sign-off run, then the same for the grade's ECO level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_BASE=skip` leaves out the grade's own run when `base-check` passes) |
+| `make base-check` | the grade's rebuilt routed DEF, synthesized netlist and stage stamps against its release's (`eco/releases.sha256`) |
+| `make ECO=eco1 eco-registers` | the registers whose next state the patched netlist changes against the frozen one, with their cones |
+| `make ECO=eco1 eco-changes` | the ECO level's cells added, removed and resized by class against its grade's routed database |
+| `make ECO=eco1 eco-cases` | writes the ECO's own cases from the patched model (`eco-cases-check` compares every case with it) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC of each mode and corner, and the scan chains |
 | `make views-check` | reads each view back: the abstract's pins, the chains on the netlist, each mode's SDC, each Liberty view against flat timing |
 | `make clock-figures` | clock insertion delay and skew of the routed block at both corners, on sign-off's parasitics (after `make signoff`) |
@@ -200,8 +290,9 @@ ASAP7 platform is taken from the installed flow scripts (`$FLOW_HOME/platforms/a
 | `tb/` | top-level testbench and the checkers bound into the design |
 | `tests/` | cases written by the model, model self-checks, bad inputs for the own checks |
 | `constraints/` | SDC by mode, for each grade (the 1G1 files are generated) |
-| `flow/` | the Tcl flow library and the block's floorplan, power, clock and routing settings, for each grade |
+| `flow/` | the Tcl flow library and the block's floorplan, power, clock and routing settings, for each grade, and the ECO's edits (`flow/eco1/`) |
 | `scripts/` | own checks of the targets that sign-off does not measure, the views read-back and the reports by class |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | the runs table, run records, report excerpts and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `eco/` | functional ECO 1's patches of the RTL, model and bench, and the release hashes of the grades' builds |
