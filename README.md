@@ -126,8 +126,8 @@ Closed in release 1.4 (functional ECO 1 and the views; runs r22 to r24):
   because the view's session timed gate inputs on one net together. Both are fixed in the views' generation; every
   level's read-back passes 12 of 12, and each level's Liberty library carries its own name (r23, r24).
 * `make ci` adds each ECO configuration's lock, design and bench on the patched RTL, with mutants and coverage, the
-  cases' check against the patched model and the four-state reset check. `.ci/run` on a clean clone of 2f371b3 with
-  an empty HOME passed in 1,003 s, with both release clones' flows running beside it.
+  cases' check against the patched model and the four-state reset check. `.ci/run` on a clean clone of 2929595 with
+  an empty HOME passed in 896 s with nothing else running (1,003 s on 2f371b3 beside the release clones' flows).
 
 Open, with figure and cause:
 
