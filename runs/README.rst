@@ -66,6 +66,8 @@ r22    ECO 1 on 1.3, rd 4    sign-off    +18.9     0        +11.3     --        
 r23    views, both grades    views       --        --       --        --        --                           --
 r24    release 1.4, ECO      sign-off    +38.0     0        +11.1     --        0 extra markers              12,930
 r24    release 1.4, 1G1 ECO  sign-off    +18.9     0        +11.3     --        0 extra markers              13,076
+r25    1.4 bars, ECO         sign-off    +38.0     0        +11.1     --        0 extra markers              12,930
+r25    1.4 bars, 1G1 ECO     sign-off    +18.9     0        +11.3     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the

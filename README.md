@@ -16,21 +16,23 @@ dimmed, the memories in green and the pin groups in red, with fill and the M8 an
 layout (r21) is `runs/layout_1g1.png`; `runs/layout_eco1.png` and `runs/layout_1g1_eco1.png` mark functional ECO 1's
 patch cells in yellow and its spare cells in magenta (r24).
 
-**Status: release 1.4 candidate; both ECO levels signed off by their record runs, the release-bar runs not yet made.** Release 1.4 is to be commit 2f371b3. In clean clones of it, `make signoff SIGNOFF_BASE=skip
-SIGNOFF_FLAGS=--record` and `make GRADE=1g1 signoff SIGNOFF_BASE=skip SIGNOFF_FLAGS=--record` rebuilt both grades from
-synthesis, found each one's routed DEF, synthesized netlist and eleven stage stamps equal to its release's
-(`make base-check`), built the ECO levels and passed every own check of their routed databases; the sign-off runs
-inside them were stopped by the kernel for lack of memory, and `signoff run signoff/NAME.toml --record` on the same
-builds gave SIGNOFF PASS with 29 checks passed on each level (`sedge_rad_eco1` in 69 minutes, `sedge_rad_1g1_eco1` in 71), and `runs/signoff.csv` holds all four levels (r24). The release-bar runs (`signoff run signoff/NAME.toml --release`) on the recorded builds have not been made yet; an earlier one on grade 1G1's ECO build, before its record row existed, passed every check but `record` (r24). The release is not tagged until they pass. The grades stay releases 1.2 (commit 0fc3aa4, r18) and 1.3 (commit e9d5839,
-r21), whose sign-off runs were not repeated, since their files and stage stamps equal the releases'. The commits after
-2f371b3 change documents, run records, pictures, `runs/signoff.csv`, the views' read-back of the chains and a report
-script only; none feeds a stage or a sign-off configuration. The RTL of the grades is frozen at commit 1488cb4; the
-ECO's RTL is `eco/eco1_rtl.patch` on it.
+**Status: release 1.4, commit 0d7cea8, signed off with the release bars on both ECO levels (r25).** In two clean
+clones of 0d7cea8, `make signoff SIGNOFF_BASE=skip SIGNOFF_FLAGS="--release -j 7"` and the same with `GRADE=1g1`
+rebuilt each grade from synthesis, found its routed DEF, synthesized netlist and eleven stage stamps equal to its
+release's (`make base-check`), built the ECO level, passed every own check of its routed database and ended with
+`SIGNOFF PASS sedge_rad_eco1: 30 passed` and `SIGNOFF PASS sedge_rad_1g1_eco1: 30 passed` under `--release`, the
+record check holding every main figure to `runs/signoff.csv` (r25). Those rows come from the record runs of r24 on
+clean clones of 2f371b3, which carries the same stage inputs and sign-off files (`SIGNOFF PASS`, 29 checks each);
+`runs/signoff.csv` holds all four levels. The grades stay releases 1.2 (commit 0fc3aa4, r18) and 1.3 (commit e9d5839,
+r21), whose sign-off runs were not repeated, since their files and stage stamps equal the releases'. The RTL of the
+grades is frozen at commit 1488cb4; the ECO's RTL is `eco/eco1_rtl.patch` on it.
 
 ## Targets and results, functional ECO 1
 
 Figures are sign-off's on the ECO levels in r24 (`sedge_rad_eco1` from the record run in a clean clone;
 `sedge_rad_1g1_eco1` from the same clone's runs, whose layout is byte-equal to r22's) unless the run says otherwise;
+r25's release-bar runs gave the same slack per mode and corner, power, IR drop, skew, utilization and frozen-check
+counts;
 r22 gives the rounds that led to them and the registers that the ECO changes.
 
 | target of each ECO level | `sedge_rad_eco1` (on release 1.2) | `sedge_rad_1g1_eco1` (on release 1.3) | run |
@@ -105,7 +107,7 @@ run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
 
-Closed in release 1.4 (functional ECO 1 and the views; runs r22 to r24):
+Closed in release 1.4 (functional ECO 1 and the views; runs r22 to r25):
 
 * The specification gives ASSOC[12] SINGLE_ESTIMATE, REVISION at 0x018 and the outcome rule, and which levels carry
   them (interface, section Change levels; plan, section Functional ECO 1). The RTL, model and bench changes are
@@ -120,21 +122,18 @@ Closed in release 1.4 (functional ECO 1 and the views; runs r22 to r24):
   repair that moves no start cell. Sign-off's `equiv` and `rtl` prove both ECO netlists; the first round's
   equivalence found one register wrong, which the third round fixed (r22).
 * The rebuilt grades equal their releases: `make base-check` holds the routed DEF, synthesized netlist and stage
-  stamps to `eco/releases.sha256`, and passed in both clean clones (r24).
+  stamps to `eco/releases.sha256`, and passed in the clean clones of r24 and r25.
 * The views: grade 1G1's slow Liberty view was 9.0 ps optimistic on `sym_ready` setup because the timing model leaves
   out paths through an adder's carry-to-sum arc, and 15.6 to 17.6 ps pessimistic on six `ahb_hwdata` hold arcs
   because the view's session timed gate inputs on one net together. Both are fixed in the views' generation; every
   level's read-back passes 12 of 12, and each level's Liberty library carries its own name (r23, r24).
 * `make ci` adds each ECO configuration's lock, design and bench on the patched RTL, with mutants and coverage, the
   cases' check against the patched model and the four-state reset check. `.ci/run` on a clean clone of 2929595 with
-  an empty HOME passed in 896 s with nothing else running (1,003 s on 2f371b3 beside the release clones' flows).
+  an empty HOME passed in 896 s with nothing else running (1,003 s on 2f371b3 beside the release clones' flows), and on
+  a clean clone of 0d7cea8 in 480 s on the machine of r25.
 
 Open, with figure and cause:
 
-* Release 1.4's release-bar runs, `signoff run signoff/sedge_rad_eco1.toml --release` and the same for
-  `sedge_rad_1g1_eco1`, on the recorded builds. The first sign-off runs of r24 were stopped by the kernel for lack of
-  memory, with two sign-off runs and the views' builds on the machine at once; the record runs then took 69 and 71
-  minutes side by side, at seven cores each, and the release runs have not been made since.
 * The ECO levels' own equivalence runs (`make ECO=eco1 equivalence`) ended with no answer (20 and 27 minutes); sign-off's
   `equiv` and `rtl` prove the ECO netlists, with 2,314 of 45,683 of `rtl`'s compare points resting on random cycles,
   as for the releases (r22, `tools/README.rst`).
