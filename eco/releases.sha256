@@ -26,3 +26,7 @@ dae4f2c343a53aa3986f2a3294ebef11311b42207da9474f10c13b16c28ac6b0  build/sedge_ra
 cc03ffdceaa8ad99c00601e7f5d5cb9041a6b25e5954c9fe008bc30428eb9b92  build/sedge_rad_1g1/stamps/5_1_grt.hash
 ca268034e1a05a6d3ca40ebbe30162cd3f7c4223034bc78ee9f9e4b58c4738e9  build/sedge_rad_1g1/stamps/5_route.hash
 9774cd250a53398c11e500662612033804f4ae99d9985cc088a4e6aee96dc1e4  build/sedge_rad_1g1/stamps/6_final.hash
+# Routed databases of release 1.4 (sedge_rad_eco1, sedge_rad_1g1_eco1), from its release run. ECO 2 starts from
+# them. The GDS carries its write time, so it is held by an XOR of every layer instead (make gds-xor).
+7d502a31d2b1e60adb9cfdec068b6b09b462f60d3f6ce0ef665cd6fd32196771  build/sedge_rad_eco1/6_final.def
+e3feaf0e47b9a84843da2046035c1146a15685b8c02c848475513ece800d12dc  build/sedge_rad_1g1_eco1/6_final.def

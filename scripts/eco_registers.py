@@ -229,7 +229,7 @@ class Netlist:
             lines.append(f"n[{k}]=" + (f"{value}&~{clear}|{preset}" if held else f"({value}|{preset})&~{clear}"))
         namespace = {}
         exec(compile("def step(v, n):\n    " + "\n    ".join(lines) + "\n", self.path, "exec"), namespace)
-        self.step, self.slots = namespace["step"], len(slot)
+        self.step, self.slots, self.slot_of = namespace["step"], len(slot), slot
 
 
 def bus_patterns(rng, width, bias):
