@@ -11,14 +11,20 @@ DESIGN := sedge_rad
 # Speed grade: empty for the 1.0 GHz grade (sign-off level sedge_rad), 1g1 for core_clk at 900 ps (level
 # sedge_rad_1g1). Each level has its own settings, constraints, design file and build folder.
 GRADE ?=
-# Functional ECO: empty for the grade's released layout, eco1 for functional ECO 1 on it (level sedge_rad_eco1
-# or sedge_rad_1g1_eco1). An ECO level keeps its grade's settings and constraints, takes its sources from the
-# patches in eco/ applied to a copy, and starts from the grade's routed database in BASE_BUILD.
+# ECO: empty for the grade's released layout, eco1 for functional ECO 1 on it (level sedge_rad_eco1 or
+# sedge_rad_1g1_eco1), eco2 for metal-only ECO 2 on ECO 1 (level sedge_rad_eco2 or sedge_rad_1g1_eco2). An ECO
+# level keeps its grade's settings and constraints, takes its sources from the patches in eco/ of its own and
+# every earlier ECO applied to a copy, and starts from the routed database in BASE_BUILD: the grade's for ECO 1,
+# ECO 1's for ECO 2. GRADE_BUILD keeps the grade's stages.
 ECO ?=
+ECO_PARENT_eco2 := eco1
+ECO_KIND_eco2 := metal
+ECO_CHAIN := $(ECO_PARENT_$(ECO)) $(ECO)
 BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
 LEVEL_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
-BASE_BUILD := build/$(BASE_LEVEL)
+GRADE_BUILD := build/$(BASE_LEVEL)
+BASE_BUILD := build/$(BASE_LEVEL)$(if $(ECO_PARENT_$(ECO)),_$(ECO_PARENT_$(ECO)))
 BUILD := build/$(LEVEL)
 FLOW_BLOCK_DIR := flow/$(BASE_LEVEL)
 MACROS := fakeram_256x128 fakeregfile_128x64
@@ -42,7 +48,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 # Sources of an ECO: a copy of the RTL, bench and model with the ECO's patches applied, shared by both grades
 ifneq ($(ECO),)
 ECO_SOURCES := build/$(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_PATCHES := $(sort $(foreach eco,$(ECO_CHAIN),$(wildcard eco/$(eco)_*.patch)))
 ECO_ORIGINALS := $(shell find rtl tb model -type f -not -name '*.pyc' | sort)
 $(ECO_SOURCES)/.applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
 	@test -n "$(ECO_PATCHES)" || (echo "eco-sources: no patch eco/$(ECO)_*.patch"; exit 1)
@@ -55,6 +61,8 @@ $(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_SOURCES)/.applied ;
 # Test cases of an ECO: the patched model writes every case in the copy; the ECO's own cases are committed, and
 # the check holds both them and the frozen cases to what the patched model writes
 ECO_CASES_eco1 := single_estimate strict_quality
+# (ECO 2 changes no model output, so its cases are ECO 1's)
+ECO_CASES_eco2 := $(ECO_CASES_eco1)
 FROZEN_CASES := basic workload outcomes windows ncs13 ncs2 framing extremes
 eco-cases: $(ECO_SOURCES)/.applied
 	rm -rf $(ECO_SOURCES)/tests
@@ -97,7 +105,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
-  constraints-check ci-grade ci-eco signoff-bench \
+  constraints-check ci-grade ci-eco ci-eco2 signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
@@ -199,6 +207,39 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
 	$(STAGE_ENV) $(call run_stage,flow/lib/finish.tcl) > $(BUILD)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
 	$(merge_gds)
+else ifeq ($(ECO_KIND_$(ECO)),metal)
+# A metal-only ECO level's final database is ECO 1's released one with spare cells rewired, in three stages.
+# The edits find the nets they reuse by function (scripts/eco_nets.py), give each cell of the patch a spare and
+# connect it, with each pin that leaves a net taking its stub. The branch route then lays the new connections in a
+# session of its own from the edit DEF, with every other wire held, and the splice adds them to the nets' wires.
+# ECO 1's routed database must first equal its release's.
+ECO_FOUND := $(BUILD)/eco/found.tcl
+$(eval $(call stamp,eco_found,$(BASE_BUILD)/6_final.v flow/$(ECO)/nets.txt scripts/eco_nets.py scripts/eco_registers.py))
+$(ECO_FOUND): $(BUILD)/stamps/eco_found.hash | base-check
+	@mkdir -p $(@D)
+	python3 scripts/eco_nets.py --netlist $(BASE_BUILD)/6_final.v --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) \
+	  --functions flow/$(ECO)/nets.txt --ignore 'spare_*' --out $@
+$(eval $(call stamp,6_1_edit,$(BASE_BUILD)/6_final.def $(ECO_FOUND) flow/lib/eco_metal.tcl flow/lib/eco_spare.tcl flow/lib/eco_edit.tcl \
+  flow/lib/eco_wiring.tcl flow/$(ECO)/edits.tcl tools/eco_hooks.tcl $(FLOW_LIB) $(BLOCK_SETUP)))
+$(BUILD)/6_1_edit.odb: $(BUILD)/stamps/6_1_edit.hash | base-check
+	@mkdir -p $(BUILD)/logs $(BUILD)/eco
+	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_FOUND=$(ECO_FOUND) ECO_EDITS=flow/$(ECO)/edits.tcl \
+	  $(call run_eco_stage,flow/lib/eco_metal.tcl) > $(BUILD)/logs/6_1_edit.log 2>&1 || (tail -20 $(BUILD)/logs/6_1_edit.log; exit 1)
+	grep '^eco: ' $(BUILD)/logs/6_1_edit.log
+$(BUILD)/6_1_edit.def $(BUILD)/eco/changes.txt: $(BUILD)/6_1_edit.odb ;
+ECO_BRANCHES := $(BUILD)/eco/branches.txt
+$(eval $(call stamp,6_2_branch,$(BUILD)/6_1_edit.def $(BUILD)/eco/changes.txt flow/lib/eco_branch.tcl flow/lib/eco_wiring.tcl \
+  $(FLOW_LIB) $(BLOCK_SETUP)))
+$(ECO_BRANCHES): $(BUILD)/stamps/6_2_branch.hash
+	$(STAGE_ENV) ECO_CHANGES=$(BUILD)/eco/changes.txt ECO_BRANCHES=$@ \
+	  $(call run_eco_stage,flow/lib/eco_branch.tcl) > $(BUILD)/logs/6_2_branch.log 2>&1 || (tail -20 $(BUILD)/logs/6_2_branch.log; exit 1)
+	grep '^eco_branch: ' $(BUILD)/logs/6_2_branch.log | tail -3
+$(eval $(call stamp,6_final,$(BUILD)/6_1_edit.def $(ECO_BRANCHES) flow/lib/eco_splice.tcl flow/lib/eco_wiring.tcl flow/lib/gds_merge.py \
+  $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
+	$(STAGE_ENV) ECO_BRANCHES=$(ECO_BRANCHES) $(call run_eco_stage,flow/lib/eco_splice.tcl) > $(BUILD)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
+	$(merge_gds)
 else
 # An ECO level's final database is its grade's released one after the ECO stage: the new registers' cones
 # from the patched netlist, the edits of eco/../flow/ECO/edits.tcl, spare cells, an incremental route, a repair
@@ -218,9 +259,11 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash | base-check
 	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_CONES=$(ECO_CONES) ECO_EDITS=flow/$(ECO)/edits.tcl \
 	  $(call run_eco_stage,flow/lib/eco_stage.tcl) > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; exit 1)
 	$(merge_gds)
-# Cells that the ECO added, removed and resized, by class, against its grade's routed database
+endif
+ifneq ($(ECO),)
+# Cells that the ECO added, removed and resized, by class, against the routed database it starts from
 eco-changes: cell-classes
-	@$(MAKE) --no-print-directory ECO= cell-classes > /dev/null
+	@$(MAKE) --no-print-directory ECO=$(ECO_PARENT_$(ECO)) cell-classes > /dev/null
 	@python3 scripts/eco_changes.py --start $(BASE_BUILD)/reports/6_final.cell_instances.tsv --result $(CELL_INSTANCES) \
 	  --report $(BUILD)/reports/6_final.eco_changes.txt
 
@@ -232,16 +275,17 @@ $(ECO_REGISTERS): $(BUILD)/stamps/eco_registers.hash
 	python3 scripts/eco_registers.py --frozen $(BASE_BUILD)/1_synth.v --patched $(SYNTH_NETLIST) \
 	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --out $@
 eco-registers: $(ECO_REGISTERS)
-$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.def: base-final ;
+$(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.def $(BASE_BUILD)/6_final.v: base-final ;
 base-final:
-	$(MAKE) --no-print-directory ECO= final
+	$(MAKE) --no-print-directory ECO=$(ECO_PARENT_$(ECO)) final
 endif
 
-# The grade's routed database, synthesis netlist and stage stamps against its release's, before an ECO
-# starts from them: make run-base-check RELEASES=FILE RELEASE_DIR=DIR checks the lines of FILE under DIR
+# The grade's routed database, synthesis netlist and stage stamps against its release's, and for ECO 2 also
+# ECO 1's routed database, before an ECO starts from them: make run-base-check RELEASES=FILE RELEASE_DIR=DIR
+# checks the lines of FILE under DIR
 RELEASES ?= eco/releases.sha256
 base-check: $(if $(ECO),base-final,final)
-	@$(MAKE) --no-print-directory run-base-check RELEASE_DIR=$(BASE_BUILD)
+	@for dir in $(sort $(GRADE_BUILD) $(BASE_BUILD)); do $(MAKE) --no-print-directory run-base-check RELEASE_DIR=$$dir || exit 1; done
 run-base-check:
 	@grep ' $(RELEASE_DIR)/' $(RELEASES) > $(RELEASE_DIR).release.sha256 || true
 	@test -s $(RELEASE_DIR).release.sha256 || (echo "base-check: FAIL (cannot run) no release lines for $(RELEASE_DIR)"; exit 1)
@@ -261,10 +305,14 @@ eco: $(BUILD)/7_eco.odb
 # Picture of the routed layout
 # (an ECO level's picture marks the cells of its patch and its spare cells)
 PICTURE_PATCH_eco1 := eco1_* u_regs.u_revision.* u_regs.shadow?168?* u_regs.snapshot?168?* u_regs.u_cfg_rx.cfg?168?*
+# (ECO 2's patch is the spare cells it used, which its edit stage lists)
+PICTURE_PATCH_eco2 = $(shell cat $(BUILD)/eco/spares_used.txt)
+PICTURE_SPARES_eco1 := spare_*
+PICTURE_SPARES_eco2 = $(shell cat $(BUILD)/eco/spares_left.txt)
 $(eval $(call stamp,picture,$(BUILD)/6_final.def flow/lib/picture.py))
 $(BUILD)/layout.png: $(BUILD)/stamps/picture.hash
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/6_final.def -rd output=$@ \
-	  $(if $(ECO),-rd patch="$(PICTURE_PATCH_$(ECO))" -rd spares="spare_*") \
+	  $(if $(ECO),-rd patch="$(PICTURE_PATCH_$(ECO))" -rd spares="$(PICTURE_SPARES_$(ECO))") \
 	  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
 picture: $(BUILD)/layout.png
@@ -285,7 +333,7 @@ EQUIVALENCE_NETLIST := $(if $(ECO),$(BUILD)/6_final.v,$(BUILD)/3_place.v)
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
 # (whose cells come from its grade's synthesis, with whose hints it is proved)
-EQUIVALENCE_HINTS := $(if $(ECO),$(BASE_BUILD),$(BUILD))/synth/hints
+EQUIVALENCE_HINTS := $(if $(ECO),$(GRADE_BUILD),$(BUILD))/synth/hints
 equivalence: $(REFERENCE) $(EQUIVALENCE_NETLIST)
 	$(call prove,$(BUILD)/equivalence,$(REFERENCE),$(EQUIVALENCE_NETLIST),$(EQUIVALENCE_HINTS),$(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
 
@@ -314,23 +362,27 @@ signoff-bench:
 # Continuous integration, the README's test command. Its parts run side by side: the checks of the sources
 # beside the flow through placement and the checks that follow it, for the 1.0 GHz grade and for grade 1G1
 # (its constraints against the 1.0 GHz grade's, its bench at 900 ps and its flow through placement), and for
-# functional ECO 1 the patched sources' lock, design, bench, coverage and mutants with the four-state check, and
-# their bench at 900 ps. The ECO levels' layouts start from routed databases, so their flow is make signoff's.
+# functional ECO 1 and metal-only ECO 2 the patched sources' lock, design, bench, coverage and mutants with the
+# four-state check, and their bench at 900 ps. The ECO levels' layouts start from routed databases, so their flow
+# is make signoff's.
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
-ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco
+ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco ci-eco2
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g1 constraints-check signoff-bench ci-flow check-placed
 ci-eco:
 	$(MAKE) --no-print-directory ECO=eco1 eco-sources eco-cases-check signoff-function check-fourstate
 	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco1 signoff-bench
+ci-eco2:
+	$(MAKE) --no-print-directory ECO=eco2 eco-sources eco-cases-check signoff-function check-fourstate
+	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco2 signoff-bench
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
 # (an ECO level's cells come from its grade's stages and its own)
 STAGE_LOGS := $(foreach stage,2_1_floorplan 2_2_scan_swap 3_1_prestitch 3_2_stitch 3_place 4_1_cts 4_cts 5_1_grt \
-  5_route 6_final,$(BASE_BUILD)/logs/$(stage).log) $(if $(ECO),$(BUILD)/logs/6_final.log)
+  5_route 6_final,$(GRADE_BUILD)/logs/$(stage).log) $(foreach eco,$(ECO_CHAIN),build/$(BASE_LEVEL)_$(eco)/logs/6_final.log)
 CELL_INSTANCES := $(BUILD)/reports/6_final.cell_instances.tsv
 cell-classes: $(BUILD)/6_final.def
 	@mkdir -p $(BUILD)/reports
@@ -356,7 +408,7 @@ SIGNOFF_FLAGS ?=
 # make signoff also signs off the grade's ECO levels after it. SIGNOFF_BASE=skip leaves out the grade's own
 # sign-off when its routed database, netlist and stage stamps equal its release's (base-check), which was
 # signed off with them.
-ECOS := eco1
+ECOS := eco1 eco2
 SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)

@@ -1,0 +1,295 @@
+# Edits of a metal-only ECO: the patch is built from the spare cells of the routed database
+#
+# The ECO's edit file declares the patch: eco_spare_gate and eco_spare_flop name a cell of a spare type and the
+# net of each pin, eco_spare_redirect moves a register pin to a net of the patch and eco_tie_swap moves a gate
+# pin to the other tie cell of its pair. eco_spare_apply then gives each cell the free spare of its type with the
+# shortest wires to the nets it joins, and makes the connections. Net references are those of eco_edit.tcl, and
+# f:NAME, a net that scripts/eco_nets.py found for a function. A pin that leaves a net drops its own stub of
+# wire, and a pin that joins one is noted for the branch route (flow/lib/eco_wiring.tcl).
+
+set eco_spare_types {
+  INV INVx1_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R
+  AOI21 AOI21x1_ASAP7_75t_R OAI21 OAI21x1_ASAP7_75t_R AO22 AO22x1_ASAP7_75t_R SDFH SDFHx1_ASAP7_75t_R
+}
+set eco_spare_cells {}
+set eco_spare_redirects {}
+set eco_tie_swaps {}
+set eco_spare_used {}
+set eco_spare_table {}
+
+proc eco_spare_gate {name type pins} {
+  global eco_spare_cells
+  lappend eco_spare_cells [list $name $type $pins gate]
+}
+
+proc eco_spare_flop {name type pins} {
+  global eco_spare_cells
+  lappend eco_spare_cells [list $name $type $pins flop]
+}
+
+# A function that scripts/eco_nets.py found on a net, or else the AND of two found parts from two spares: the
+# net reference of NAME either way
+proc eco_spare_found_or_and {name low high} {
+  global eco_found
+  if {[info exists eco_found($name)] && [lsearch -index 1 $eco_found($name) true] >= 0} { return f:$name }
+  foreach part [list $low $high] {
+    if {![info exists eco_found($part)] || [lsearch -index 1 $eco_found($part) true] < 0} {
+      error "eco: no net carries $name, nor its part $part"
+    }
+  }
+  eco_spare_gate ${name}_n NAND2 [list A f:$low B f:$high Y n:${name}_n]
+  eco_spare_gate $name INV [list A n:${name}_n Y n:$name]
+  puts "eco: $name built from $low and $high"
+  return n:$name
+}
+
+proc eco_spare_redirect {register pin reference} {
+  global eco_spare_redirects
+  lappend eco_spare_redirects [list $register $pin $reference]
+}
+
+proc eco_tie_swap {gate pin from to} {
+  global eco_tie_swaps
+  lappend eco_tie_swaps [list $gate $pin $from $to]
+}
+
+# Centre of a cell, in database units
+proc eco_spare_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Distance from a point to the nearest cell or port on a net
+proc eco_spare_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [eco_spare_centre [$iterm getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best} { set best $distance }
+    }
+  }
+  return $best
+}
+
+# A found net: the copy of the function in its true polarity nearest to a point
+proc eco_found_net {name x y} {
+  global eco_found eco_block
+  if {![info exists eco_found($name)]} { error "eco: no net found for function $name" }
+  set best ""
+  set best_distance ""
+  foreach entry $eco_found($name) {
+    lassign $entry net_name polarity
+    if {$polarity ne "true"} continue
+    set net [$eco_block findNet $net_name]
+    if {$net eq "NULL"} { error "eco: found net $net_name is not in the database" }
+    set distance [eco_spare_distance $net $x $y]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no net carries $name in its true polarity" }
+  return $best
+}
+
+proc eco_spare_net {reference x y} {
+  if {[string match f:* $reference]} { return [eco_found_net [string range $reference 2 end] $x $y] }
+  eco_net $reference [list $x $y]
+}
+
+# The leaf clock nets of the registers that a new flop joins, and the scan flops on them
+proc eco_spare_leaves {} {
+  global eco_spare_leaf_registers
+  set leaves {}
+  foreach register $eco_spare_leaf_registers {
+    set net [[[eco_register_inst $register] findITerm CLK] getNet]
+    if {[lsearch -exact $leaves $net] < 0} { lappend leaves $net }
+  }
+  foreach net $leaves {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "eco: leaf clock net [$net getName] is driven by a clock gate or nothing"
+    }
+  }
+  return $leaves
+}
+
+# The scan flop on a leaf net nearest to a point, in front of which a new flop joins the chain
+proc eco_spare_chain_neighbour {leaf x y} {
+  set best ""
+  set best_distance ""
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    lassign [eco_spare_centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no scan flop on [$leaf getName]" }
+  list $best $best_distance
+}
+
+# Wire estimate of a cell of the patch at a spare: the distance from the spare to each net it joins, to the
+# placed spares of other cells of the patch for its own nets, and for a flop to its leaf net and chain
+proc eco_spare_cost {cell inst assigned} {
+  global eco_spare_cells
+  lassign $cell name type pins kind
+  lassign [eco_spare_centre $inst] x y
+  set cost 0
+  dict for {pin reference} $pins {
+    if {[string match n:* $reference]} {
+      foreach other $eco_spare_cells {
+        if {[lindex $other 0] eq $name || ![dict exists $assigned [lindex $other 0]]} continue
+        if {[lsearch -exact [dict values [lindex $other 2]] $reference] < 0} continue
+        lassign [eco_spare_centre [dict get $assigned [lindex $other 0]]] ox oy
+        incr cost [expr {abs($ox - $x) + abs($oy - $y)}]
+      }
+    } else {
+      set net [eco_spare_net $reference $x $y]
+      set distance [eco_spare_distance $net $x $y]
+      if {$distance ne ""} { incr cost $distance }
+    }
+  }
+  if {$kind eq "flop"} {
+    set best ""
+    foreach leaf [eco_spare_leaves] {
+      set distance [expr {[eco_spare_distance $leaf $x $y] + 2 * [lindex [eco_spare_chain_neighbour $leaf $x $y] 1]}]
+      if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    incr cost $best
+  }
+  return $cost
+}
+
+# Each cell of the patch to the free spare of its type with the least wire, flops first, then twice more with the
+# others placed
+proc eco_spare_assign {} {
+  global eco_spare_cells eco_spare_types eco_block
+  set free {}
+  foreach inst [$eco_block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+  set order [concat [lsearch -all -inline -index 3 $eco_spare_cells flop] [lsearch -all -inline -index 3 $eco_spare_cells gate]]
+  set assigned {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach cell $order {
+      set name [lindex $cell 0]
+      set master [dict get $eco_spare_types [lindex $cell 1]]
+      set taken {}
+      dict for {other inst} $assigned {
+        if {$other ne $name} { lappend taken $inst }
+      }
+      set best ""
+      set best_cost ""
+      foreach inst [dict get $free $master] {
+        if {[lsearch -exact $taken $inst] >= 0} continue
+        set cost [eco_spare_cost $cell $inst $assigned]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best $inst
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} { error "eco: no free spare $master for $name" }
+      dict set assigned $name $best
+    }
+  }
+  return $assigned
+}
+
+# A pin leaves its net with its own stub of wire, and joins another as a new pin of it
+proc eco_spare_move {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_wiring_drop_stub $iterm
+    # a spare group's tie net keeps its dont_touch, which must be lifted for the pin to leave it
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $kept
+  }
+  $iterm connect $net
+  eco_wiring_note_new_pin $iterm
+}
+
+proc eco_spare_apply {} {
+  global eco_spare_cells eco_spare_redirects eco_tie_swaps eco_spare_used eco_spare_table eco_block eco_units
+  global eco_spare_assigned
+  set assigned [eco_spare_assign]
+  set eco_spare_assigned $assigned
+
+  # the cells of the patch, flops first so that their output nets exist for the chain
+  foreach cell $eco_spare_cells {
+    lassign $cell name type pins kind
+    set inst [dict get $assigned $name]
+    $inst setDoNotTouch 0
+    lappend eco_spare_used $inst
+    lassign [eco_spare_centre $inst] x y
+    set cost [eco_spare_cost $cell $inst $assigned]
+    dict for {pin reference} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} { error "eco: [[$inst getMaster] getName] has no pin $pin" }
+      eco_spare_move $iterm [eco_spare_net $reference $x $y]
+    }
+    if {$kind eq "flop"} { eco_spare_join_chain $inst }
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    lappend eco_spare_table [list $name $type [$inst getName] $group [format %.1f [expr {double($x) / $eco_units}]] \
+      [format %.1f [expr {double($y) / $eco_units}]] [format %.1f [expr {double($cost) / $eco_units}]]]
+  }
+
+  foreach redirect $eco_spare_redirects {
+    lassign $redirect register pin reference
+    set iterm [[eco_register_inst $register] findITerm $pin]
+    eco_spare_move $iterm [eco_net $reference]
+    puts "eco: $register/$pin moved to [[eco_net $reference] getName]"
+  }
+
+  # A tie swap leaves the old tie with no load: its net goes. The other tie gets a net of its own.
+  foreach swap $eco_tie_swaps {
+    lassign $swap gate pin from to
+    set iterm [[$eco_block findInst $gate] findITerm $pin]
+    set old [$iterm getNet]
+    set from_output [[$eco_block findInst [eco_db_name $from]] getFirstOutput]
+    if {$old eq "NULL" || [$from_output getNet] ne $old} { error "eco: $gate/$pin is not on the net of $from" }
+    set to_output [[$eco_block findInst [eco_db_name $to]] getFirstOutput]
+    if {[$to_output getNet] ne "NULL"} { error "eco: the output of $to is in use" }
+    set net [odb::dbNet_create $eco_block eco2_net_[string map {. _ [ _ ] _} $to]]
+    $to_output connect $net
+    eco_wiring_note_new_pin $to_output
+    eco_spare_move $iterm $net
+    if {[llength [$old getITerms]] != 1} { error "eco: net [$old getName] of $from has other loads" }
+    eco_wiring_drop_stub $from_output
+    $from_output disconnect
+    odb::dbNet_destroy $old
+    puts "eco: $gate/$pin moved from $from to $to"
+  }
+}
+
+# A new flop takes the leaf clock net, scan enable and chain place of the nearest scan flop on the leaf nets
+proc eco_spare_join_chain {inst} {
+  lassign [eco_spare_centre $inst] x y
+  set best ""
+  foreach leaf [eco_spare_leaves] {
+    lassign [eco_spare_chain_neighbour $leaf $x $y] neighbour distance
+    set distance [expr {[eco_spare_distance $leaf $x $y] + 2 * $distance}]
+    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $leaf $neighbour $distance] }
+  }
+  lassign $best leaf neighbour
+  eco_spare_move [$inst findITerm CLK] $leaf
+  eco_spare_move [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+  set si_net [[$neighbour findITerm SI] getNet]
+  eco_spare_move [$inst findITerm SI] $si_net
+  eco_spare_move [$neighbour findITerm SI] [[$inst findITerm QN] getNet]
+  puts "eco: [$inst getName] on clock net [$leaf getName], in the chain in front of [$neighbour getName]"
+}
