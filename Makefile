@@ -104,7 +104,7 @@ endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
+.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cone-proof eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
   constraints-check ci-grade ci-eco ci-eco2 signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
@@ -231,7 +231,7 @@ ECO_BRANCHES := $(BUILD)/eco/branches.txt
 $(eval $(call stamp,6_2_branch,$(BUILD)/6_1_edit.def $(BUILD)/eco/changes.txt flow/lib/eco_branch.tcl flow/lib/eco_wiring.tcl \
   $(FLOW_LIB) $(BLOCK_SETUP)))
 $(ECO_BRANCHES): $(BUILD)/stamps/6_2_branch.hash
-	$(STAGE_ENV) ECO_CHANGES=$(BUILD)/eco/changes.txt ECO_BRANCHES=$@ \
+	$(STAGE_ENV) ECO_EDIT_DEF=$(BUILD)/6_1_edit.def ECO_CHANGES=$(BUILD)/eco/changes.txt ECO_BRANCHES=$@ \
 	  $(call run_eco_stage,flow/lib/eco_branch.tcl) > $(BUILD)/logs/6_2_branch.log 2>&1 || (tail -20 $(BUILD)/logs/6_2_branch.log; exit 1)
 	grep '^eco_branch: ' $(BUILD)/logs/6_2_branch.log | tail -3
 $(eval $(call stamp,6_final,$(BUILD)/6_1_edit.def $(ECO_BRANCHES) flow/lib/eco_splice.tcl flow/lib/eco_wiring.tcl flow/lib/gds_merge.py \
@@ -275,6 +275,14 @@ $(ECO_REGISTERS): $(BUILD)/stamps/eco_registers.hash
 	python3 scripts/eco_registers.py --frozen $(BASE_BUILD)/1_synth.v --patched $(SYNTH_NETLIST) \
 	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --out $@
 eco-registers: $(ECO_REGISTERS)
+
+# Equivalence of the registers that a metal-only ECO adds or changes (those of make eco-registers), proved cone by
+# cone against the synthesized patched RTL, with the other registers as cut points
+ECO_PROVED_eco2 := u_regs.irq_status[3] u_regs.irq_enable[3] u_regs.irq u_regs.ahb_hrdata[0] u_regs.ahb_hrdata[1] u_regs.ahb_hrdata[3]
+eco-cone-proof: $(BUILD)/6_final.v $(SYNTH_NETLIST)
+	python3 scripts/eco_cone_proof.py --reference $(SYNTH_NETLIST) --netlist $(BUILD)/6_final.v --map $(BUILD)/eco/registers.txt \
+	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --work $(BUILD)/cone_proof \
+	  $(foreach register,$(ECO_PROVED_$(ECO)),'$(register)')
 $(BASE_BUILD)/1_synth.v $(BASE_BUILD)/6_final.def $(BASE_BUILD)/6_final.v: base-final ;
 base-final:
 	$(MAKE) --no-print-directory ECO=$(ECO_PARENT_$(ECO)) final
@@ -412,7 +420,7 @@ ECOS := eco1 eco2
 SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
-signoff-level: final check-routed check-fourstate cell-classes
+signoff-level: final check-routed check-fourstate cell-classes $(if $(filter metal,$(ECO_KIND_$(ECO))),eco-cone-proof)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty

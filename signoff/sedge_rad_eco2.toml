@@ -105,5 +105,5 @@ load_ff = 4
 start = "build/sedge_rad_eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "M6", "M7", "M8", "M9"]
-except = ["SPARE_FLOPS"]
-reason = "The two spare scan flops that become IRQ_STATUS[3] and IRQ_ENABLE[3] join the clock tree: their clock pins leave their group's tie net for the leaf net of IRQ_STATUS[0] to [2]. No cell is added, removed, moved or resized."
+except = ["spare_30_8", "spare_37_8"]
+reason = "The two spare scan flops that hold IRQ_STATUS[3] and IRQ_ENABLE[3] (the edit stage's choice, in eco/registers.txt of the build) join the clock tree: their clock pins leave their group's tie net for a leaf net of IRQ_STATUS[0] to [2], which no clock gate drives. No cell is added, removed, moved or resized."

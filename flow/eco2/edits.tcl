@@ -17,6 +17,9 @@
 
 set eco_prefix eco2_
 
+# A port's signal comes from a copy whose driver has this much setup slack at least (ps)
+set eco_spare_slack_floor 150
+
 # New registers, each on the leaf clock net of IRQ_STATUS[0] to [2] nearest to it, none of which a clock gate drives
 set eco_spare_leaf_registers {u_regs.irq_status[0] u_regs.irq_status[1] u_regs.irq_status[2]}
 eco_spare_flop status_flop SDFH {D n:status_next QN n:status_n}

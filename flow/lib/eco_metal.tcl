@@ -6,6 +6,8 @@ source flow/lib/checks.tcl
 flow_setup
 if {[info exists ::env(ECO_TOOL_HOOK)]} { source $::env(ECO_TOOL_HOOK) }
 read_db $::env(FLOW_BASE)/6_final.odb
+set ::clock_tree_built 1
+flow_read_constraints extracted
 
 set block [ord::get_db_block]
 set start_cells {}

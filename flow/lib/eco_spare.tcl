@@ -98,8 +98,39 @@ proc eco_found_net {name x y} {
   return $best
 }
 
+# An input port's signal is taken from the copy behind buffers whose nearest pin is nearest, among the copies
+# that feed no further buffer of it and whose driver has at least eco_spare_slack_floor ps of setup slack: a load
+# on a trunk copy would slow every copy behind it, and one on a copy with little slack would slow a tight path
+# (the fabric reset's copy that reaches the core's reset synchronizer).
+proc eco_port_net {name x y} {
+  global eco_spare_slack_floor
+  set copies [eco_copies [eco_net p:$name]]
+  set best ""
+  set best_distance ""
+  foreach copy $copies {
+    set trunk 0
+    foreach iterm [$copy getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [lsearch -exact $copies [$output getNet]] >= 0} { set trunk 1 }
+    }
+    if {$trunk} continue
+    set driver [eco_driver $copy]
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    if {$slack < $eco_spare_slack_floor} continue
+    set distance [eco_spare_distance $copy $x $y]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no copy of $name behind buffers has $eco_spare_slack_floor ps of setup slack" }
+  return $best
+}
+
 proc eco_spare_net {reference x y} {
   if {[string match f:* $reference]} { return [eco_found_net [string range $reference 2 end] $x $y] }
+  if {[string match p:* $reference]} { return [eco_port_net [string range $reference 2 end] $x $y] }
   eco_net $reference [list $x $y]
 }
 
@@ -212,10 +243,10 @@ proc eco_spare_assign {} {
 proc eco_spare_move {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
-    eco_wiring_drop_stub $iterm
     # a spare group's tie net keeps its dont_touch, which must be lifted for the pin to leave it
     set kept [$old isDoNotTouch]
     $old setDoNotTouch 0
+    eco_wiring_drop_stub $iterm
     $iterm disconnect
     $old setDoNotTouch $kept
   }

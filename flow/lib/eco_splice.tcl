@@ -19,7 +19,7 @@ flow_report_timing 6_final
 # Setup and hold slack at the output of each spare cell that the ECO used
 set spares {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} continue
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   lappend spares [$inst getName]
