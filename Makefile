@@ -104,7 +104,7 @@ endif
 STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SDC_FUNC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cone-proof eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
+.PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cone-proof gds-xor eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
   constraints-check ci-grade ci-eco ci-eco2 signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
@@ -201,6 +201,14 @@ merge_gds = klayout -zz -r flow/lib/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayou
   -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
   -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" -rd output=$(BUILD)/6_final.gds -rd top=$(DESIGN) \
   > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+# (the same stream of another DEF: $(call stream_gds,DEF,GDS,LOG))
+stream_gds = klayout -zz -r flow/lib/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(1) \
+  -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+  -rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" -rd output=$(2) -rd top=$(DESIGN) \
+  > $(3) 2>&1 || (tail -20 $(3); exit 1)
+# XOR of every GDS layer: $(call gds_xor,FIRST,SECOND,REPORT,ALLOWED LAYERS)
+gds_xor = klayout -zz -r scripts/gds_xor.py -rd first=$(1) -rd second=$(2) -rd top=$(DESIGN) -rd threads=4 \
+  -rd report=$(3) $(if $(4),-rd allowed="$(4)") > $(3).log 2>&1; status=$$?; tail -1 $(3).log; exit $$status
 ifeq ($(ECO),)
 $(eval $(call stamp,6_final,$(BUILD)/5_route.def flow/lib/finish.tcl flow/lib/gds_merge.py $(call block_file,route.tcl) $(FLOW_LIB) $(BLOCK_SETUP) $(SDC_FILES)))
 $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final.hash
@@ -275,6 +283,18 @@ $(ECO_REGISTERS): $(BUILD)/stamps/eco_registers.hash
 	python3 scripts/eco_registers.py --frozen $(BASE_BUILD)/1_synth.v --patched $(SYNTH_NETLIST) \
 	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --out $@
 eco-registers: $(ECO_REGISTERS)
+
+# Masks of a metal-only ECO: the layers of its GDS that differ from the GDS of the database it starts from, which
+# may only be the listed ones. The start's GDS carries its write time, so it is held to its DEF by a second stream
+# of that DEF, whose XOR must be empty on every layer.
+ECO_MASKS_eco2 := V1 M2 V2 M3 V3 M4
+gds-xor: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/reports $(BUILD)/base
+	@$(call stream_gds,$(BASE_BUILD)/6_final.def,$(BUILD)/base/6_final.gds,$(BUILD)/base/gds.log)
+	@$(call gds_xor,$(BASE_BUILD)/6_final.gds,$(BUILD)/base/6_final.gds,$(BUILD)/reports/base.gds_xor.txt)
+	@grep -q '^gds_xor: PASS .* 0 differ: none' $(BUILD)/reports/base.gds_xor.txt \
+	  || (echo "gds-xor: FAIL (1 layouts) $(BASE_BUILD)/6_final.gds differs from a stream of its DEF"; exit 1)
+	@$(call gds_xor,$(BASE_BUILD)/6_final.gds,$(BUILD)/6_final.gds,$(BUILD)/reports/6_final.gds_xor.txt,$(ECO_MASKS_$(ECO)))
 
 # Equivalence of the registers that a metal-only ECO adds or changes (those of make eco-registers), proved cone by
 # cone against the synthesized patched RTL, with the other registers as cut points
@@ -420,7 +440,7 @@ ECOS := eco1 eco2
 SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
-signoff-level: final check-routed check-fourstate cell-classes $(if $(filter metal,$(ECO_KIND_$(ECO))),eco-cone-proof)
+signoff-level: final check-routed check-fourstate cell-classes $(if $(filter metal,$(ECO_KIND_$(ECO))),eco-cone-proof gds-xor)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty

@@ -17,8 +17,13 @@
 
 set eco_prefix eco2_
 
-# A port's signal comes from a copy whose driver has this much setup slack at least (ps)
+# A port's signal comes from a copy whose driver has this much setup slack at least (ps) and which gains no
+# other pin farther than the span (um). A new flop's scan enable comes from the nearest scan flop within the
+# reach (um) whose scan enable driver has the floor's slack (ps).
 set eco_spare_slack_floor 150
+set eco_spare_branch_span 10
+set eco_spare_se_reach 30
+set eco_spare_se_floor 100
 
 # New registers, each on the leaf clock net of IRQ_STATUS[0] to [2] nearest to it, none of which a clock gate drives
 set eco_spare_leaf_registers {u_regs.irq_status[0] u_regs.irq_status[1] u_regs.irq_status[2]}

@@ -12,6 +12,9 @@ set units [$block getDbUnitsPerMicron]
 set branch_layers {M2 M3 M4}
 set margin [expr {20 * $units}]
 set reach [expr {10 * $units}]
+set pin_clearance [expr {round(0.5 * $units)}]
+set anchor_tries 6
+set anchor_options {}
 
 # Changed nets and their joining pins
 set changes {}
@@ -58,6 +61,18 @@ proc in_windows {box} {
   return 0
 }
 
+# The anchor is a square of the wire's width on a candidate's centre line, at the point nearest the pin box
+proc anchor_square {candidate pin_box} {
+  lassign $candidate rect line
+  lassign $rect layer x1 y1 x2 y2
+  lassign $line lx1 ly1 lx2 ly2
+  lassign $pin_box px1 py1 px2 py2
+  set x [expr {min(max(($px1 + $px2) / 2, $lx1), $lx2)}]
+  set y [expr {min(max(($py1 + $py2) / 2, $ly1), $ly2)}]
+  set half [expr {min($x2 - $x1, $y2 - $y1) / 2}]
+  list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+}
+
 # Old shapes of each changed net, and a window around each joining pin and the old shape nearest to it;
 # a new net's window holds all its pins
 set old_shapes {}
@@ -96,9 +111,31 @@ dict for {name pins} $changes {
   }
   if {![llength $metal]} { error "eco_branch: $name has no wire on [join $branch_layers {, }]" }
 
+  # An anchor beside an old pin would bring the branch onto that pin, which leaves the net in this session and
+  # so reads as a short: shapes within pin_clearance of an old pin are no candidates while others remain
+  set old_pin_boxes {}
+  foreach iterm [$net getITerms] {
+    set term_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[lsearch -exact $pins $term_name] >= 0} continue
+    lappend old_pin_boxes [grow [box_of [eco_wiring_pin_rects $iterm]] $pin_clearance]
+  }
+  set clear {}
+  foreach candidate $metal {
+    lassign [lindex $candidate 0] - x1 y1 x2 y2
+    set near 0
+    foreach box $old_pin_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} { set near 1 }
+    }
+    if {!$near} { lappend clear $candidate }
+  }
+  puts "eco_branch: $name has [llength $metal] shapes on [join $branch_layers {, }], [llength $clear] clear of its [llength $old_pin_boxes] old pins"
+  if {[llength $clear]} { set metal $clear }
+
   # The anchor is a square of the wire's width on the centre line, at the point nearest the joining pin:
   # the router enters a terminal from its edge, so a whole segment would draw the branch to its far end
   set anchor_distance {}
+  set options {}
   foreach pin $pins {
     set pin_box [box_of [eco_wiring_pin_rects [$block findITerm $pin]]]
     lassign $pin_box px1 py1 px2 py2
@@ -112,13 +149,17 @@ dict for {name pins} $changes {
         set best_distance $distance
       }
     }
+    # other shapes, nearest first, are anchors to fall back on where the router cannot close a branch
+    foreach candidate $metal {
+      lassign [lindex $candidate 0] - x1 y1 x2 y2
+      set distance [expr {max(0, max($x1 - $px2, $px1 - $x2)) + max(0, max($y1 - $py2, $py1 - $y2))}]
+      lappend options [list $distance [anchor_square $candidate $pin_box]]
+    }
     lassign $best rect line
-    lassign $rect layer x1 y1 x2 y2
-    lassign $line lx1 ly1 lx2 ly2
-    set x [expr {min(max(($px1 + $px2) / 2, $lx1), $lx2)}]
-    set y [expr {min(max(($py1 + $py2) / 2, $ly1), $ly2)}]
-    set half [expr {min($x2 - $x1, $y2 - $y1) / 2}]
-    set square [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    set square [anchor_square $best $pin_box]
+    lassign $square layer x y
+    set x [expr {($x + [lindex $square 3]) / 2}]
+    set y [expr {($y + [lindex $square 4]) / 2}]
     lappend windows [grow [box_of [list [list - {*}$pin_box] $square]] $margin]
     if {$anchor_distance eq "" || $best_distance < $anchor_distance} {
       dict set anchor_rects $name $square
@@ -126,6 +167,18 @@ dict for {name pins} $changes {
     }
     puts [format "eco_branch: %s joins %s, nearest shape on %s %.3f um away, anchor at (%.3f, %.3f)" $pin $name \
       $layer [expr {double($best_distance) / $units}] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  set squares {}
+  foreach option [lsort -integer -index 0 $options] {
+    set square [lindex $option 1]
+    if {[lsearch -exact $squares $square] < 0} { lappend squares $square }
+    if {[llength $squares] == $anchor_tries} break
+  }
+  dict set anchor_options $name $squares
+  foreach square $squares {
+    foreach pin $pins {
+      lappend windows [grow [box_of [list [list - {*}[box_of [eco_wiring_pin_rects [$block findITerm $pin]]]] $square]] $margin]
+    }
   }
 }
 
@@ -191,6 +244,22 @@ foreach net [$block getNets] {
 }
 puts "eco_branch: $held nets held, $held_shapes of their shapes inside [llength $windows] windows"
 
+# The anchor terminal of a changed net on its option INDEX, in place of any earlier one
+set anchor_count 0
+proc make_anchor {name index} {
+  global block tech anchors anchor_options anchor_count
+  set net [$block findNet $name]
+  if {[dict exists $anchors $name]} { odb::dbBTerm_destroy [dict get $anchors $name] }
+  set anchor [odb::dbBTerm_create $net eco_anchor_[incr anchor_count]]
+  $anchor setIoType INOUT
+  set bpin [odb::dbBPin_create $anchor]
+  lassign [lindex [dict get $anchor_options $name] $index] layer x1 y1 x2 y2
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+  dict set anchors $name $anchor
+  return $layer
+}
+
 # Changed nets: the old shapes become the net's own special wiring, so they are fixed and no obstacle to it,
 # the old pins that they reach leave, and one anchor terminal on the old shape nearest the joining pins stands
 # in for them. The router takes each box of a terminal as a piece to be wired, so the anchor has one box.
@@ -221,25 +290,52 @@ dict for {name pins} $changes {
   }
   odb::dbWire_destroy [$net getWire]
   set trimmed [hold_shapes $net $shapes $avoid]
-  set anchor [odb::dbBTerm_create $net eco_anchor_[dict size $anchors]]
-  $anchor setIoType INOUT
-  set bpin [odb::dbBPin_create $anchor]
-  lassign [dict get $anchor_rects $name] layer x1 y1 x2 y2
-  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus FIRM
-  dict set anchors $name $anchor
+  set layer [make_anchor $name 0]
   puts "eco_branch: $name held with [llength $shapes] shapes ($trimmed trimmed at pins), anchor on $layer, [expr {[llength $left] / 2}] old pins left out"
 }
 
 # Route of the changed nets alone
 set_routing_layers -signal [lindex $branch_layers 0]-[lindex $branch_layers end] \
   -clock [lindex $branch_layers 0]-[lindex $branch_layers end]
-global_route
 file mkdir $results/reports
 set drc_report $results/reports/eco_branch.drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $branch_layers 0] \
-  -top_routing_layer [lindex $branch_layers end]
+set tried {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_report
+  global_route
+  detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $branch_layers 0] \
+    -top_routing_layer [lindex $branch_layers end]
+
+  # Nets that the router left unrouted or that its markers name take their next anchor, and all are routed again
+  set failing {}
+  dict for {name pins} $changes {
+    if {[[$block findNet $name] getWire] eq "NULL"} { lappend failing $name }
+  }
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach {- name} [regexp -all -inline -line {srcs:.*?\mnet:(\S+)} [read $report]] {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $changes $name] && [lsearch -exact $failing $name] < 0} { lappend failing $name }
+    }
+    close $report
+  }
+  set movable {}
+  foreach name $failing {
+    if {![dict exists $anchors $name]} continue
+    set next [expr {[dict exists $tried $name] ? [dict get $tried $name] + 1 : 1}]
+    if {$next < [llength [dict get $anchor_options $name]]} { lappend movable $name $next }
+  }
+  if {![llength $failing] || ![llength $movable]} break
+  puts "eco_branch: attempt $attempt leaves [join $failing {, }]; next anchors for [join [dict keys $movable] {, }]"
+  foreach {name next} $movable {
+    dict set tried $name $next
+    make_anchor $name $next
+  }
+  dict for {name pins} $changes {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
 
 # Each changed net must be whole by its wiring alone, the anchor not counted: every joining pin meets the old
 # shapes (a new net: the other pins), and no branch shape is left on its own

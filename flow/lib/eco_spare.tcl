@@ -107,6 +107,11 @@ proc eco_port_net {name x y} {
   set copies [eco_copies [eco_net p:$name]]
   set best ""
   set best_distance ""
+  # (a signal with one copy only takes the far pin all the same)
+  set far_allowed 1
+  foreach copy $copies {
+    if {![eco_spare_far_branch $copy $x $y]} { set far_allowed 0 }
+  }
   foreach copy $copies {
     set trunk 0
     foreach iterm [$copy getITerms] {
@@ -114,7 +119,7 @@ proc eco_port_net {name x y} {
       set output [[$iterm getInst] getFirstOutput]
       if {$output ne "NULL" && [lsearch -exact $copies [$output getNet]] >= 0} { set trunk 1 }
     }
-    if {$trunk} continue
+    if {$trunk || !$far_allowed && [eco_spare_far_branch $copy $x $y]} continue
     set driver [eco_driver $copy]
     set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
     if {$slack < $eco_spare_slack_floor} continue
@@ -126,6 +131,20 @@ proc eco_port_net {name x y} {
   }
   if {$best eq ""} { error "eco: no copy of $name behind buffers has $eco_spare_slack_floor ps of setup slack" }
   return $best
+}
+
+# Whether a net already gains a pin more than eco_spare_branch_span um from a point: the branch route anchors a
+# net's new pins on the old shape nearest to one of them, so a second pin far from the first is left to a long
+# route that may not close. Another copy of the signal serves it instead.
+proc eco_spare_far_branch {net x y} {
+  global eco_wiring_new_pins eco_block eco_spare_branch_span eco_units
+  if {![dict exists $eco_wiring_new_pins [$net getName]]} { return 0 }
+  foreach pin [dict get $eco_wiring_new_pins [$net getName]] {
+    set iterm [$eco_block findITerm $pin]
+    lassign [eco_spare_centre [$iterm getInst]] px py
+    if {abs($px - $x) + abs($py - $y) > $eco_spare_branch_span * $eco_units} { return 1 }
+  }
+  return 0
 }
 
 proc eco_spare_net {reference x y} {
@@ -307,7 +326,38 @@ proc eco_spare_apply {} {
   }
 }
 
-# A new flop takes the leaf clock net, scan enable and chain place of the nearest scan flop on the leaf nets
+# Scan enable from the copy of scan_en on the SE pin of the nearest scan flop of the same clock within
+# eco_spare_se_reach um whose SE pin has eco_spare_se_floor ps of setup slack, or failing that the one with the
+# most slack there: scan_en reaches the fabric flops through a tight budget, which the new pin shares
+proc eco_spare_scan_enable {x y root} {
+  global eco_block eco_spare_se_reach eco_spare_se_floor eco_units
+  set reach [expr {$eco_spare_se_reach * $eco_units}]
+  set candidates {}
+  foreach inst [$eco_block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq "NULL"} continue
+    lassign [eco_spare_centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance > $reach || [eco_clock_root [$inst findITerm CLK]] ne $root} continue
+    lappend candidates [list $net $distance [get_property [get_pins [$inst getName]/SE] slack_max]]
+  }
+  if {![llength $candidates]} { error "eco: no scan flop of $root within $eco_spare_se_reach um" }
+  set ample {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 2] >= $eco_spare_se_floor} { lappend ample $candidate }
+  }
+  if {[llength $ample]} {
+    lassign [lindex [lsort -real -index 1 $ample] 0] best - slack
+  } else {
+    lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] best - slack
+  }
+  puts "eco: scan enable from [$best getName], [format %.1f $slack] ps of setup slack at its nearest SE pin"
+  return $best
+}
+
+# A new flop takes the leaf clock net and chain place of the nearest scan flop on the leaf nets
 proc eco_spare_join_chain {inst} {
   lassign [eco_spare_centre $inst] x y
   set best ""
@@ -318,7 +368,7 @@ proc eco_spare_join_chain {inst} {
   }
   lassign $best leaf neighbour
   eco_spare_move [$inst findITerm CLK] $leaf
-  eco_spare_move [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+  eco_spare_move [$inst findITerm SE] [eco_spare_scan_enable $x $y [eco_clock_root [$neighbour findITerm CLK]]]
   set si_net [[$neighbour findITerm SI] getNet]
   eco_spare_move [$inst findITerm SI] $si_net
   eco_spare_move [$neighbour findITerm SI] [[$inst findITerm QN] getNet]

@@ -256,6 +256,16 @@ proc eco_wiring_point_in {layer x y rect} {
 # a shape meets a segment's middle, with segments split at those points. From each node on the pin that ends
 # a single edge, edges are removed up to the first node with three or more edges, a node on another pin, or a
 # dead end. A pin that the wire passes through keeps it. Must be called while the iterm is still on its net.
+# Whether a shape lies on the layers a metal-only change may redraw: M2 to M4 and the vias V1 to V3
+proc eco_wiring_removable {shape} {
+  switch -- [lindex $shape 0] {
+    segment { return [expr {[lindex $shape 1] in {M2 M3 M4}}] }
+    via { return [expr {[lindex $shape 3] in {M1 M2 M3} && [lindex $shape 4] in {M2 M3 M4}}] }
+    patch { return [expr {[lindex $shape 1] in {M2 M3 M4}}] }
+  }
+  return 0
+}
+
 proc eco_wiring_drop_stub {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { error "eco_wiring_drop_stub: [eco_wiring_term_name $iterm] is on no net" }
@@ -270,11 +280,21 @@ proc eco_wiring_drop_stub {iterm} {
   set paths [eco_wiring_decode $wire]
   set shapes [eco_wiring_shapes $block $paths]
 
-  # The net keeps no wire without another pin
+  # The net keeps no wire without another pin, but for what lies on layers that the change may not touch
   set others [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
   if {$others == 0} {
     set length 0
-    foreach shape $shapes { incr length [eco_wiring_shape_length $shape] }
+    set kept_shapes {}
+    set index 0
+    foreach shape $shapes {
+      if {[eco_wiring_removable $shape]} {
+        incr length [eco_wiring_shape_length $shape]
+      } elseif {[lindex $shape 0] ne "patch"} {
+        lappend kept_shapes $index
+      }
+      incr index
+    }
+    if {[llength $kept_shapes]} { error "eco_wiring_drop_stub: the last pin of [$net getName] has wire beyond M2 to M4" }
     odb::dbWire_destroy $wire
     set result [list [llength $shapes] [expr {double($length) / $units}]]
     puts "eco_wiring: $name leaves [$net getName], its last pin: [lindex $result 0] shapes, [format %.3f [lindex $result 1]] um removed"
@@ -395,15 +415,31 @@ proc eco_wiring_drop_stub {iterm} {
     if {[dict exists $stops $start] || [llength [dict get $adjacent $start]] != 1} continue
     set node $start
     set previous -1
+    set last_removed -1
     while 1 {
       set next_edges [lsearch -all -inline -not -exact [dict get $adjacent $node] $previous]
       if {$node ne $start && ([llength $next_edges] != 1 || [dict exists $stops $node] || [lsearch -exact $starts $node] >= 0)} break
       if {![llength $next_edges]} break
       set previous [lindex $next_edges 0]
       if {[dict exists $removed $previous]} break
+      # The stub stops below V4 and above M1, whose masks the change keeps. The wire the kept via lands on
+      # stays too, or its remnant would be under the minimum area.
+      if {![eco_wiring_removable [lindex $shapes [lindex [lindex $edges $previous] 2]]]} {
+        if {$last_removed >= 0 && [lindex [lindex $shapes [lindex [lindex $edges $last_removed] 2]] 0] eq "segment"} {
+          dict unset removed $last_removed
+        }
+        break
+      }
       dict set removed $previous 1
+      set last_removed $previous
       set edge [lindex $edges $previous]
       set node [expr {[lindex $edge 0] eq $node ? [lindex $edge 1] : [lindex $edge 0]}]
+    }
+  }
+  foreach start $starts {
+    set first [dict get $adjacent $start]
+    if {[llength $first] == 1 && ![dict exists $stops $start] && ![dict exists $removed [lindex $first 0]]} {
+      error "eco_wiring_drop_stub: the stub of $name starts on a layer that the change keeps"
     }
   }
   if {![dict size $removed]} {
