@@ -25,6 +25,9 @@ set eco_spare_branch_span 10
 set eco_spare_se_reach 30
 set eco_spare_se_floor 100
 
+# A reused copy takes a new load only below the specification's fanout limit
+set eco_spare_max_fanout 32
+
 # New registers, each on the leaf clock net of IRQ_STATUS[0] to [2] nearest to it, none of which a clock gate drives
 set eco_spare_leaf_registers {u_regs.irq_status[0] u_regs.irq_status[1] u_regs.irq_status[2]}
 eco_spare_flop status_flop SDFH {D n:status_next QN n:status_n}

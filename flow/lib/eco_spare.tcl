@@ -119,7 +119,7 @@ proc eco_port_net {name x y} {
       set output [[$iterm getInst] getFirstOutput]
       if {$output ne "NULL" && [lsearch -exact $copies [$output getNet]] >= 0} { set trunk 1 }
     }
-    if {$trunk || !$far_allowed && [eco_spare_far_branch $copy $x $y]} continue
+    if {$trunk || ![eco_spare_room $copy] || !$far_allowed && [eco_spare_far_branch $copy $x $y]} continue
     set driver [eco_driver $copy]
     set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
     if {$slack < $eco_spare_slack_floor} continue
@@ -145,6 +145,16 @@ proc eco_spare_far_branch {net x y} {
     if {abs($px - $x) + abs($py - $y) > $eco_spare_branch_span * $eco_units} { return 1 }
   }
   return 0
+}
+
+# Whether a net can take one more load within the fanout limit
+proc eco_spare_room {net} {
+  global eco_spare_max_fanout
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  expr {$loads < $eco_spare_max_fanout}
 }
 
 proc eco_spare_net {reference x y} {
@@ -340,7 +350,7 @@ proc eco_spare_scan_enable {x y root} {
     if {$net eq "NULL"} continue
     lassign [eco_spare_centre $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance > $reach || [eco_clock_root [$inst findITerm CLK]] ne $root} continue
+    if {$distance > $reach || [eco_clock_root [$inst findITerm CLK]] ne $root || ![eco_spare_room $net]} continue
     lappend candidates [list $net $distance [get_property [get_pins [$inst getName]/SE] slack_max]]
   }
   if {![llength $candidates]} { error "eco: no scan flop of $root within $eco_spare_se_reach um" }
