@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice against the requirements by reviewers who had no part in writing it and were given only
 the requirements and the plan, its section on speed grade 1G1 once more, with release 1.2's records beside it, and
-its section on functional ECO 1 with the released RTL, bench and sign-off configurations beside it.
+its section on functional ECO 1 with the released RTL, bench and sign-off configurations beside it, and its section
+on metal-only ECO 2 with release 1.4's patches, bench and sign-off configurations beside it.
 Each finding was worked through as a concrete case. The table keeps the failing case, its severity, what changed in
 the plan, and the testbench run (described in the testbench's notes) or layout run (in the run records) that covers
 it. Bench runs are named by their ``+test`` plusarg.
@@ -289,3 +290,69 @@ sign-off configurations before the patch was written. The plan was fixed for eac
      - low
      - Hold at FF at least +9.4 ps on both ECO levels.
      - Sign-off's hold at FF for each ECO level (r24).
+
+Metal-only ECO 2
+----------------
+
+The plan's section on metal-only ECO 2 was reviewed against the requirements, release 1.4's RTL patches and ECO
+edits, the interface description, the integration notes, the bench, the sign-off configurations and sign-off's notes
+on frozen checks, before the change was made. The plan was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop's clock pin joins a ``clk_fabric`` leaf net, whose wires run on M4 to M7. Unrouting and
+       routing again every net whose pins change redraws that net's V4 and M5 shapes, moves its registers' clock
+       arrivals and adds V4 and M5 to the masks. The router also moves neighbouring wires unless they are held.
+     - high
+     - Every net keeps its wires. A net that gains a pin gets a branch from its nearest shape on M2 to M4, and a
+       pin that leaves takes only its own stub. The change is routed in a session of its own with every other net
+       held as special wiring, and spliced into the DEF. V4 and M5 to M9 are frozen layers in sign-off.
+     - Sign-off's frozen check with those layers on each ECO 2 level, the XOR of every GDS layer against release
+       1.4's, and the rerouted nets and clock figures against release 1.4 (r26, r27).
+   * - S2
+     - ECO 1 left the address decode as release 1.2 synthesised it, where 0x018 is unmapped, and rebuilt only the
+       next states of ``ahb_hreadyout`` and ``ahb_hresp``. Taken as the set term, that decode sets ACCESS_ERROR on
+       every read of ``REVISION`` while the bus answers OKAY, and the ``ahb`` run's reset value of ``IRQ_STATUS``
+       reads 0x8.
+     - high
+     - The set term is release 1.4's own refuse, the next state of ``ahb_hreadyout`` as ECO 1 rebuilt it.
+     - ``ahb``: a read and a write of ``REVISION`` among the ACCESS_ERROR checks set nothing and ``irq`` stays
+       low, and ``IRQ_STATUS`` reads 0 after the first read of ``REVISION``. Equivalence of each ECO 2 netlist
+       with the doubly patched RTL (r26, r27).
+   * - S3
+     - The read data, ``data_index`` and the snapshot have clock gates on ``clk_fabric`` beside the logic that the
+       change touches. On the read data's leaf net ``irq_status[3]`` is clocked only on reads, so a refused write
+       sets nothing and a write of 1 clears nothing.
+     - medium
+     - Both new flops take the leaf net of ``irq_status[0]`` to ``[2]``, which no clock gate drives, and join that
+       leaf's chain.
+     - ``ahb``: a refused write of size 0 and an unaligned refused write each set the bit, with ``irq`` rising
+       at the edge of ``ahb_hresp``, and a write of 0x8 clears it each time, on the RTL and on each ECO 2 netlist
+       (sign-off's ``gatesim``). Equivalence, and the used flops' clock nets (r26, r27).
+   * - S4
+     - The checks after the ERROR transfers read ``NCS``, ``IRQ_ENABLE`` and ``STATUS``, never ``IRQ_STATUS``, so
+       the locked lines that the bench patch was to change do not exist. With bit 3 set by those transfers and
+       never cleared, the later locked checks of ``IRQ_STATUS`` read 0x9, 0x9 and 0x8 against 0x1, 0x1 and 0x0. A
+       transfer with ``ahb_hready`` low cannot be made, since the bench drives it from the block's own ready.
+     - medium
+     - The patch changes only the read-write mask of ``IRQ_ENABLE`` (0xF) and the value of ``REVISION`` (0x02).
+       The new tests sit right after the ERROR checks and end with bit 3 clear and ``IRQ_ENABLE`` at 0. The case
+       with ``ahb_hready`` low is left to equivalence.
+     - ``eco/eco2_bench.patch``, whose header lists every changed line group, against ECO 1's bench. ``ahb``
+       passes on the doubly patched RTL and fails on ECO 1's. Equivalence of each ECO 2 netlist (r26, r27).
+   * - S5
+     - The GDS is written with its write times, so release 1.4's GDS hashes in r25 differ from any rebuild, and a
+       base that must equal them by hash never does.
+     - medium
+     - The base is held by the ECO 1 levels' DEF hashes from r25 and the grades' files. The GDS is compared by an
+       XOR of every layer against one streamed from the base DEF.
+     - The base check at the start of each ECO 2 build, the GDS XOR of release 1.4's rebuild, and sign-off's
+       frozen check against release 1.4's DEF (r26, r27).

@@ -139,8 +139,9 @@ Registers
 ---------
 
 AHB-Lite slave on ``clk_fabric``, zero wait states. Only word transfers (``ahb_hsize`` = 2) at word-aligned, mapped
-addresses are legal; any other NONSEQ or SEQ transfer gets the two-cycle ERROR response and changes nothing. IDLE and
-BUSY transfers get OKAY and do nothing. Writes to read-only registers and to unused bits are ignored.
+addresses are legal; any other NONSEQ or SEQ transfer gets the two-cycle ERROR response and changes no register,
+except that on the metal-only ECO 2 levels it sets ``IRQ_STATUS[3]``. IDLE and BUSY transfers get OKAY and do
+nothing. Writes to read-only registers and to unused bits are ignored.
 
 ========  ==============  ======  ===========  =======================================================
 offset    name            access  reset        fields
@@ -150,10 +151,12 @@ offset    name            access  reset        fields
 0x008     ``STATUS``      RO      --           ``[0]`` commit busy, ``[1]`` configuration needed (from the core),
                                                ``[2]`` a commit has been made since the fabric reset
 0x00C     ``IRQ_STATUS``  W1C     0            ``[0]`` commit done, ``[1]`` msgA done, ``[2]`` configuration needed
-                                               with nothing committed
-0x010     ``IRQ_ENABLE``  RW      0            ``[2:0]``
+                                               with nothing committed, ``[3]`` ACCESS_ERROR (metal-only
+                                               ECO 2 only)
+0x010     ``IRQ_ENABLE``  RW      0            ``[2:0]``, and ``[3]`` with metal-only ECO 2
 0x014     ``MSGA_COUNT``  RO      0            ``[15:0]`` msgAs done since the fabric reset, wraps
-0x018     ``REVISION``    RO      0x01         ``[7:0]`` change level, ``[31:8]`` read 0 (functional ECO 1 only)
+0x018     ``REVISION``    RO      see below    ``[7:0]`` change level, ``[31:8]`` read 0 (from functional
+                                               ECO 1 on)
 0x020     ``NCS``         RW      8            ``[7:0]`` cyclic shift Ncs, 2 to 139
 0x024     ``THRESHOLD``   RW      0x0A00       ``[15:0]`` detection factor, Q8.8
 0x028     ``ROOT0``       RW      0            ``[7:0]`` U, ``[15:8]`` V, both 0 to 138
@@ -176,19 +179,47 @@ Change levels
 ^^^^^^^^^^^^^
 
 Functional ECO 1 adds ``REVISION`` and ``ASSOC.SINGLE_ESTIMATE``. The levels ``sedge_rad_eco1`` and
-``sedge_rad_1g1_eco1`` carry both. Releases 1.2 and 1.3 (levels ``sedge_rad`` and ``sedge_rad_1g1``) carry neither,
-and software can tell them apart by a read of 0x018.
+``sedge_rad_1g1_eco1`` carry both. Releases 1.2 and 1.3 (levels ``sedge_rad`` and ``sedge_rad_1g1``) carry neither.
+Metal-only ECO 2 is made on top of functional ECO 1. It adds ``IRQ_STATUS[3]`` ACCESS_ERROR and its enable
+``IRQ_ENABLE[3]``, and raises ``REVISION`` to 0x02. Its levels ``sedge_rad_eco2`` and ``sedge_rad_1g1_eco2`` carry
+ECO 1's changes as well. Software can tell the three apart by a read of 0x018.
 
-=============================  ================================  ==========================================
-transfer or field              releases 1.2 and 1.3              ``sedge_rad_eco1``, ``sedge_rad_1g1_eco1``
-=============================  ================================  ==========================================
-read of 0x018                  ERROR, like every unmapped word   OKAY, 0x00000001
-write of 0x018                 ERROR, nothing changes            OKAY, nothing changes
-``ASSOC[12]``                  unused: writes ignored, reads 0   SINGLE_ESTIMATE, RW, reset 0
-``ASSOC`` after 0xFFFFFFFF     reads 0x00000F37                  reads 0x00001F37
-=============================  ================================  ==========================================
+================================  ========================  ========================  ========================
+transfer or field                 releases 1.2 and 1.3      ``sedge_rad_eco1``,       ``sedge_rad_eco2``,
+                                                            ``sedge_rad_1g1_eco1``    ``sedge_rad_1g1_eco2``
+================================  ========================  ========================  ========================
+read of 0x018                     ERROR, like every         OKAY, 0x00000001          OKAY, 0x00000002
+                                  unmapped word
+write of 0x018                    ERROR, nothing changes    OKAY, nothing changes     OKAY, nothing changes
+``ASSOC[12]``                     unused: writes ignored,   SINGLE_ESTIMATE, RW,      SINGLE_ESTIMATE, RW,
+                                  reads 0                   reset 0                   reset 0
+``ASSOC`` after 0xFFFFFFFF        reads 0x00000F37          reads 0x00001F37          reads 0x00001F37
+``IRQ_STATUS[3]``                 unused, reads 0           unused, reads 0           ACCESS_ERROR, W1C,
+                                                                                      reset 0
+``IRQ_ENABLE`` after 0xFFFFFFFF   reads 0x00000007          reads 0x00000007          reads 0x0000000F
+a transfer that gets ERROR        changes nothing           changes nothing           sets ``IRQ_STATUS[3]``
+================================  ========================  ========================  ========================
 
-Every other word outside the register table (0x01C, 0x04C to 0xFFC) still answers ERROR at every level.
+Every other word outside the register table (0x01C, 0x04C to 0xFFC) still answers ERROR at every level. A driver
+that writes 0x7 to ``IRQ_ENABLE`` sees no change at the ECO 2 levels; one that writes all ones also enables
+ACCESS_ERROR.
+
+Access errors
+^^^^^^^^^^^^^
+
+On the ECO 2 levels a NONSEQ or SEQ transfer that gets ERROR sets ``IRQ_STATUS[3]`` at the ``clk_fabric`` edge that
+ends its address phase. That is the edge at which ``ahb_hresp`` rises and ``ahb_hreadyout`` falls for the first cycle
+of the response. Bad sizes, unaligned addresses and unmapped words set it alike, for reads and for writes. Nothing
+else sets it. IDLE and BUSY transfers, cycles with ``ahb_hsel`` or ``ahb_hready`` low, cycles with ``rst_fabric_n``
+low, and the legal word transfers to ``REVISION`` leave it alone. The refused transfer still changes no other
+register. For example, a word read of 0x01C, the first unmapped word after ``REVISION``, gets ERROR and sets the bit,
+while a word read of 0x018 gets OKAY and does not.
+
+The bit is cleared by a write of 1 to bit 3 of ``IRQ_STATUS``, at the edge that ends the write's data phase. A write
+of 0 to bit 3 leaves it, whatever the other bits of the write are. ``irq`` is registered from the next state of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, as for bits 0 to 2. With ``IRQ_ENABLE[3]`` set it therefore rises at the same edge
+as ``ahb_hresp``, and falls at the edge that ends the data phase of the clearing write unless another enabled bit is
+set. A fabric reset clears both ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``.
 
 Commit and configuration transfer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -264,4 +295,10 @@ report FIFO full                                      detector and association w
 sample beat in the first cycle after a core reset     not taken (``sample_ready`` low)
 sample beat while ``sample_ready`` falls              taken, first beat of the next msgA
 AHB transfer in the first cycle after fabric reset    taken
+AHB transfer while ``rst_fabric_n`` is low            not taken: ``ahb_hreadyout`` stays high with OKAY, and
+                                                      ``IRQ_STATUS[3]`` is not set
+``IRQ_STATUS`` bit set and cleared at one edge        the bit stays set, for bits 0 to 3 alike. The clear is the
+                                                      end of a write's data phase with 1 in the bit. For ``[3]``
+                                                      the set is a refused transfer whose address phase lies
+                                                      beside that data phase.
 ====================================================  ===========================================================

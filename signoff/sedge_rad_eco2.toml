@@ -2,7 +2,7 @@
 # The ECO is made on release 1.4's routed database of sedge_rad_eco1 from the spare cells, with the sources of
 # build/eco2/src (ECO 1's and ECO 2's patches) as the reference.
 include = "signoff/sedge_rad_eco2.limits.toml"
-design = "design_eco1.json"
+design = "design_eco2.json"
 patience = 3
 
 [files]
