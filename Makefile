@@ -440,7 +440,9 @@ ECOS := eco1 eco2
 SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
-signoff-level: final check-routed check-fourstate cell-classes $(if $(filter metal,$(ECO_KIND_$(ECO))),eco-cone-proof gds-xor)
+# (a metal-only ECO's layout needs neither its sources nor their synthesis, which its checks and sign-off read)
+signoff-level: $(if $(ECO),eco-sources $(SYNTH_NETLIST)) final check-routed check-fourstate cell-classes \
+  $(if $(filter metal,$(ECO_KIND_$(ECO))),eco-cone-proof gds-xor)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty
