@@ -400,3 +400,62 @@ Views
 its own build folder. Every level's Liberty library carries its name and the corner, ``sedge_rad_eco1_slow`` or
 ``sedge_rad_1g1_eco1_fast`` for instance, and the cell stays ``sedge_rad``, so a chip takes any level's views in
 place of another's.
+
+Metal-only ECO 2
+----------------
+
+``sedge_rad_eco2`` and ``sedge_rad_1g1_eco2`` are release 1.4's ECO 1 levels with metal-only ECO 2 made on their
+routed databases (run records r26 and r27). No cell is added, removed, moved or resized, the fill is the same, and
+the change is drawn on V1, M2, V2, M3, V3 and M4 alone: an XOR of every GDS layer against release 1.4's finds those
+six layers and no other, so a wafer held before V1 can be finished with the ECO's masks. Everything above and in
+the section on functional ECO 1 holds for the ECO 2 levels but what this section says.
+
+Registers and revision
+^^^^^^^^^^^^^^^^^^^^^^
+
+``IRQ_STATUS[3]`` ACCESS_ERROR and ``IRQ_ENABLE[3]`` are new, and ``REVISION`` reads 0x00000002 (the interface,
+sections Registers and Change levels). A refused transfer, which gets ERROR, sets ACCESS_ERROR at the edge where
+``ahb_hresp`` rises; software clears it with a write of 1 to bit 3. A driver that writes 0x7 to ``IRQ_ENABLE``
+sees no change; one that writes all ones also enables ACCESS_ERROR. The read of 0x018 tells the three levels apart:
+ERROR on releases 1.2 and 1.3, 0x00000001 on the ECO 1 levels, 0x00000002 on the ECO 2 levels.
+
+REVISION's bits 0 and 1 changed by moving pin A2 of ``eco1_read_0`` from ``u_regs.u_revision.bits[0].u_high`` to
+``.u_low``, and that of ``eco1_read_1`` from ``bits[1].u_low`` to ``.u_high``. The two ties left without a load
+keep their cells and places.
+
+Spare cells used and left
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=========================  ===================================  ===================================
+                           ``sedge_rad_eco2``                   ``sedge_rad_1g1_eco2``
+=========================  ===================================  ===================================
+``IRQ_STATUS[3]``          ``spare_30_8``                       ``spare_36_8``
+``IRQ_ENABLE[3]``          ``spare_37_8``                       ``spare_37_8``
+spare cells used           14, in groups 23, 30, 36 and 37      16, in groups 22, 29, 35, 36 and 37
+left, by type              INV 37, BUF 40, NAND2 36, NOR2 39,   INV 36, BUF 40, NAND2 35, NOR2 39,
+                           AOI21 38, OAI21 39, AO22 39,         AOI21 38, OAI21 39, AO22 39,
+                           SDFH 38, TIEHI 40                    SDFH 38, TIEHI 40
+=========================  ===================================  ===================================
+
+The used spares stand in the north half, beside the register block; ``runs/layout_eco2.png`` and
+``runs/layout_1g1_eco2.png`` mark them in yellow and the spares left in magenta. Every group keeps its tie and
+its TIEHI cell, and the unused pins of every group stay on ``spare_G_low``. The build's ``eco/spares_used.txt``
+and ``eco/spares_left.txt`` list them by name.
+
+Scan chains
+^^^^^^^^^^^
+
+The two new registers are spare scan flops with only an inverted output, each stitched in front of the nearest
+chained flop of its leaf clock net. On ``sedge_rad_eco2`` ``spare_30_8`` goes in front of ``u_regs.msga_count[4]``
+and ``spare_37_8`` in front of ``u_regs.shadow[45]``, so the ``clk_fabric`` chains 38 and 39 hold 209 flops each
+and invert. On ``sedge_rad_1g1_eco2`` they go in front of ``u_regs.shadow[3]`` and ``u_regs.shadow[160]``, and the
+``clk_fabric`` chains hold 208 and 210 flops. Test patterns must be made again from each ECO 2 level's scan chain
+file.
+
+Clocks
+^^^^^^
+
+Both new flops take their clock from a leaf net of ``IRQ_STATUS[0]`` to ``[2]``, which no clock gate drives:
+``clknet_leaf_16_clk_fabric`` and ``clknet_leaf_10_clk_fabric`` on ``sedge_rad_eco2``, ``clknet_leaf_19_clk_fabric``
+for both on ``sedge_rad_1g1_eco2``. They are the only sinks that the clock trees gain. The branches to them are
+on M2 to M4, and every old clock wire, M4 to M7 included, is as release 1.4 drew it.

@@ -68,6 +68,13 @@ r24    release 1.4, ECO      sign-off    +38.0     0        +11.1     --        
 r24    release 1.4, 1G1 ECO  sign-off    +18.9     0        +11.3     --        0 extra markers              13,076
 r25    1.4 bars, ECO         sign-off    +38.0     0        +11.1     --        0 extra markers              12,930
 r25    1.4 bars, 1G1 ECO     sign-off    +18.9     0        +11.3     --        0 extra markers              13,076
+r26    ECO 2 on 1.4, rd 1    final       +11.1     0        +12.1     --        router 0                     12,930
+r26    ECO 2 on 1.4, rd 3    final       +32.8     0        +12.1     --        router 0                     12,930
+r26    ECO 2 on 1.4, rd 6    final       +32.7     0        +12.1     --        router 0                     12,930
+r26    ECO 2 on 1.4, rd 6    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
+r27    ECO 2 on 1G1, rd 3    final       -35.8     -66.6    +11.9     --        router 0                     13,076
+r27    ECO 2 on 1G1, rd 5    final       +9.7      0        +11.9     --        router 0                     13,076
+r27    ECO 2 on 1G1, rd 5    sign-off    +18.9     0        +11.1     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -93,5 +100,12 @@ with the grade's constraints on sign-off's parasitics of it, and changes nothing
 g1 to g3, each judged by sign-off's parasitics, slack and power checks; g3 is the flow that r21 signs off. r21 is
 release 1.3: ``make GRADE=1g1 signoff SIGNOFF_FLAGS=--record`` in a clean clone and the release run on the same
 build, with release 1.2's figures beside the grade's. ``layout_1g1.png`` is r21's routed layout.
+
+r26 and r27 are metal-only ECO 2 on release 1.4's ECO 1 levels, built in the working build round by round from the
+edit stage (about 40 s a round) and judged on the flow's own timing of the final database, read in a session of its
+own; the sign-off rows are the working build's full runs, which failed only the record check for want of a row. r28
+is release 1.5: ``make ECO=eco2 signoff SIGNOFF_FLAGS=--record`` (and ``GRADE=1g1``) in clean clones and the release
+runs on the same builds. ``layout_eco2.png`` and ``layout_1g1_eco2.png`` are r26's and r27's layouts, with the used
+spares in yellow.
 
 ``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.
