@@ -458,4 +458,11 @@ Clocks
 Both new flops take their clock from a leaf net of ``IRQ_STATUS[0]`` to ``[2]``, which no clock gate drives:
 ``clknet_leaf_16_clk_fabric`` and ``clknet_leaf_10_clk_fabric`` on ``sedge_rad_eco2``, ``clknet_leaf_19_clk_fabric``
 for both on ``sedge_rad_1g1_eco2``. They are the only sinks that the clock trees gain. The branches to them are
-on M2 to M4, and every old clock wire, M4 to M7 included, is as release 1.4 drew it.
+on M2 to M4, and every old clock wire, M4 to M7 included, is as release 1.4 drew it. The clock figures equal
+release 1.4's within 0.3 ps (README, r26, r27), so a chip tree balanced to release 1.4 needs no change.
+
+Views
+^^^^^
+
+``make ECO=eco2 views`` (``GRADE=1g1`` for the grade) writes the ECO 2 levels' views as for ECO 1, with the Liberty
+libraries ``sedge_rad_eco2_slow`` and so on. Their LEF abstracts equal ECO 1's in outline and all 422 pins (r28).

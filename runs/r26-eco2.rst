@@ -43,6 +43,25 @@ The fabric reset and ``ahb_hwdata[3]`` come from a copy behind their port buffer
 HREADYOUT next state, ``~(reset_n & refuse)``, so a read or write of REVISION, which ECO 1 answers OKAY, sets
 nothing; the release 1.2 decode below it would have set the bit on every such read.
 
+Bench
+-----
+
+``signoff run signoff/sedge_rad_eco2.toml --only lock,design,bench,coverage,mutants`` on the doubly patched RTL, in a
+folder of its own: bench 16 of 16 (2,510 and 9,934 cycles, as before), lines 100%, branches 98.9%, mutants 29 of 30
+and control 20 of 20; the survivor is the butterfly's positive clamp, as in every release. The grade's bench at
+900 ps passes 16 of 16. A first run of coverage and mutants stopped during the bench with no verdict and no cause
+found; the second passed. No mutant fell in the change's logic, so nine variants of ``srad_regs.sv`` were made by
+hand and the ``ahb`` run failed on each: the release 1.2 decode as set term (S2), the flop clocked only on reads
+(S3), clear winning over set, the set one cycle late, ``irq`` without bit 3, no reset on bit 3, the set without
+``ahb_hsel``, the set without ``ahb_htrans``, and the clear from ``ahb_hwdata[2]``.
+
+The patched bench on ECO 1's RTL (ECO 1's patches and only ECO 2's bench and model patches) fails as it must,
+``FAIL bench 15 of 16 items passed``, first with::
+
+  REVISION: register 018 read 00000001, expected 00000002 under mask ffffffff
+  RW register: register 010 read 00000007, expected 0000000f under mask ffffffff
+  IRQ_STATUS after ERROR transfers: register 00c read 00000004, expected 0000000c under mask ffffffff
+
 Rounds
 ------
 

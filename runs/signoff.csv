@@ -30,21 +30,6 @@ sedge_rad_1g1,std_cell_power_mw,13.0996
 sedge_rad_1g1,synth_cells,73960
 sedge_rad_1g1,timed_endpoints,62815
 sedge_rad_1g1,wire_length_um,544644
-sedge_rad_eco1,bench_occasion_cycles,9934
-sedge_rad_eco1,bench_payload_cycles,2510
-sedge_rad_eco1,cell_area_um2,12929.8
-sedge_rad_eco1,core_area_um2,41990.4
-sedge_rad_eco1,die_area_um2,43828.6
-sedge_rad_eco1,excepted_endpoints,699
-sedge_rad_eco1,exceptions,12
-sedge_rad_eco1,hold_slack_ns,0.011078
-sedge_rad_eco1,max_delays_ns,2.4
-sedge_rad_eco1,period_ns,1
-sedge_rad_eco1,power_mw,53.83
-sedge_rad_eco1,setup_slack_ns,0.038005
-sedge_rad_eco1,synth_cells,72853
-sedge_rad_eco1,timed_endpoints,62827
-sedge_rad_eco1,wire_length_um,543989
 sedge_rad_1g1_eco1,bench_occasion_cycles,9934
 sedge_rad_1g1_eco1,bench_payload_cycles,2510
 sedge_rad_1g1_eco1,cell_area_um2,13076
@@ -61,3 +46,49 @@ sedge_rad_1g1_eco1,std_cell_power_mw,13.1008
 sedge_rad_1g1_eco1,synth_cells,76152
 sedge_rad_1g1_eco1,timed_endpoints,62827
 sedge_rad_1g1_eco1,wire_length_um,545899
+sedge_rad_1g1_eco2,bench_occasion_cycles,9934
+sedge_rad_1g1_eco2,bench_payload_cycles,2510
+sedge_rad_1g1_eco2,cell_area_um2,13076
+sedge_rad_1g1_eco2,core_area_um2,41990.4
+sedge_rad_1g1_eco2,die_area_um2,43828.6
+sedge_rad_1g1_eco2,excepted_endpoints,699
+sedge_rad_1g1_eco2,exceptions,12
+sedge_rad_1g1_eco2,hold_slack_ns,0.011071
+sedge_rad_1g1_eco2,max_delays_ns,2.25
+sedge_rad_1g1_eco2,period_ns,0.9
+sedge_rad_1g1_eco2,power_mw,59.2155
+sedge_rad_1g1_eco2,setup_slack_ns,0.018891
+sedge_rad_1g1_eco2,std_cell_power_mw,13.1043
+sedge_rad_1g1_eco2,synth_cells,74005
+sedge_rad_1g1_eco2,timed_endpoints,62835
+sedge_rad_1g1_eco2,wire_length_um,546628
+sedge_rad_eco1,bench_occasion_cycles,9934
+sedge_rad_eco1,bench_payload_cycles,2510
+sedge_rad_eco1,cell_area_um2,12929.8
+sedge_rad_eco1,core_area_um2,41990.4
+sedge_rad_eco1,die_area_um2,43828.6
+sedge_rad_eco1,excepted_endpoints,699
+sedge_rad_eco1,exceptions,12
+sedge_rad_eco1,hold_slack_ns,0.011078
+sedge_rad_eco1,max_delays_ns,2.4
+sedge_rad_eco1,period_ns,1
+sedge_rad_eco1,power_mw,53.83
+sedge_rad_eco1,setup_slack_ns,0.038005
+sedge_rad_eco1,synth_cells,72853
+sedge_rad_eco1,timed_endpoints,62827
+sedge_rad_eco1,wire_length_um,543989
+sedge_rad_eco2,bench_occasion_cycles,9934
+sedge_rad_eco2,bench_payload_cycles,2510
+sedge_rad_eco2,cell_area_um2,12929.8
+sedge_rad_eco2,core_area_um2,41990.4
+sedge_rad_eco2,die_area_um2,43828.6
+sedge_rad_eco2,excepted_endpoints,699
+sedge_rad_eco2,exceptions,12
+sedge_rad_eco2,hold_slack_ns,0.011078
+sedge_rad_eco2,max_delays_ns,2.4
+sedge_rad_eco2,period_ns,1
+sedge_rad_eco2,power_mw,53.833
+sedge_rad_eco2,setup_slack_ns,0.036969
+sedge_rad_eco2,synth_cells,72962
+sedge_rad_eco2,timed_endpoints,62835
+sedge_rad_eco2,wire_length_um,544699
