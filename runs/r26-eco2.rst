@@ -6,6 +6,18 @@ alone, from the spare cells that ECO 1 placed. This record covers the level buil
 database of ``sedge_rad_eco1``, the rounds that led to it, and its sign-off in the working build. r27 is the same
 for grade 1G1, and r28 the release runs.
 
+The change
+----------
+
+==================  ============================================================================================
+register            change (interface, sections Registers and Change levels)
+==================  ============================================================================================
+IRQ_STATUS (0x00C)  bit 3 ACCESS_ERROR, W1C, reset 0: set at the edge that ends the address phase of a NONSEQ or
+                    SEQ transfer that gets ERROR; a set wins over a clear at the same edge
+IRQ_ENABLE (0x010)  bit 3, RW, reset 0; ``irq`` is high while IRQ_STATUS & IRQ_ENABLE is not zero
+REVISION (0x018)    reads 0x02 (0x01 on the ECO 1 levels)
+==================  ============================================================================================
+
 Base
 ----
 
