@@ -7,25 +7,47 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 `sedge_rad`, with six 256x128 SRAMs and four 128x64 register files, in two speed grades of the same RTL, outline and
 pins: `sedge_rad` closed at 1.0 GHz at the slow corner, and `sedge_rad_1g1` closed at 900 ps (1.11 GHz). Functional
 ECO 1 (ASSOC[12] SINGLE_ESTIMATE and a REVISION register) is made on each grade's routed database as the levels
-`sedge_rad_eco1` and `sedge_rad_1g1_eco1`.
+`sedge_rad_eco1` and `sedge_rad_1g1_eco1`, and metal-only ECO 2 (IRQ_STATUS[3] ACCESS_ERROR, IRQ_ENABLE[3] and
+REVISION 0x02) on each of those from its spare cells, as `sedge_rad_eco2` and `sedge_rad_1g1_eco2`.
 
 ![Routed layout of sedge_rad: standard cells in grey, the six grid SRAMs and four profile register files in green, pins in red](runs/layout.png)
 
 The picture is the routed layout of release 1.2 (r18) from `make picture`: standard cells in grey, M6 and M7 wiring
 dimmed, the memories in green and the pin groups in red, with fill and the M8 and M9 mesh left out. The 1G1 grade's
 layout (r21) is `runs/layout_1g1.png`; `runs/layout_eco1.png` and `runs/layout_1g1_eco1.png` mark functional ECO 1's
-patch cells in yellow and its spare cells in magenta (r24).
+patch cells in yellow and its spare cells in magenta (r24), and `runs/layout_eco2.png` and `runs/layout_1g1_eco2.png`
+mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27).
 
-**Status: release 1.4, commit 0d7cea8, signed off with the release bars on both ECO levels (r25).** In two clean
-clones of 0d7cea8, `make signoff SIGNOFF_BASE=skip SIGNOFF_FLAGS="--release -j 7"` and the same with `GRADE=1g1`
-rebuilt each grade from synthesis, found its routed DEF, synthesized netlist and eleven stage stamps equal to its
-release's (`make base-check`), built the ECO level, passed every own check of its routed database and ended with
-`SIGNOFF PASS sedge_rad_eco1: 30 passed` and `SIGNOFF PASS sedge_rad_1g1_eco1: 30 passed` under `--release`, the
-record check holding every main figure to `runs/signoff.csv` (r25). Those rows come from the record runs of r24 on
-clean clones of 2f371b3, which carries the same stage inputs and sign-off files (`SIGNOFF PASS`, 29 checks each);
-`runs/signoff.csv` holds all four levels. The grades stay releases 1.2 (commit 0fc3aa4, r18) and 1.3 (commit e9d5839,
-r21), whose sign-off runs were not repeated, since their files and stage stamps equal the releases'. The RTL of the
-grades is frozen at commit 1488cb4; the ECO's RTL is `eco/eco1_rtl.patch` on it.
+**Status: release 1.5, commit 7fe1876, both ECO 2 levels signed off (r28).** In two clean clones of 7fe1876,
+`make ECO=eco2 signoff SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 level,
+found them equal to releases 1.2 or 1.3 and 1.4 (`make base-check`: the grade's routed DEF, synthesized netlist and
+stage stamps, and ECO 1's routed DEF against r25's hash), built ECO 2, passed every own check, the changed cones'
+proof and the GDS XOR, and recorded `SIGNOFF PASS sedge_rad_eco2: 29 passed` and `SIGNOFF PASS sedge_rad_1g1_eco2: 29
+passed`; `signoff run signoff/NAME.toml --release` on each build then ended `SIGNOFF PASS ...: 30 passed`, the
+record check holding every main figure to `runs/signoff.csv` (r28). `runs/signoff.csv` holds all six levels. The sign-off runs of the earlier levels were not
+repeated, since their files equal their releases': release 1.4 (commit 0d7cea8, r24 and r25) stands for
+`sedge_rad_eco1` and `sedge_rad_1g1_eco1`, releases 1.2 (0fc3aa4, r18) and 1.3 (e9d5839, r21) for the grades. The
+grades' RTL is frozen at commit 1488cb4; the ECOs' RTL is `eco/eco1_rtl.patch` and then `eco/eco2_rtl.patch` on it.
+
+## Targets and results, metal-only ECO 2
+
+Figures are sign-off's on the ECO 2 levels in the working build (r26, r27), whose routed DEFs the release clones
+built again byte for byte (r28); clock figures are `make ECO=eco2 clock-figures` on those runs' parasitics.
+
+| target of each ECO 2 level | `sedge_rad_eco2` (on `sedge_rad_eco1`) | `sedge_rad_1g1_eco2` (on `sedge_rad_1g1_eco1`) | run |
+|---|---|---|---|
+| frozen: ports, pins and order, outline, placement, base layers and fill, clock tree but the used spare flops, V4 and M5 to M9 | kept: `frozen` 14 of 14, 0 changes on every item; exceptions `spare_30_8`, `spare_37_8` | kept, the same; `spare_36_8`, `spare_37_8` | r26, r27 |
+| no cell added, removed, moved or resized | 0 / 0 / 0 / 0 by cell against ECO 1 (`make eco-changes`, and the edit stage checks every cell's master, place and orientation); sign-off's netlist figures count the two pairs of REVISION ties whose outputs went from open to connected and back as 2 added and 2 removed | the same | r26, r27 |
+| spare cells used by type and group; nets rerouted only those whose connections change | 14 used in groups 23, 30, 36, 37 (INV 3, NAND2 4, NOR2 1, AOI21 2, OAI21 1, AO22 1, SDFH 2); 32 nets change (17 new), each listed in r26; sign-off counts 38 rerouted, the 32, the four groups' tie nets that lost stubs and the two REVISION tie nets that went | 16 used in groups 22, 29, 35, 36, 37 (two more for IRQ_ENABLE's read decode, which synthesis left in two parts); 34 nets change (19 new); sign-off counts 41, with five groups' tie nets | r26, r27 |
+| GDS layers that differ from release 1.4: at most V1, M2, V2, M3, V3, M4 | **V1, M2, V2, M3, V3, M4**; every base layer, M1 and V4 up equal (`make gds-xor`, 43 layers) | **V1, M2, V2, M3, V3, M4**, the same | r26, r27 |
+| setup func at SS at least release 1.4 less 3 ps (+35.0 / +15.9 ps); every mode and corner at least 0 | **+37.0 ps** (SS), +181.6 (TT), +213.8 (FF); shift +778.5 ps | **+18.9 ps** (SS), +93.7 (TT), +122.2 (FF); shift +683.8 ps | r26, r27 |
+| hold at least +9.4 ps at FF, at least 0 elsewhere | +26.6 (SS), +17.9 (TT), **+11.1 ps** (FF) | +24.8 (SS), +16.9 (TT), **+11.1 ps** (FF) | r26, r27 |
+| standard-cell power at the workload at most 11.4 / 13.5 mW | **11.29 mW, met** (release 1.4: 11.28) | **13.10 mW, met** (13.10) | r26, r27 |
+| `clk_core` skew and mean insertion within 0.5 ps of release 1.4; `clk_fabric` mean within 2 ps | skew 30.0 / 22.7 ps, mean 244.6 / 164.0 ps at SS / FF, as release 1.4; `clk_fabric` mean 104.8 / 64.8 ps (104.6 / 64.7) | skew 23.6 / 18.1, mean 244.3 / 163.1, as release 1.4; `clk_fabric` 119.5 / 81.1 ps (119.3 / 81.0) | r26, r27 |
+| chains of at most 400, fanout, slew, IR drop, SLVT, latency, bench cycles, DRC, LVS, utilization | 40 chains, 377 flops at most, shift through every chain passes, the two used flops chained and the 38 unused exempt by name; fanout 27 (combiner), 32 at most on any pin; slew 219.7 ps worst (`eco1_read_3/B1`); IR VSS 1.59%, VDD 0.75%; SLVT 5.6%; 15 cycles; 2,510 / 9,934 cycles; DRC no class beyond a stock block's, router 0; LVS passes; 54.0% | 377 at most, shift passes; fanout 28, 32 on any pin; slew 236.2 ps worst, on the read-data gate `eco1_read_5/B1` (release 1.4: 233.8); IR VSS 1.63%, VDD 0.84%; SLVT 7.8%; 15 cycles; the same bench cycles at 900 ps; DRC and LVS as for the 1.0 GHz level; 54.3% | r26, r27 |
+| equivalence | sign-off's `equiv` (with the doubly patched synthesis) and `rtl` pass; the project's proof of the six changed registers' cones (`make eco-cone-proof`) passes in 8 s | the same | r26, r27 |
+| views and read-back; abstract | 12 of 12 parts; LEF equal to ECO 1's in outline and all 422 pins (ECO 1's equal to release 1.0's, r24) | the same | r28 |
+| bench, coverage, mutants on the doubly patched RTL | 16 of 16, gate-level 24 of 24; lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20; the patched bench fails on ECO 1's RTL | 16 of 16 at 900 ps, the same | r26, r27 |
 
 ## Targets and results, functional ECO 1
 
@@ -106,6 +128,47 @@ memories against the 9.2 mW that the specification states. The DRC deck samples 
 run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
+
+Closed in release 1.5 (metal-only ECO 2; runs r26 to r28):
+
+* The specification gives IRQ_STATUS[3] ACCESS_ERROR, IRQ_ENABLE[3] and REVISION 0x02, with the outcome where a set
+  and a clear meet (interface, sections Registers, Access errors and Change levels; plan, section Metal-only ECO 2).
+  The RTL, model and bench changes are patches applied after ECO 1's; the bench patch changes only IRQ_ENABLE's
+  read-write mask and REVISION's value among the locked lines, and its new tests sit in the `ahb` run right after
+  the ERROR transfers. On the doubly patched RTL the bench passes 16 of 16 at both periods, mutants 29 of 30 and
+  20 of 20, coverage as before; the patched bench fails on ECO 1's RTL (r26).
+* `make ECO=eco2 eco-registers` against release 1.4's synthesis lists the two new registers and `irq`,
+  `ahb_hrdata[0]`, `[1]` and `[3]`, and nothing else.
+* The ECO is three scripted stages on release 1.4's routed database: the edits (nets reused by function, each gate
+  to the free spare of its type with the least wire, copies chosen by slack and fanout, the new flops on a leaf of
+  IRQ_STATUS[0] to [2] and in that leaf's chain, REVISION's tie moves), the branch route in a session of its own with
+  every other net held, and the splice onto the kept wires. No cell is added, removed, moved or resized, and the
+  masks are V1, M2, V2, M3, V3 and M4 on both levels (r26, r27). The review's findings S1 to S5 are each covered by
+  a run or table (design review, section Metal-only ECO 2).
+* The base: the rebuilt ECO 1 DEFs equal r25's hashes in the working build and in both release clones, the first
+  builds to compare them; the GDS is held by an XOR of all 43 layers against a second stream of its DEF (S5).
+* The ECO levels' own equivalence ends with an answer: `make eco-cone-proof` proves the six changed registers'
+  cones against the synthesized doubly patched RTL with a SAT solver, in about 8 s; it fails on a swapped flop map.
+* `make ci` adds each ECO 2 configuration's lock, design and bench on the doubly patched RTL, with mutants,
+  coverage and the four-state check, and their bench at 900 ps. `.ci/run` on a clean clone with an empty HOME
+  passed in 923 s on 8f78457 and in 916 s on ae53a87, each beside the two release runs.
+
+Open, with figure and cause (ECO 2):
+
+* Sign-off's frozen figures count 2 cells added and 2 removed on each ECO 2 level, while its `placement` and
+  `base_layers` items find no cell changed and `make eco-changes` finds none by name, master and place. Its start and
+  final netlists differ only in the four REVISION ties of bits 0 and 1, two of which lost their load and two gained
+  one; the figures appear to count a tie with an open output as absent. Not traced further.
+* On grade 1G1's ECO 2 level the worst slew is still ECO 1's read-data gate `eco1_read_5/B1`, 236.2 ps of the 250 ps
+  limit (233.8 ps in release 1.4). The patch's own cells have at least 32.5 ps of setup slack (`read_3_n`,
+  `read_3`, on the read path from HADDR).
+* The branch route holds the nets whose pins lie within 10 um of a change window; a farther net's wire that strays
+  into a window would be no obstacle to it. Sign-off's DRC and LVS found nothing on either level.
+* The edit rules (port copies with 150 ps of slack and room under the fanout limit, scan enable from a flop of the
+  same clock with 100 ps of slack at its SE pin, one far branch per net, five further anchors) grew in the rounds of
+  r26 and r27 and were all applied to both levels; other patches may need others.
+* The views of all four ECO levels were rebuilt and read back (12 of 12 each) in the working build on inputs equal
+  to the release clones', not in the clones themselves (r28).
 
 Closed in release 1.4 (functional ECO 1 and the views; runs r22 to r25):
 
