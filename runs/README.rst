@@ -76,7 +76,7 @@ r27    ECO 2 on 1G1, rd 3    final       -35.8     -66.6    +11.9     --        
 r27    ECO 2 on 1G1, rd 5    final       +9.7      0        +11.9     --        router 0                     13,076
 r27    ECO 2 on 1G1, rd 5    sign-off    +18.9     0        +11.1     --        0 extra markers              13,076
 r28    release 1.5, ECO 2    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
-r28    release 1.5, 1G1 ECO2 sign-off    +18.9     0        +11.1     --        0 extra markers              13,076
+r28    release 1.5, 1G1 ECO  sign-off    +18.9     0        +11.1     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
