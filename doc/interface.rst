@@ -63,13 +63,16 @@ sender may pause (``sample_valid`` low) anywhere and for any time. ``sample_read
 * during a core reset and until a configuration has arrived after it;
 * from the second clock edge after the edge that takes a beat with ``sample_last``, until the msgA is done (its
   reports are queued and the combiner has read its grid);
-* while the core has no configuration (after a fabric reset, once the msgA in flight is done, until a new commit).
+* while the core has no configuration (after a fabric reset, once the msgA in flight is done, until a new commit);
+* for one cycle after the first beat of a msgA, when a snapshot or a fabric reset reaches the core with that beat.
+  After a commit, such a msgA gets either the old snapshot or the new one, whole.
 
 Because ``sample_ready`` is registered, one more beat can be taken at the edge between: it is held in the skid buffer
 and becomes the first beat of the next msgA, processed with whatever configuration the core holds when that msgA
 starts. A ``sample_last`` on any beat other than 1,483 is a framing error: the association report says so,
 the payload is not equalized and nothing is sent on ``sym_*``. Beats after 1,483 are taken and dropped until
-``sample_last``. A framing error in the preamble part releases the grid at once.
+``sample_last``. A framing error in the preamble part releases the grid at once. ``sample_ready`` is still low from
+the second edge after that last beat, for a few cycles.
 
 Symbol output
 ^^^^^^^^^^^^^
@@ -143,34 +146,34 @@ addresses are legal; any other NONSEQ or SEQ transfer gets the two-cycle ERROR r
 except that on the metal-only ECO 2 levels it sets ``IRQ_STATUS[3]``. IDLE and BUSY transfers get OKAY and do
 nothing. Writes to read-only registers and to unused bits are ignored.
 
-========  ==============  ======  ===========  =======================================================
-offset    name            access  reset        fields
-========  ==============  ======  ===========  =======================================================
-0x000     ``ID``          RO      0x53524144   block identifier
-0x004     ``CTRL``        WO      --           ``[0]`` COMMIT: send the shadow registers to the core
-0x008     ``STATUS``      RO      --           ``[0]`` commit busy, ``[1]`` configuration needed (from the core),
-                                               ``[2]`` a commit has been made since the fabric reset
-0x00C     ``IRQ_STATUS``  W1C     0            ``[0]`` commit done, ``[1]`` msgA done, ``[2]`` configuration needed
-                                               with nothing committed, ``[3]`` ACCESS_ERROR (metal-only
-                                               ECO 2 only)
-0x010     ``IRQ_ENABLE``  RW      0            ``[2:0]``, and ``[3]`` with metal-only ECO 2
-0x014     ``MSGA_COUNT``  RO      0            ``[15:0]`` msgAs done since the fabric reset, wraps
-0x018     ``REVISION``    RO      see below    ``[7:0]`` change level, ``[31:8]`` read 0 (from functional
-                                               ECO 1 on)
-0x020     ``NCS``         RW      8            ``[7:0]`` cyclic shift Ncs, 2 to 139
-0x024     ``THRESHOLD``   RW      0x0A00       ``[15:0]`` detection factor, Q8.8
-0x028     ``ROOT0``       RW      0            ``[7:0]`` U, ``[15:8]`` V, both 0 to 138
-0x02C     ``ROOT1``       RW      0            as ROOT0
-0x030     ``ROOT2``       RW      0            as ROOT0
-0x034     ``ROOT3``       RW      0            as ROOT0
-0x038     ``ASSOC``       RW      0            ``[2:0]`` NPPR_LOG2, ``[5:4]`` NDMRS_LOG2 (0 to 2),
-                                               ``[11:8]`` GRID_OCCASION, ``[12]`` SINGLE_ESTIMATE
-                                               (functional ECO 1 only)
-0x03C     ``DMRS_MASK``   RW      0x0004       ``[13:0]`` DMRS symbols, 1 to 4 bits set
-0x040     ``GOLD``        RW      0            ``[15:0]`` N_ID, ``[16]`` n_SCID, ``[31:24]`` SLOT (0 to 159)
-0x044     ``AVG_SCALE``   RW      5461         ``[15:0]`` ``round(65536 / (12 Nsym))``
-0x048     ``QUALITY``     RW      0x0010       ``[15:0]`` DMRS quality threshold, Q12.4
-========  ==============  ======  ===========  =======================================================
+========  ==============  ===========  ===========  =======================================================
+offset    name            access       reset        fields
+========  ==============  ===========  ===========  =======================================================
+0x000     ``ID``          RO           0x53524144   block identifier
+0x004     ``CTRL``        WO, reads 0  --           ``[0]`` COMMIT: send the shadow registers to the core
+0x008     ``STATUS``      RO           --           ``[0]`` commit busy, ``[1]`` configuration needed (from the core),
+                                                    ``[2]`` a commit has been made since the fabric reset
+0x00C     ``IRQ_STATUS``  W1C          0            ``[0]`` commit done, ``[1]`` msgA done, ``[2]`` configuration needed
+                                                    with nothing committed, ``[3]`` ACCESS_ERROR (metal-only
+                                                    ECO 2 only)
+0x010     ``IRQ_ENABLE``  RW           0            ``[2:0]``, and ``[3]`` with metal-only ECO 2
+0x014     ``MSGA_COUNT``  RO           0            ``[15:0]`` msgAs done since the fabric reset, wraps
+0x018     ``REVISION``    RO           see below    ``[7:0]`` change level, ``[31:8]`` read 0 (from functional
+                                                    ECO 1 on)
+0x020     ``NCS``         RW           8            ``[7:0]`` cyclic shift Ncs, 2 to 139
+0x024     ``THRESHOLD``   RW           0x0A00       ``[15:0]`` detection factor, Q8.8
+0x028     ``ROOT0``       RW           0            ``[7:0]`` U, ``[15:8]`` V, both 0 to 138
+0x02C     ``ROOT1``       RW           0            as ROOT0
+0x030     ``ROOT2``       RW           0            as ROOT0
+0x034     ``ROOT3``       RW           0            as ROOT0
+0x038     ``ASSOC``       RW           0            ``[2:0]`` NPPR_LOG2, ``[5:4]`` NDMRS_LOG2 (0 to 2),
+                                                    ``[11:8]`` GRID_OCCASION, ``[12]`` SINGLE_ESTIMATE
+                                                    (functional ECO 1 only)
+0x03C     ``DMRS_MASK``   RW           0x0004       ``[13:0]`` DMRS symbols, 1 to 4 bits set
+0x040     ``GOLD``        RW           0            ``[15:0]`` N_ID, ``[16]`` n_SCID, ``[31:24]`` SLOT (0 to 159)
+0x044     ``AVG_SCALE``   RW           5461         ``[15:0]`` ``round(65536 / (12 Nsym))``
+0x048     ``QUALITY``     RW           0x0010       ``[15:0]`` DMRS quality threshold, Q12.4
+========  ==============  ===========  ===========  =======================================================
 
 Configuration registers (0x020 to 0x048) are shadows: a write changes what the next commit sends and nothing else.
 The core's behaviour for values outside the stated ranges is not specified.
@@ -232,7 +235,9 @@ completes after that msgA is done. Completion sets ``IRQ_STATUS.commit_done``.
 * ``COMMIT`` while a commit is in flight is remembered (at most one); when the first completes, the shadows are copied
   again and sent.
 * While the core shows *configuration needed* and no transfer is in flight, the registers resend the last snapshot.
-  If nothing has been committed since the fabric reset, ``IRQ_STATUS[2]`` is set instead.
+  A resend shows neither commit busy nor commit done. If nothing has been committed since the fabric reset,
+  ``IRQ_STATUS[2]`` is set instead. It is set at every edge while this holds, so a write of 1 clears it only after a
+  commit.
 
 Resets
 ^^^^^^
@@ -247,9 +252,10 @@ core reset alone          Core units and the core's configuration cleared; ``sam
 fabric reset alone        Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
                           then drops its configuration and waits for a commit (``sample_ready`` low).
                           ``MSGA_COUNT`` restarts at 0. It counts the msgA in flight, also when that msgA is done
-                          while ``rst_fabric_n`` is still low, and every later msgA. Only a msgA done within the
-                          first three ``clk_core`` cycles of the reset, before the reset has reached the core, is
-                          left out.
+                          while ``rst_fabric_n`` is still low, and every later msgA. For a msgA that sends no
+                          symbols, the block leaves out the one whose association report raises ``rpt_valid`` at
+                          the first or second ``clk_core`` edge after ``rst_fabric_n`` falls, with the report port
+                          empty. It counts the one whose report comes from the third edge on.
 msgA done while           Counted once the reset ends. Then ``MSGA_COUNT`` reads 1 (by the 13th ``clk_fabric``
 ``rst_fabric_n`` is low   edge after the rise), ``STATUS`` reads 2 (configuration needed, nothing committed),
                           ``IRQ_STATUS`` reads 6 (msgA done, configuration needed with nothing committed) and
@@ -257,8 +263,10 @@ msgA done while           Counted once the reset ends. Then ``MSGA_COUNT`` reads
                           ``IRQ_ENABLE[1]`` raises ``irq`` at once.
 both resets together      As at power-up: ``MSGA_COUNT`` reads 0 and nothing is committed. The resets count as
                           together when ``rst_core_n`` is low at any time from the fall of ``rst_fabric_n`` until
-                          five core cycles after it rises. A msgA done between the rise and such a core reset may
-                          be left out of ``MSGA_COUNT``, and no reset ever sets ``IRQ_STATUS[1]``.
+                          three core cycles after it rises. A core reset that starts five or more core cycles after
+                          the rise is a core reset alone, and one that starts in between can count either way. A
+                          msgA done between the rise and such a core reset may be left out of ``MSGA_COUNT``, and no
+                          reset ever sets ``IRQ_STATUS[1]``.
 first AHB cycle after     A transfer whose address phase is in the first cycle after ``rst_fabric_n`` rises is
 ``rst_fabric_n`` rises    taken normally.
 first core cycle after    ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
@@ -297,6 +305,8 @@ sample beat while ``sample_ready`` falls              taken, first beat of the n
 AHB transfer in the first cycle after fabric reset    taken
 AHB transfer while ``rst_fabric_n`` is low            not taken: ``ahb_hreadyout`` stays high with OKAY, and
                                                       ``IRQ_STATUS[3]`` is not set
+AHB read whose address phase ends at the edge that    returns the written value, as an in-order AHB-Lite master
+ends a write's data phase to the same register        expects
 ``IRQ_STATUS`` bit set and cleared at one edge        the bit stays set, for bits 0 to 3 alike. The clear is the
                                                       end of a write's data phase with 1 in the bit. For ``[3]``
                                                       the set is a refused transfer whose address phase lies
