@@ -356,3 +356,70 @@ on frozen checks, before the change was made. The plan was fixed for each findin
        XOR of every layer against one streamed from the base DEF.
      - The base check at the start of each ECO 2 build, the GDS XOR of release 1.4's rebuild, and sign-off's
        frozen check against release 1.4's DEF (r26, r27).
+
+Metal-only ECO 3
+----------------
+
+The cases below were worked through on the plan's section on metal-only ECO 3, its RTL patch, release 1.5's routed
+databases and the first layouts of the change, against the interface description and the sign-off configurations.
+The plan was fixed for each finding but the last, which metal alone cannot mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Idle block, ``sample_ready`` high; a sender raises ``sample_valid`` with a msgA's first beat after edge N, and
+       ``rst_core_n`` falls 300 ps before edge N+1. Both are high at N+1, so the sender moves on, while the reset
+       clears the ingress at N+1 and the beat is dropped; the msgA then has 1,482 beats and ends as a framing error.
+       ``sym_valid`` and ``rpt_valid`` also stay high from the fall to that edge.
+     - high
+     - The top gates the three outputs with the synchronized core reset, which falls with the pin; on the layout a
+       spare AO22 before each port buffer.
+     - ``core_reset``: the pin falling at several offsets before the edge, mid-msgA and at the skid beat, and with
+       a symbol and a report waiting; it fails on ECO 2's RTL. The same bench on each ECO 3 netlist (sign-off's
+       ``gatesim``) and equivalence with the patched RTL (r29).
+   * - T2
+     - On the first layout the gate of ``sample_ready`` took its reset from the nearest copy of the reset tree, five
+       cells deep, and stood beside the register, 75 um from the port buffer: the fall reached the port 699 ps after
+       the pin at SS (1.0 GHz grade).
+     - medium
+     - A chain of its own from the synchronizer's output (an inverter and buffers), and the wire from a gate to its
+       port buffer counts four times in the spare choice.
+     - ``make reset-outputs`` on each ECO 3 level at both corners (r29).
+   * - T3
+     - The clocked path from the synchronizer's register through the gates to the ports missed setup by 366 ps on
+       the 1.0 GHz grade and by 398 ps on grade 1G1 at SS, although the register launches only the reset's release,
+       and the output registers are low at that edge.
+     - medium
+     - The level's functional constraints make that path false for setup, and the assertion ``release_quiet`` in
+       the top holds the reason.
+     - The assertion in every run of the bench; sign-off's ``slack`` and ``exceptions`` on each ECO 3 level (r29).
+   * - T4
+     - The timer passes by the synchronizer's asynchronous clear unless preset and clear arcs are enabled, so neither
+       the flow nor sign-off times the fall from ``rst_core_n`` to the ports, and the pin's own bound of one core
+       period does not reach them.
+     - medium
+     - ``make reset-outputs`` times these paths with the arcs enabled, on sign-off's parasitics, against 750 ps for
+       ``sample_ready`` and 650 ps for ``sym_valid`` and ``rpt_valid``, which the interface gives the sender.
+     - ``reset-outputs`` on each ECO 3 level at both corners, seen to fail on tighter bounds and on ECO 2's layout
+       (r29).
+   * - T5
+     - The sender sees ``sample_ready`` through its 650 ps budget, so a core reset that starts less than 1,400 ps
+       before the edge at which it acts still shows the sender a transfer there on silicon, and that beat is lost.
+     - medium
+     - None on metal: it needs the ingress's reset one edge or more after the port's, a change to the reset's timing
+       in every unit. The interface and the integration notes state the window and what a sender that stays out of
+       reset must do; the front end shares the core reset.
+     - Open (README).
+   * - T6
+     - On grade 1G1's layout the input of spare buffer ``spare_15_2`` has no access point for the router
+       (DRT-0073), so the branch route of the first layout stopped.
+     - low
+     - The edits leave that spare out.
+     - The branch route of ``sedge_rad_1g1_eco3``: 0 violations (r29).

@@ -175,7 +175,13 @@ edge after it rises. ``rst_fabric_n`` is the AHB HRESETn, must be released synch
 stay low for at least four ``clk_fabric`` cycles with ``clk_core`` running, so that the core side sees it.
 
 A core reset alone clears the core units and holds ``sym_valid`` and ``rpt_valid`` low, and ``sample_ready`` stays low
-until the registers have resent the configuration, so no beat is taken in reset. The registers keep their contents. A
+until the registers have resent the configuration. On the ECO 3 levels the three outputs fall with the pin, at most
+750 ps after it for ``sample_ready`` and 650 ps for the other two, so a sender that sees them through its port
+budget sees them low at the edge where the reset first acts if the reset starts at least 1,400 ps (sample input) or
+1,100 ps (symbols and reports) before that edge. A reset that starts later can still show a transfer at that edge,
+and the sample beat of such a transfer is lost, as it always is on the earlier levels. The front end shares the core
+reset and starts its msgA again after it, so it loses nothing. A sender that stays out of reset must count no
+transfer as taken in the 1,400 ps after ``rst_core_n`` falls. The registers keep their contents. A
 fabric reset alone clears the registers, and the core finishes the msgA in flight and then waits for a new commit with
 ``sample_ready`` low. Both together are the power-up reset. The outcome of each case, and the first cycle after each
 reset, are given in the Sedge-RAD interface, section Resets.

@@ -8,7 +8,9 @@ specified in the Sedge-RAD specification.
 Ports
 -----
 
-All signals are active high unless named ``_n``. Every output comes straight from a flop.
+All signals are active high unless named ``_n``. Every output comes straight from a flop, except that on the
+metal-only ECO 3 levels ``sample_ready``, ``sym_valid`` and ``rpt_valid`` pass a gate with the synchronized core
+reset (see Resets).
 
 =================  ===  =====  ==========  ======================================================
 port               dir  width  clock       description
@@ -185,7 +187,10 @@ Functional ECO 1 adds ``REVISION`` and ``ASSOC.SINGLE_ESTIMATE``. The levels ``s
 ``sedge_rad_1g1_eco1`` carry both. Releases 1.2 and 1.3 (levels ``sedge_rad`` and ``sedge_rad_1g1``) carry neither.
 Metal-only ECO 2 is made on top of functional ECO 1. It adds ``IRQ_STATUS[3]`` ACCESS_ERROR and its enable
 ``IRQ_ENABLE[3]``, and raises ``REVISION`` to 0x02. Its levels ``sedge_rad_eco2`` and ``sedge_rad_1g1_eco2`` carry
-ECO 1's changes as well. Software can tell the three apart by a read of 0x018.
+ECO 1's changes as well. Software can tell the three apart by a read of 0x018. Metal-only ECO 3, made on top of
+ECO 2, changes only the handshake outputs in a core reset (Resets). Its levels ``sedge_rad_eco3`` and
+``sedge_rad_1g1_eco3`` answer every transfer below as the ECO 2 levels do, ``REVISION`` included, so software
+cannot tell ECO 3 from ECO 2.
 
 ================================  ========================  ========================  ========================
 transfer or field                 releases 1.2 and 1.3      ``sedge_rad_eco1``,       ``sedge_rad_eco2``,
@@ -246,9 +251,9 @@ Resets
 event                     outcome
 ========================  ====================================================================================
 core reset alone          Core units and the core's configuration cleared; ``sample_ready``, ``sym_valid`` and
-                          ``rpt_valid`` low. Registers unchanged. The registers resend the last snapshot; the
-                          first beat taken afterwards starts a new msgA. Reports and symbols of the interrupted msgA
-                          are lost.
+                          ``rpt_valid`` low, on the ECO 3 levels from the fall of ``rst_core_n`` (see below).
+                          Registers unchanged. The registers resend the last snapshot; the first beat taken
+                          afterwards starts a new msgA. Reports and symbols of the interrupted msgA are lost.
 fabric reset alone        Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
                           then drops its configuration and waits for a commit (``sample_ready`` low).
                           ``MSGA_COUNT`` restarts at 0. It counts the msgA in flight, also when that msgA is done
@@ -272,6 +277,18 @@ first AHB cycle after     A transfer whose address phase is in the first cycle a
 first core cycle after    ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
 ``rst_core_n`` rises      the first cycle.
 ========================  ====================================================================================
+
+On the metal-only ECO 3 levels the synchronized core reset, which falls as soon as the pin does, gates
+``sample_ready``, ``sym_valid`` and ``rpt_valid``. In simulation they fall with ``rst_core_n``, so no transfer takes
+place at the ``clk_core`` edge where the core reset first acts, and a beat that the sender sees taken is never
+dropped. On the layout they fall at most 750 ps (``sample_ready``) and 650 ps (``sym_valid``, ``rpt_valid``) after
+the pin at every corner, through the synchronizer's asynchronous clear. The core reset first acts at the first or
+second ``clk_core`` edge after the pin falls. Because the sender sees ``sample_ready`` through its 650 ps budget, a
+fall of ``rst_core_n`` is seen in time at that edge only if it comes at least 1,400 ps before it (1,100 ps for the
+sinks of ``sym_*`` and ``rpt_*``, with their 450 ps budget). A front end that is reset with the block, as in the
+chip, loses nothing by this. A sender that stays out of reset must count no transfer as taken in the 1,400 ps after
+``rst_core_n`` falls. On the earlier levels the three outputs fall only at the edge where the reset acts, so a
+transfer can be seen at that edge, and its beat is lost.
 
 A msgA is counted in ``MSGA_COUNT``, and sets ``IRQ_STATUS[1]``, by the third rising edge of ``clk_fabric`` after the
 later of two ``clk_core`` edges: the edge at which its last output (symbol or report) is taken, and the 20th edge after
@@ -301,6 +318,8 @@ report FIFO full                                      detector and association w
 ``sym_ready`` low                                     symbol held; reads stop on credits; none lost or repeated
 ``rpt_ready`` low                                     report held; none lost or repeated
 sample beat in the first cycle after a core reset     not taken (``sample_ready`` low)
+sample beat, symbol or report at the edge where a     not transferred on the ECO 3 levels: the three outputs are
+core reset first acts                                 low from the fall of ``rst_core_n`` (Resets)
 sample beat while ``sample_ready`` falls              taken, first beat of the next msgA
 AHB transfer in the first cycle after fabric reset    taken
 AHB transfer while ``rst_fabric_n`` is low            not taken: ``ahb_hreadyout`` stays high with OKAY, and
