@@ -12,14 +12,20 @@ DESIGN := sedge_rad
 # sedge_rad_1g1). Each level has its own settings, constraints, design file and build folder.
 GRADE ?=
 # ECO: empty for the grade's released layout, eco1 for functional ECO 1 on it (level sedge_rad_eco1 or
-# sedge_rad_1g1_eco1), eco2 for metal-only ECO 2 on ECO 1 (level sedge_rad_eco2 or sedge_rad_1g1_eco2). An ECO
-# level keeps its grade's settings and constraints, takes its sources from the patches in eco/ of its own and
-# every earlier ECO applied to a copy, and starts from the routed database in BASE_BUILD: the grade's for ECO 1,
-# ECO 1's for ECO 2. GRADE_BUILD keeps the grade's stages.
+# sedge_rad_1g1_eco1), eco2 for metal-only ECO 2 on ECO 1 (level sedge_rad_eco2 or sedge_rad_1g1_eco2), eco3 for
+# metal-only ECO 3 on ECO 2 (level sedge_rad_eco3 or sedge_rad_1g1_eco3). An ECO level keeps its grade's settings
+# and constraints, takes its sources from the patches in eco/ of its own and every earlier ECO applied to a copy,
+# and starts from the routed database in BASE_BUILD: the grade's for ECO 1, the ECO before it for the others.
+# GRADE_BUILD keeps the grade's stages.
 ECO ?=
 ECO_PARENT_eco2 := eco1
 ECO_KIND_eco2 := metal
-ECO_CHAIN := $(ECO_PARENT_$(ECO)) $(ECO)
+ECO_PARENT_eco3 := eco2
+ECO_KIND_eco3 := metal
+ECO_CHAIN_eco1 := eco1
+ECO_CHAIN_eco2 := eco1 eco2
+ECO_CHAIN_eco3 := eco1 eco2 eco3
+ECO_CHAIN := $(ECO_CHAIN_$(ECO))
 BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
 LEVEL_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
@@ -28,8 +34,10 @@ BASE_BUILD := build/$(BASE_LEVEL)$(if $(ECO_PARENT_$(ECO)),_$(ECO_PARENT_$(ECO))
 BUILD := build/$(LEVEL)
 FLOW_BLOCK_DIR := flow/$(BASE_LEVEL)
 MACROS := fakeram_256x128 fakeregfile_128x64
-SDC_FUNC := constraints/$(BASE_LEVEL)_func.sdc
-SDC_FILES := $(SDC_FUNC) constraints/$(BASE_LEVEL)_shift.sdc constraints/$(BASE_LEVEL)_interface.sdc
+# (an ECO level with a functional SDC of its own, which sources its grade's, times with that one)
+SDC_LEVEL_FUNC := $(if $(ECO),$(wildcard constraints/$(LEVEL)_func.sdc))
+SDC_FUNC := $(or $(SDC_LEVEL_FUNC),constraints/$(BASE_LEVEL)_func.sdc)
+SDC_FILES := $(SDC_LEVEL_FUNC) constraints/$(BASE_LEVEL)_func.sdc constraints/$(BASE_LEVEL)_shift.sdc constraints/$(BASE_LEVEL)_interface.sdc
 DESIGN_JSON := design$(LEVEL_SUFFIX).json
 CHECKS := build/checks$(LEVEL_SUFFIX)
 CHECK_TARGETS := scripts/targets$(LEVEL_SUFFIX).tcl
@@ -61,8 +69,9 @@ $(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_SOURCES)/.applied ;
 # Test cases of an ECO: the patched model writes every case in the copy; the ECO's own cases are committed, and
 # the check holds both them and the frozen cases to what the patched model writes
 ECO_CASES_eco1 := single_estimate strict_quality
-# (ECO 2 changes no model output, so its cases are ECO 1's)
+# (ECO 2 and ECO 3 change no model output, so their cases are ECO 1's)
 ECO_CASES_eco2 := $(ECO_CASES_eco1)
+ECO_CASES_eco3 := $(ECO_CASES_eco1)
 FROZEN_CASES := basic workload outcomes windows ncs13 ncs2 framing extremes
 eco-cases: $(ECO_SOURCES)/.applied
 	rm -rf $(ECO_SOURCES)/tests
@@ -105,7 +114,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cone-proof gds-xor eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
-  constraints-check ci-grade ci-eco ci-eco2 signoff-bench \
+  constraints-check ci-grade ci-eco ci-eco2 ci-eco3 signoff-bench reset-outputs \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
@@ -222,11 +231,17 @@ else ifeq ($(ECO_KIND_$(ECO)),metal)
 # session of its own from the edit DEF, with every other wire held, and the splice adds them to the nets' wires.
 # ECO 1's routed database must first equal its release's.
 ECO_FOUND := $(BUILD)/eco/found.tcl
-$(eval $(call stamp,eco_found,$(BASE_BUILD)/6_final.v flow/$(ECO)/nets.txt scripts/eco_nets.py scripts/eco_registers.py))
+# (the spares that the start database leaves idle, which the search leaves out: every spare on ECO 1's database,
+# and on a metal-only ECO's the spares it left, but for the group ties that also hold its used spares' free inputs)
+ECO_IDLE_SPARES = $(if $(filter metal,$(ECO_KIND_$(ECO_PARENT_$(ECO)))),$$(grep -v '_tie$$' $(BASE_BUILD)/eco/spares_left.txt),'spare_*')
+# (an ECO without flow/ECO/nets.txt reuses no net by function)
+ECO_FUNCTIONS := $(wildcard flow/$(ECO)/nets.txt)
+$(eval $(call stamp,eco_found,$(BASE_BUILD)/6_final.v $(ECO_FUNCTIONS) scripts/eco_nets.py scripts/eco_registers.py))
 $(ECO_FOUND): $(BUILD)/stamps/eco_found.hash | base-check
 	@mkdir -p $(@D)
-	python3 scripts/eco_nets.py --netlist $(BASE_BUILD)/6_final.v --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) \
-	  --functions flow/$(ECO)/nets.txt --ignore 'spare_*' --out $@
+	$(if $(ECO_FUNCTIONS),python3 scripts/eco_nets.py --netlist $(BASE_BUILD)/6_final.v --liberty $(SLOW_LIBS) \
+	  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --functions $(ECO_FUNCTIONS) --ignore $(ECO_IDLE_SPARES) --out $@,\
+	  echo "# $(ECO) reuses no net by function" > $@)
 $(eval $(call stamp,6_1_edit,$(BASE_BUILD)/6_final.def $(ECO_FOUND) flow/lib/eco_metal.tcl flow/lib/eco_spare.tcl flow/lib/eco_edit.tcl \
   flow/lib/eco_wiring.tcl flow/$(ECO)/edits.tcl tools/eco_hooks.tcl $(FLOW_LIB) $(BLOCK_SETUP)))
 $(BUILD)/6_1_edit.odb: $(BUILD)/stamps/6_1_edit.hash | base-check
@@ -288,6 +303,7 @@ eco-registers: $(ECO_REGISTERS)
 # may only be the listed ones. The start's GDS carries its write time, so it is held to its DEF by a second stream
 # of that DEF, whose XOR must be empty on every layer.
 ECO_MASKS_eco2 := V1 M2 V2 M3 V3 M4
+ECO_MASKS_eco3 := V1 M2 V2 M3 V3 M4
 gds-xor: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/reports $(BUILD)/base
 	@$(call stream_gds,$(BASE_BUILD)/6_final.def,$(BUILD)/base/6_final.gds,$(BUILD)/base/gds.log)
@@ -299,6 +315,8 @@ gds-xor: $(BUILD)/6_final.gds
 # Equivalence of the registers that a metal-only ECO adds or changes (those of make eco-registers), proved cone by
 # cone against the synthesized patched RTL, with the other registers as cut points
 ECO_PROVED_eco2 := u_regs.irq_status[3] u_regs.irq_enable[3] u_regs.irq u_regs.ahb_hrdata[0] u_regs.ahb_hrdata[1] u_regs.ahb_hrdata[3]
+# (ECO 3 changes no register, only three output ports' gates, which sign-off's equivalence proves with the rest)
+ECO_PROVED_eco3 :=
 eco-cone-proof: $(BUILD)/6_final.v $(SYNTH_NETLIST)
 	python3 scripts/eco_cone_proof.py --reference $(SYNTH_NETLIST) --netlist $(BUILD)/6_final.v --map $(BUILD)/eco/registers.txt \
 	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --work $(BUILD)/cone_proof \
@@ -337,6 +355,8 @@ PICTURE_PATCH_eco1 := eco1_* u_regs.u_revision.* u_regs.shadow?168?* u_regs.snap
 PICTURE_PATCH_eco2 = $(shell cat $(BUILD)/eco/spares_used.txt)
 PICTURE_SPARES_eco1 := spare_*
 PICTURE_SPARES_eco2 = $(shell cat $(BUILD)/eco/spares_left.txt)
+PICTURE_PATCH_eco3 = $(PICTURE_PATCH_eco2)
+PICTURE_SPARES_eco3 = $(PICTURE_SPARES_eco2)
 $(eval $(call stamp,picture,$(BUILD)/6_final.def flow/lib/picture.py))
 $(BUILD)/layout.png: $(BUILD)/stamps/picture.hash
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/6_final.def -rd output=$@ \
@@ -396,7 +416,7 @@ signoff-bench:
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
-ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco ci-eco2
+ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco ci-eco2 ci-eco3
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g1 constraints-check signoff-bench ci-flow check-placed
 ci-eco:
@@ -405,6 +425,9 @@ ci-eco:
 ci-eco2:
 	$(MAKE) --no-print-directory ECO=eco2 eco-sources eco-cases-check signoff-function check-fourstate
 	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco2 signoff-bench
+ci-eco3:
+	$(MAKE) --no-print-directory ECO=eco3 eco-sources eco-cases-check signoff-function check-fourstate
+	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco3 signoff-bench
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
@@ -436,14 +459,30 @@ SIGNOFF_FLAGS ?=
 # make signoff also signs off the grade's ECO levels after it. SIGNOFF_BASE=skip leaves out the grade's own
 # sign-off when its routed database, netlist and stage stamps equal its release's (base-check), which was
 # signed off with them.
-ECOS := eco1 eco2
+ECOS := eco1 eco2 eco3
 SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
 # (a metal-only ECO's layout needs neither its sources nor their synthesis, which its checks and sign-off read)
 signoff-level: $(if $(ECO),eco-sources $(SYNTH_NETLIST)) final check-routed check-fourstate cell-classes \
-  $(if $(filter metal,$(ECO_KIND_$(ECO))),eco-cone-proof gds-xor)
+  $(if $(filter metal,$(ECO_KIND_$(ECO))),$(if $(ECO_PROVED_$(ECO)),eco-cone-proof) gds-xor)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
+	$(if $(filter $(ECO),$(ECO_RESET_GATED)),$(MAKE) --no-print-directory reset-outputs)
+
+# Fall of the handshake outputs after rst_core_n falls, on the levels whose reset gates them: the delay from the
+# pin through the synchronizer's clear at each corner, on sign-off's parasitics (after make signoff), against the
+# targets' bounds. Each corner is timed in a session of its own.
+ECO_RESET_GATED := eco3
+reset-outputs:
+	@mkdir -p $(CHECKS)
+	@for corner in slow:SS fast:FF; do \
+	  name=$${corner%:*}; \
+	  $(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) RESET_CORNER=$$name RESET_SPEF=$(CLOCK_PARASITICS)/$${corner#*:}.spef \
+	    RESET_SDC=$(SDC_FUNC) $(LAYOUT_CHECK) -threads 3 scripts/check_reset_outputs.tcl > $(CHECKS)/reset_outputs_$$name.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CHECKS)/reset_outputs_$$name.log | grep -E '^(PASS|FAIL) |^reset_outputs: ' \
+	    || echo "reset_outputs: FAIL (cannot run) no closing line, exit $$status"; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty
 # view of each corner and the constraints of each mode at each corner from sessions of their own

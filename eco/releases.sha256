@@ -30,3 +30,7 @@ ca268034e1a05a6d3ca40ebbe30162cd3f7c4223034bc78ee9f9e4b58c4738e9  build/sedge_ra
 # them. The GDS carries its write time, so it is held by an XOR of every layer instead (make gds-xor).
 7d502a31d2b1e60adb9cfdec068b6b09b462f60d3f6ce0ef665cd6fd32196771  build/sedge_rad_eco1/6_final.def
 e3feaf0e47b9a84843da2046035c1146a15685b8c02c848475513ece800d12dc  build/sedge_rad_1g1_eco1/6_final.def
+# Routed databases of release 1.5 (sedge_rad_eco2, sedge_rad_1g1_eco2), from its release run. ECO 3 starts from
+# them.
+2b4bf9adb0692776f29480f0a2a6c03870e7f86c2b9d3508d3234e1c7baf6407  build/sedge_rad_eco2/6_final.def
+dcf52dc2a5497f109172a05da978dd2c7b6fcf49d1c5d62ae9144b7aaaa689dc  build/sedge_rad_1g1_eco2/6_final.def

@@ -22,12 +22,25 @@ source $::env(ECO_FOUND)
 source $::env(ECO_EDITS)
 eco_spare_apply
 
-# The spares used, by type and group, and those left
+# The spares used, by type and group, and those left with the group ties. A spare that an earlier metal-only ECO
+# used drives a net with loads, and is neither used here nor left.
+proc eco_spare_idle {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 1 }
+  set net [$output getNet]
+  expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}
+}
+set idle_at_start {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [lsearch -exact $eco_spare_used $inst] >= 0} continue
+  if {[string match *_tie [$inst getName]] || [eco_spare_idle $inst]} {
+    lappend idle_at_start $inst
+  }
+}
 puts "eco: spare assignment (cell, type, spare, group, x um, y um, wire estimate um)"
 foreach row $eco_spare_table { puts "eco:   [join $row {  }]" }
 set left {}
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [lsearch -exact $eco_spare_used $inst] >= 0} continue
+foreach inst $idle_at_start {
   if {[string match *_tie [$inst getName]]} continue
   dict incr left [[$inst getMaster] getName]
 }
@@ -37,9 +50,7 @@ set used_file [open $results/eco/spares_used.txt w]
 puts $used_file [join [lsort [lmap inst $eco_spare_used {$inst getName}]] "\n"]
 close $used_file
 set left_file [open $results/eco/spares_left.txt w]
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [lsearch -exact $eco_spare_used $inst] < 0} { puts $left_file [$inst getName] }
-}
+foreach inst $idle_at_start { puts $left_file [$inst getName] }
 close $left_file
 
 # The new registers and the spare flops that hold them, for the proof of the changed cones

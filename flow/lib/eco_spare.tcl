@@ -1,10 +1,12 @@
 # Edits of a metal-only ECO: the patch is built from the spare cells of the routed database
 #
 # The ECO's edit file declares the patch: eco_spare_gate and eco_spare_flop name a cell of a spare type and the
-# net of each pin, eco_spare_redirect moves a register pin to a net of the patch and eco_tie_swap moves a gate
-# pin to the other tie cell of its pair. eco_spare_apply then gives each cell the free spare of its type with the
-# shortest wires to the nets it joins, and makes the connections. Net references are those of eco_edit.tcl, and
-# f:NAME, a net that scripts/eco_nets.py found for a function. A pin that leaves a net drops its own stub of
+# net of each pin, eco_spare_redirect moves a register pin to a net of the patch, eco_spare_port_input moves the
+# input of an output port's buffer to one, eco_spare_path_input puts a gate in the place of the first inverter on
+# a port's path, and eco_tie_swap moves a gate pin to the other tie cell of its pair.
+# eco_spare_apply then gives each cell the free spare of its type with the shortest wires to the nets it joins, and
+# makes the connections. Net references are those of eco_edit.tcl, f:NAME, a net that scripts/eco_nets.py found
+# for a function, and o:PORT, the net into an output port's buffer. A pin that leaves a net drops its own stub of
 # wire, and a pin that joins one is noted for the branch route (flow/lib/eco_wiring.tcl).
 
 set eco_spare_types {
@@ -13,6 +15,9 @@ set eco_spare_types {
 }
 set eco_spare_cells {}
 set eco_spare_redirects {}
+set eco_spare_port_inputs {}
+set eco_spare_path_inputs {}
+set eco_spare_avoid {}
 set eco_tie_swaps {}
 set eco_spare_used {}
 set eco_spare_table {}
@@ -46,6 +51,49 @@ proc eco_spare_found_or_and {name low high} {
 proc eco_spare_redirect {register pin reference} {
   global eco_spare_redirects
   lappend eco_spare_redirects [list $register $pin $reference]
+}
+
+proc eco_spare_port_input {port reference} {
+  global eco_spare_port_inputs
+  lappend eco_spare_port_inputs [list $port $reference]
+}
+
+# A gate that takes the place of the first inverter after an output port's register, for the path to the port
+# alone: the cell that the inverter drives on that path takes its input from the gate's net instead
+proc eco_spare_path_input {port reference} {
+  global eco_spare_path_inputs
+  set path [eco_port_path $port]
+  if {![string match INV* [[[lindex $path end-1] getMaster] getName]]} {
+    error "eco: the register of port $port drives no inverter on the path"
+  }
+  lappend eco_spare_path_inputs [list $port $reference [lindex $path end-1] [lindex $path end-2]]
+}
+
+# The cells from an output port's buffer back to the register that it carries, through inverters and buffers
+proc eco_port_path {port} {
+  set path [list [eco_output_buffer $port]]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [eco_driver [[[lindex $path end] findITerm A] getNet]]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend path $inst
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} { return $path }
+    if {![string match INV* $master] && ![string match BUF* $master]} break
+  }
+  error "eco: no register behind port $port through inverters and buffers"
+}
+
+# The buffer that drives an output port, which the flow put between the port and its register
+proc eco_output_buffer {port} {
+  global eco_block
+  set bterm [$eco_block findBTerm $port]
+  if {$bterm eq "NULL"} { error "eco: no port $port" }
+  set driver [eco_driver [$bterm getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "eco: no buffer drives port $port"
+  }
+  return [$driver getInst]
 }
 
 proc eco_tie_swap {gate pin from to} {
@@ -160,6 +208,7 @@ proc eco_spare_room {net} {
 proc eco_spare_net {reference x y} {
   if {[string match f:* $reference]} { return [eco_found_net [string range $reference 2 end] $x $y] }
   if {[string match p:* $reference]} { return [eco_port_net [string range $reference 2 end] $x $y] }
+  if {[string match o:* $reference]} { return [[[eco_output_buffer [string range $reference 2 end]] findITerm A] getNet] }
   eco_net $reference [list $x $y]
 }
 
@@ -201,14 +250,27 @@ proc eco_spare_chain_neighbour {leaf x y} {
 }
 
 # Wire estimate of a cell of the patch at a spare: the distance from the spare to each net it joins, to the
-# placed spares of other cells of the patch for its own nets, and for a flop to its leaf net and chain
+# placed spares of other cells of the patch for its own nets and to the port buffers that take them, and for a
+# flop to its leaf net and chain
 proc eco_spare_cost {cell inst assigned} {
-  global eco_spare_cells
+  global eco_spare_cells eco_spare_port_inputs eco_spare_path_inputs
   lassign $cell name type pins kind
   lassign [eco_spare_centre $inst] x y
   set cost 0
   dict for {pin reference} $pins {
     if {[string match n:* $reference]} {
+      # (the wire to a port buffer carries the output to the port on a spare's weak drive, so it counts four times,
+      # and a gate in an inverter's place belongs beside that inverter)
+      foreach move $eco_spare_port_inputs {
+        if {[lindex $move 1] ne $reference} continue
+        lassign [eco_spare_centre [eco_output_buffer [lindex $move 0]]] ox oy
+        incr cost [expr {4 * (abs($ox - $x) + abs($oy - $y))}]
+      }
+      foreach move $eco_spare_path_inputs {
+        if {[lindex $move 1] ne $reference} continue
+        lassign [eco_spare_centre [lindex $move 2]] ox oy
+        incr cost [expr {4 * (abs($ox - $x) + abs($oy - $y))}]
+      }
       foreach other $eco_spare_cells {
         if {[lindex $other 0] eq $name || ![dict exists $assigned [lindex $other 0]]} continue
         if {[lsearch -exact [dict values [lindex $other 2]] $reference] < 0} continue
@@ -233,12 +295,13 @@ proc eco_spare_cost {cell inst assigned} {
 }
 
 # Each cell of the patch to the free spare of its type with the least wire, flops first, then twice more with the
-# others placed
+# others placed. The spares of eco_spare_avoid are left out.
 proc eco_spare_assign {} {
-  global eco_spare_cells eco_spare_types eco_block
+  global eco_spare_cells eco_spare_types eco_block eco_spare_avoid
   set free {}
   foreach inst [$eco_block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
+    if {[lsearch -exact $eco_spare_avoid [$inst getName]] >= 0} continue
     dict lappend free [[$inst getMaster] getName] $inst
   }
   set order [concat [lsearch -all -inline -index 3 $eco_spare_cells flop] [lsearch -all -inline -index 3 $eco_spare_cells gate]]
@@ -313,6 +376,21 @@ proc eco_spare_apply {} {
     set iterm [[eco_register_inst $register] findITerm $pin]
     eco_spare_move $iterm [eco_net $reference]
     puts "eco: $register/$pin moved to [[eco_net $reference] getName]"
+  }
+
+  global eco_spare_path_inputs
+  foreach move $eco_spare_path_inputs {
+    lassign $move port reference inverter cell
+    eco_spare_move [$cell findITerm A] [eco_net $reference]
+    puts "eco: [$cell getName]/A on the path of port $port moved from [$inverter getName] to [[eco_net $reference] getName]"
+  }
+
+  global eco_spare_port_inputs
+  foreach move $eco_spare_port_inputs {
+    lassign $move port reference
+    set buffer [eco_output_buffer $port]
+    eco_spare_move [$buffer findITerm A] [eco_net $reference]
+    puts "eco: [$buffer getName]/A of port $port moved to [[eco_net $reference] getName]"
   }
 
   # A tie swap leaves the old tie with no load: its net goes. The other tie gets a net of its own.
