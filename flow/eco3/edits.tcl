@@ -30,11 +30,13 @@ set eco_spare_avoid {spare_15_2}
 # A copy of the synchronized reset of its own
 # The reset tree reaches the west edge through five cells, so the gates take the reset from a short chain of
 # spares on the synchronizer's inverted output instead, which is high in reset: a buffer beside it, two more
-# buffers to the west and an inverter to the east.
+# buffers to the west, and a buffer and an inverter to the east. The east's inverter alone, shared with the west's
+# first buffer, stood halfway and left 300 ps slews at the AO22s on grade 1G1.
 eco_spare_gate reset_fast BUF {A q:u_rst_core_sync.rst_sync_n Y n:reset_fast}
 eco_spare_gate reset_west BUF {A n:reset_fast Y n:reset_west}
 eco_spare_gate reset_west_far BUF {A n:reset_west Y n:reset_west_far}
-eco_spare_gate reset_east_n INV {A n:reset_fast Y n:reset_east_n}
+eco_spare_gate reset_east BUF {A n:reset_fast Y n:reset_east}
+eco_spare_gate reset_east_n INV {A n:reset_east Y n:reset_east_n}
 
 # Sample input, west edge: a NOR2 in the place of the register's first inverter on the path to the port
 eco_spare_gate sample_ready NOR2 {A n:reset_west_far B q:u_ingress.sample_ready Y n:sample_ready}
