@@ -385,12 +385,13 @@ The plan was fixed for each finding but the last, which metal alone cannot mend.
        a symbol and a report waiting; it fails on ECO 2's RTL. The same bench on each ECO 3 netlist (sign-off's
        ``gatesim``) and equivalence with the patched RTL (r29).
    * - T2
-     - On the first layout the gate of ``sample_ready`` took its reset from the nearest copy of the reset tree, five
-       cells deep, and stood beside the register, 75 um from the port buffer: the fall reached the port 699 ps after
-       the pin at SS (1.0 GHz grade).
+     - On the first layout each gate took its reset from the nearest copy of the reset tree, five cells deep, and
+       the gate of ``sample_ready`` stood beside the register, 75 um from the port buffer: the fall reached the port
+       699 ps after the pin at SS on the 1.0 GHz grade.
      - medium
-     - A chain of its own from the synchronizer's output (an inverter and buffers), and the wire from a gate to its
-       port buffer counts four times in the spare choice.
+     - The gates take the reset from a chain of their own on the synchronizer's output (three spare buffers and an
+       inverter). The gate of ``sample_ready`` takes the place of the register's first inverter on the path, and a
+       gate's wire to the cell it takes over or to its port buffer counts four times in the spare choice.
      - ``make reset-outputs`` on each ECO 3 level at both corners (r29).
    * - T3
      - The clocked path from the synchronizer's register through the gates to the ports missed setup by 366 ps on
@@ -423,3 +424,12 @@ The plan was fixed for each finding but the last, which metal alone cannot mend.
      - low
      - The edits leave that spare out.
      - The branch route of ``sedge_rad_1g1_eco3``: 0 violations (r29).
+   * - T7
+     - On grade 1G1 ``sample_ready``'s path from its register to the port had some 20 ps of slack in release 1.5 at
+       900 ps, with the spare cells 20 um or more from its cells. An AND in front of the port buffer missed the port
+       budget by 39.3 ps at sign-off, a NAND2 in the place of the second inverter by 23.7 ps, and a NOR2 in the
+       place of the first inverter by 10.1 ps, and by 4.9 ps with the register's output on its faster input.
+     - medium
+     - None on metal: the spares are slower and farther than the cells they join. The level is not signed off,
+       and the integration notes give the chip the 4.9 ps.
+     - Sign-off's ``slack`` on ``sedge_rad_1g1_eco3`` (r29); open (README).

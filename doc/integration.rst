@@ -472,3 +472,52 @@ Views
 
 ``make ECO=eco2 views`` (``GRADE=1g1`` for the grade) writes the ECO 2 levels' views as for ECO 1, with the Liberty
 libraries ``sedge_rad_eco2_slow`` and so on. Their LEF abstracts equal ECO 1's in outline and all 422 pins (r28).
+
+Metal-only ECO 3
+----------------
+
+``sedge_rad_eco3`` and ``sedge_rad_1g1_eco3`` are release 1.5's ECO 2 levels with metal-only ECO 3 made on their
+routed databases (run record r29). As for ECO 2, no cell is added, removed, moved or resized, and the change is
+drawn on V1, M2, V2, M3, V3 and M4 alone. Everything above holds for the ECO 3 levels but what this section says.
+``REVISION`` still reads 0x00000002, so software cannot tell an ECO 3 level from an ECO 2 level.
+
+Handshake outputs in a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``sample_ready``, ``sym_valid`` and ``rpt_valid`` pass a spare gate with a copy of the synchronized core reset, so
+they fall with ``rst_core_n`` instead of at the edge where the reset acts (section Resets above, and the interface,
+section Resets). The fall reaches the ports through the synchronizer's asynchronous clear, which static timing
+does not follow unless preset and clear arcs are enabled. ``make ECO=eco3 reset-outputs`` times it on sign-off's
+parasitics: at most 611.4 ps (``sample_ready``), 579.9 ps (``sym_valid``) and 584.5 ps (``rpt_valid``) after the pin
+at SS on ``sedge_rad_eco3``, and 626.6, 580.7 and 580.0 ps on ``sedge_rad_1g1_eco3``, against the bounds of 750 and
+650 ps that the interface states. The block's
+Liberty views carry no arc from ``rst_core_n`` to these outputs, for the same reason, so the chip's timing sees the
+bound only from these notes. The gates' release paths from the synchronizer's register are false for setup in the
+level's constraints, since the output registers are still low when the reset is released.
+
+On ``sedge_rad_1g1_eco3`` the gate puts ``sample_ready``'s path 4.9 ps beyond its 650 ps output budget at SS
+(sign-off, r29): the port's data arrives 4.9 ps later than the budget allows, so the front end on grade 1G1 must
+give the ready input 4.9 ps more, or time it flat. The level is not signed off for that reason.
+
+Spare cells used and left
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=========================  ===================================  ===================================
+                           ``sedge_rad_eco3``                   ``sedge_rad_1g1_eco3``
+=========================  ===================================  ===================================
+``sample_ready`` gate      NOR2 ``spare_13_4``, in the place    NOR2 ``spare_14_4``, in the place
+                           of the register's first inverter     of the register's first inverter
+``sym_valid``,             AO22 ``spare_25_7`` and              the same
+``rpt_valid`` gates        ``spare_18_7``
+reset copy                 BUF ``spare_23_2``, ``spare_22_2``,  BUF ``spare_16_2``, ``spare_23_2``,
+                           ``spare_14_2`` (west), BUF           ``spare_22_2`` (west), BUF
+                           ``spare_16_2`` and INV               ``spare_17_2`` and INV
+                           ``spare_18_1`` (east)                ``spare_18_1`` (east)
+spare cells used           8                                    8
+left, by type              INV 36, BUF 36, NAND2 36, NOR2 38,   INV 35, BUF 36, NAND2 35, NOR2 38,
+                           AOI21 38, OAI21 39, AO22 37,         AOI21 38, OAI21 39, AO22 37,
+                           SDFH 38, TIEHI 40                    SDFH 38, TIEHI 40
+=========================  ===================================  ===================================
+
+No flop is used, so the scan chains and the clock trees are ECO 2's, and a chip tree balanced to release 1.5 needs
+no change. ``runs/layout_eco3.png`` and ``runs/layout_1g1_eco3.png`` mark the spares used by ECO 3 in yellow.

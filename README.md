@@ -8,7 +8,9 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 pins: `sedge_rad` closed at 1.0 GHz at the slow corner, and `sedge_rad_1g1` closed at 900 ps (1.11 GHz). Functional
 ECO 1 (ASSOC[12] SINGLE_ESTIMATE and a REVISION register) is made on each grade's routed database as the levels
 `sedge_rad_eco1` and `sedge_rad_1g1_eco1`, and metal-only ECO 2 (IRQ_STATUS[3] ACCESS_ERROR, IRQ_ENABLE[3] and
-REVISION 0x02) on each of those from its spare cells, as `sedge_rad_eco2` and `sedge_rad_1g1_eco2`.
+REVISION 0x02) on each of those from its spare cells, as `sedge_rad_eco2` and `sedge_rad_1g1_eco2`. Metal-only ECO 3
+gates `sample_ready`, `sym_valid` and `rpt_valid` with the synchronized core reset on each ECO 2 level, as
+`sedge_rad_eco3` and `sedge_rad_1g1_eco3`, so that no transfer is seen at the edge where a core reset first acts.
 
 ![Routed layout of sedge_rad: standard cells in grey, the six grid SRAMs and four profile register files in green, pins in red](runs/layout.png)
 
@@ -16,9 +18,19 @@ The picture is the routed layout of release 1.2 (r18) from `make picture`: stand
 dimmed, the memories in green and the pin groups in red, with fill and the M8 and M9 mesh left out. The 1G1 grade's
 layout (r21) is `runs/layout_1g1.png`; `runs/layout_eco1.png` and `runs/layout_1g1_eco1.png` mark functional ECO 1's
 patch cells in yellow and its spare cells in magenta (r24), and `runs/layout_eco2.png` and `runs/layout_1g1_eco2.png`
-mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27).
+mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27), and `runs/layout_eco3.png` and
+`runs/layout_1g1_eco3.png` the same for ECO 3 (r29).
 
-**Status: release 1.5, commit 7fe1876, both ECO 2 levels signed off (r28).** In two clean clones of 7fe1876,
+**Status: ECO 3 (r29), not released. `sedge_rad_eco3` is signed off in the working build; `sedge_rad_1g1_eco3` is
+not signed off.** `make ECO=eco3 signoff SIGNOFF_FLAGS=--record` rebuilt the 1.0 GHz grade, its ECO 1 and ECO 2
+levels equal to releases 1.2, 1.4 and 1.5 (`base-check`, now also with release 1.5's DEF hashes), built ECO 3,
+passed every own check and the GDS XOR, and recorded `SIGNOFF PASS sedge_rad_eco3: 29 passed`; `make
+reset-outputs` then held the outputs' fall after `rst_core_n` to its bounds at both corners. The same run with
+`GRADE=1g1` ended `SIGNOFF FAIL sedge_rad_1g1_eco3 (not signed off): 28 passed; failed: slack`: `sample_ready`'s
+output misses its 650 ps budget by 4.9 ps at SS after four forms of the gate (r29, and below). No release run from
+clean clones was made for ECO 3, so the last release is 1.5.
+
+**Release 1.5, commit 7fe1876, both ECO 2 levels signed off (r28).** In two clean clones of 7fe1876,
 `make ECO=eco2 signoff SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 level,
 found them equal to releases 1.2 or 1.3 and 1.4 (`make base-check`: the grade's routed DEF, synthesized netlist and
 stage stamps, and ECO 1's routed DEF against r25's hash), built ECO 2, passed every own check, the changed cones'
@@ -27,7 +39,26 @@ passed`; `signoff run signoff/NAME.toml --release` on each build then ended `SIG
 record check holding every main figure to `runs/signoff.csv` (r28). `runs/signoff.csv` holds all six levels. The sign-off runs of the earlier levels were not
 repeated, since their files equal their releases': release 1.4 (commit 0d7cea8, r24 and r25) stands for
 `sedge_rad_eco1` and `sedge_rad_1g1_eco1`, releases 1.2 (0fc3aa4, r18) and 1.3 (e9d5839, r21) for the grades. The
-grades' RTL is frozen at commit 1488cb4; the ECOs' RTL is `eco/eco1_rtl.patch` and then `eco/eco2_rtl.patch` on it.
+grades' RTL is frozen at commit 1488cb4; the ECOs' RTL is `eco/eco1_rtl.patch`, then `eco/eco2_rtl.patch` and
+`eco/eco3_rtl.patch` on it.
+
+## Targets and results, metal-only ECO 3
+
+Figures are sign-off's on the ECO 3 levels in the working build (r29); the fall after `rst_core_n` is `make
+reset-outputs` on sign-off's parasitics.
+
+| target of each ECO 3 level | `sedge_rad_eco3` (on `sedge_rad_eco2`) | `sedge_rad_1g1_eco3` (on `sedge_rad_1g1_eco2`) | run |
+|---|---|---|---|
+| no transfer at the edge where a core reset first acts (RTL and netlists) | the `core_reset` run's new trials pass on the ECO 3 RTL and on the routed netlist (`gatesim` 24 of 24); they fail on ECO 2's RTL | the same at 900 ps | r29 |
+| fall of the three outputs after `rst_core_n`: at most 750 ps (`sample_ready`), 650 ps (`sym_valid`, `rpt_valid`) | 611.4 / 579.9 / 584.5 ps at SS, 301.2 / 279.3 / 281.1 ps at FF | 626.6 / 580.7 / 580.0 ps at SS, 310.5 / 281.8 / 280.7 ps at FF | r29 |
+| frozen: ports, pins and order, outline, placement, base layers and fill, clock tree, V4 and M5 to M9 | kept: `frozen` 13 of 13 | kept, the same | r29 |
+| no cell added, removed, moved or resized; spares used | 0 / 0 / 0 / 0; 8 spares (NOR2 1, AO22 2, BUF 4, INV 1); sign-off counts 20 nets rerouted | the same; 8 spares | r29 |
+| GDS layers that differ from release 1.5: at most V1, M2, V2, M3, V3, M4 | **V1, M2, V2, M3, V3, M4** (`make gds-xor`, 43 layers) | the same | r29 |
+| setup func at SS at least release 1.5 less 3 ps (+34.0 / +15.9 ps); every mode and corner at least 0 | **+37.0 ps** (SS), +127.9 (TT), +178.4 (FF); shift +778.5 | **-4.9 ps, missed** (SS, `sample_ready`), +59.8 (TT), +98.2 (FF); shift +683.8 | r29 |
+| hold at least +9.4 ps at FF, at least 0 elsewhere | +26.6 (SS), +17.9 (TT), **+11.1** (FF) | +24.8, +16.9, **+11.0** | r29 |
+| standard-cell power at most 11.4 / 13.5 mW | **11.29 mW** | **13.11 mW** | r29 |
+| clocks, chains, fanout, slew, IR, SLVT, latency, bench cycles, DRC, LVS, utilization | `clk_core` skew 30.0 ps, mean 244.6 ps at SS, as release 1.5; chains unchanged, shift passes; fanout 27; `electrical` 19 of 19; IR 1.59%; SLVT 5.6%; 15 cycles; 2,510 / 9,934; DRC and LVS pass; 54.0% | skew 23.6 ps, 244.3 ps; shift passes; fanout 28; `electrical` 19 of 19; IR 1.63%; SLVT 7.8%; 15 cycles; the same bench cycles; DRC and LVS pass; 54.3% | r29 |
+| equivalence; bench, coverage, mutants | `equiv` and `rtl` pass; bench 16 of 16, gate level 24 of 24; lines 100%, branches 98.9%; mutants 29 of 30 and 20 of 20 | the same, at 900 ps | r29 |
 
 ## Targets and results, metal-only ECO 2
 
@@ -128,6 +159,38 @@ memories against the 9.2 mW that the specification states. The DRC deck samples 
 run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
+
+Closed with ECO 3 (r29):
+
+* A core reset's edge no longer shows a transfer: the synchronized core reset gates `sample_ready`, `sym_valid` and
+  `rpt_valid` (interface, sections Ports and Resets; plan, section Metal-only ECO 3; integration notes). The bench
+  patch's trials, with the pin falling from 10 ps to a period less 10 ps before the edge, fail on ECO 2's RTL with
+  the dropped beat and pass on ECO 3's, at both periods (`tb/README.rst`).
+* The change is metal-only on release 1.5's databases of both grades: eight spares each, no cell added, moved or
+  resized, the masks V1 to M4 (r29). The base is held to release 1.5's DEF hashes as well as the earlier ones.
+* The synchronizer register's release paths to the three ports are false for setup in the ECO 3 constraints, with
+  the assertion `release_quiet` in every bench run; the fall through the asynchronous clear, which no timing run
+  saw, is bounded by `make reset-outputs`, which was seen to fail on tighter bounds, on ECO 2's layout and without
+  bounds.
+* `make ci` adds each ECO 3 configuration's lock, design and bench with mutants and coverage, the four-state check
+  and the bench at 900 ps.
+
+Open, with figure and cause (ECO 3):
+
+* `sedge_rad_1g1_eco3` is not signed off: `sample_ready`'s output misses its port budget by 4.9 ps at SS. The path
+  had about 20 ps of slack at 900 ps, and every spare that can join it is a slow x1 cell 20 um or more away. An AND
+  before the port buffer missed by 39.3 ps, a NAND2 in the second inverter's place by 23.7 ps, a NOR2 in the first
+  inverter's place by 10.1 ps and, with the register's output on its faster input, by 4.9 ps (r29). The
+  integration notes give the chip the 4.9 ps.
+* In silicon the sender sees `sample_ready` through its 650 ps budget, so a core reset that starts less than 1,400 ps
+  before the edge at which it acts can still show a transfer there (review T5). Removing that window needs the
+  ingress's reset one edge or more after the port's, which metal alone cannot do; a front end that shares the core
+  reset loses nothing.
+* Software cannot tell ECO 3 from ECO 2: `REVISION` still reads 0x02, since the change was to touch nothing else.
+* No release run from clean clones was made; the ECO 3 levels exist in the working build and were rebuilt there from
+  the committed files. Their views were built and read back there only (r29).
+* `make ECO=eco3 eco-registers` was not run (it needs ECO 2's synthesis); sign-off's `equiv` and `rtl` prove each
+  ECO 3 netlist.
 
 Closed in release 1.5 (metal-only ECO 2; runs r26 to r28):
 
@@ -318,12 +381,14 @@ core reset meets the end of a fabric reset, for a failing bench run (design revi
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of the lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off and the own checks; for grade 1G1 its constraints check, its bench at 900 ps, and its flow through placement with the same checks; for functional ECO 1 the lock, design, bench, coverage and mutants on the patched RTL, the cases against the patched model, the four-state reset check and the bench at 900 ps |
+| `make ci` | the test command: model self-checks, sign-off of the lock, design, bench, coverage and mutants, the flow through placement with its checks, equivalence of the placed netlist, early sign-off and the own checks; for grade 1G1 its constraints check, its bench at 900 ps, and its flow through placement with the same checks; for functional ECO 1 and metal-only ECO 2 and 3 the lock, design, bench, coverage and mutants on the patched RTL, the cases against the patched model, the four-state reset check and the bench at 900 ps |
+| `make ECO=eco2 ...`, `make ECO=eco3 ...` | any target below for metal-only ECO 2 on ECO 1's routed database, or ECO 3 on ECO 2's (levels `sedge_rad_eco2`, `sedge_rad_eco3`, and the same with `GRADE=1g1`); `final` runs the edit, branch-route and splice stages |
+| `make ECO=eco3 reset-outputs` | the fall of `sample_ready`, `sym_valid` and `rpt_valid` after `rst_core_n`, through the synchronizer's clear, at both corners on sign-off's parasitics (after `make signoff`), against the bounds in the level's targets |
 | `make ECO=eco1 ...` | any target below for functional ECO 1 on the grade (level `sedge_rad_eco1`, or `sedge_rad_1g1_eco1` with `GRADE=1g1`; results in `build/LEVEL/`, patched sources in `build/eco1/src/`); `final` runs the ECO stage on the grade's routed database |
 | `make GRADE=1g1 ...` | any target below for speed grade 1G1 (level `sedge_rad_1g1`, results in `build/sedge_rad_1g1/`); without `GRADE` the targets build the 1.0 GHz grade |
 | `make constraints-check` | the grade's constraints against what `scripts/grade_constraints.py` writes from the 1.0 GHz grade's |
 | `make` | synthesis and the layout flow through routing, fill and the merged GDS, with the picture |
-| `make signoff` | the whole flow from a clean checkout, the own checks of the routed block, the cell count by class and the whole sign-off run, then the same for the grade's ECO level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_BASE=skip` leaves out the grade's own run when `base-check` passes) |
+| `make signoff` | the whole flow from a clean checkout, the own checks of the routed block, the cell count by class and the whole sign-off run, then the same for the grade's ECO levels (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_BASE=skip` leaves out the grade's own run when `base-check` passes) |
 | `make base-check` | the grade's rebuilt routed DEF, synthesized netlist and stage stamps against its release's (`eco/releases.sha256`) |
 | `make ECO=eco1 eco-registers` | the registers whose next state the patched netlist changes against the frozen one, with their cones |
 | `make ECO=eco1 eco-changes` | the ECO level's cells added, removed and resized by class against its grade's routed database |
@@ -352,9 +417,9 @@ ASAP7 platform is taken from the installed flow scripts (`$FLOW_HOME/platforms/a
 | `tb/` | top-level testbench and the checkers bound into the design |
 | `tests/` | cases written by the model, model self-checks, bad inputs for the own checks |
 | `constraints/` | SDC by mode, for each grade (the 1G1 files are generated) |
-| `flow/` | the Tcl flow library and the block's floorplan, power, clock and routing settings, for each grade, and the ECO's edits (`flow/eco1/`) |
+| `flow/` | the Tcl flow library and the block's floorplan, power, clock and routing settings, for each grade, and the ECOs' edits (`flow/eco1/` to `flow/eco3/`) |
 | `scripts/` | own checks of the targets that sign-off does not measure, the views read-back and the reports by class |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | the runs table, run records, report excerpts and the layout picture |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | functional ECO 1's patches of the RTL, model and bench, and the release hashes of the grades' builds |
+| `eco/` | the ECOs' patches of the RTL, model and bench, and the release hashes of the builds that ECOs start from |
