@@ -242,11 +242,13 @@ $(ECO_FOUND): $(BUILD)/stamps/eco_found.hash | base-check
 	$(if $(ECO_FUNCTIONS),python3 scripts/eco_nets.py --netlist $(BASE_BUILD)/6_final.v --liberty $(SLOW_LIBS) \
 	  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --functions $(ECO_FUNCTIONS) --ignore $(ECO_IDLE_SPARES) --out $@,\
 	  echo "# $(ECO) reuses no net by function" > $@)
+# (the ECO's edits, then a grade's own part of them in its block folder, where there is one)
+ECO_EDIT_FILES := flow/$(ECO)/edits.tcl $(wildcard $(FLOW_BLOCK_DIR)/$(ECO)_edits.tcl)
 $(eval $(call stamp,6_1_edit,$(BASE_BUILD)/6_final.def $(ECO_FOUND) flow/lib/eco_metal.tcl flow/lib/eco_spare.tcl flow/lib/eco_edit.tcl \
-  flow/lib/eco_wiring.tcl flow/$(ECO)/edits.tcl tools/eco_hooks.tcl $(FLOW_LIB) $(BLOCK_SETUP)))
+  flow/lib/eco_wiring.tcl $(ECO_EDIT_FILES) tools/eco_hooks.tcl $(FLOW_LIB) $(BLOCK_SETUP)))
 $(BUILD)/6_1_edit.odb: $(BUILD)/stamps/6_1_edit.hash | base-check
 	@mkdir -p $(BUILD)/logs $(BUILD)/eco
-	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_FOUND=$(ECO_FOUND) ECO_EDITS=flow/$(ECO)/edits.tcl \
+	$(STAGE_ENV) FLOW_BASE=$(BASE_BUILD) ECO_FOUND=$(ECO_FOUND) ECO_EDITS="$(ECO_EDIT_FILES)" \
 	  $(call run_eco_stage,flow/lib/eco_metal.tcl) > $(BUILD)/logs/6_1_edit.log 2>&1 || (tail -20 $(BUILD)/logs/6_1_edit.log; exit 1)
 	grep '^eco: ' $(BUILD)/logs/6_1_edit.log
 $(BUILD)/6_1_edit.def $(BUILD)/eco/changes.txt: $(BUILD)/6_1_edit.odb ;
@@ -491,7 +493,7 @@ VIEW_THREADS ?= 8
 VIEW_MODES := func shift
 VIEW_SDC_SCRIPT := $(if $(GRADE),$(FLOW_BLOCK_DIR)/views_sdc.tcl,flow/lib/views.tcl)
 VIEW_ENV = $(STAGE_ENV) FLOW_VIEWS=$(VIEWS) FLOW_THREADS=$(VIEW_THREADS) FLOW_VIEW_LIBRARY=$(LEVEL) \
-  FLOW_VIEW_HOOK=tools/view_hooks.tcl
+  FLOW_VIEW_HOOK=tools/view_hooks.tcl FLOW_VIEW_MODEL=$(wildcard constraints/$(LEVEL)_model.sdc)
 views: final
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds

@@ -103,4 +103,5 @@ load_ff = 4
 start = "build/sedge_rad_1g1_eco2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "M6", "M7", "M8", "M9"]
-reason = "Spare gates take the three handshake outputs between their registers and port buffers; no flop joins the clock tree, and no cell is added, removed, moved or resized."
+except = ["u_ingress.sample_ready$_DFF_P_"]
+reason = "Spare gates take the three handshake outputs between their registers and port buffers, and no cell is added, removed, moved or resized. sample_ready's register (the grade's part of the edits, flow/sedge_rad_1g1/eco3_edits.tcl) moves to the neighbouring leaf clock net of u_ingress.wr_en, clocked about 10 ps earlier, so that its port path keeps its budget with the gate in it; no other sink changes its clock net."

@@ -19,7 +19,7 @@ source flow/lib/eco_edit.tcl
 source flow/lib/eco_wiring.tcl
 source flow/lib/eco_spare.tcl
 source $::env(ECO_FOUND)
-source $::env(ECO_EDITS)
+foreach edits $::env(ECO_EDITS) { source $edits }
 eco_spare_apply
 
 # The spares used, by type and group, and those left with the group ties. A spare that an earlier metal-only ECO

@@ -6,8 +6,9 @@
 # a port's path, and eco_tie_swap moves a gate pin to the other tie cell of its pair.
 # eco_spare_apply then gives each cell the free spare of its type with the shortest wires to the nets it joins, and
 # makes the connections. Net references are those of eco_edit.tcl, f:NAME, a net that scripts/eco_nets.py found
-# for a function, and o:PORT, the net into an output port's buffer. A pin that leaves a net drops its own stub of
-# wire, and a pin that joins one is noted for the branch route (flow/lib/eco_wiring.tcl).
+# for a function, o:PORT, the net into an output port's buffer, and, for a redirect, c:REGISTER, a register's clock
+# net. A pin that leaves a net drops its own stub of wire, and a pin that joins one is noted for the branch route
+# (flow/lib/eco_wiring.tcl).
 
 set eco_spare_types {
   INV INVx1_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R
@@ -56,6 +57,12 @@ proc eco_spare_redirect {register pin reference} {
 proc eco_spare_port_input {port reference} {
   global eco_spare_port_inputs
   lappend eco_spare_port_inputs [list $port $reference]
+}
+
+# A net reference of eco_edit.tcl, or c:REGISTER, the clock net of a register
+proc eco_spare_reference {reference} {
+  if {[string match c:* $reference]} { return [[[eco_register_inst [string range $reference 2 end]] findITerm CLK] getNet] }
+  eco_net $reference
 }
 
 # A gate that takes the place of the first inverter after an output port's register, for the path to the port
@@ -374,8 +381,8 @@ proc eco_spare_apply {} {
   foreach redirect $eco_spare_redirects {
     lassign $redirect register pin reference
     set iterm [[eco_register_inst $register] findITerm $pin]
-    eco_spare_move $iterm [eco_net $reference]
-    puts "eco: $register/$pin moved to [[eco_net $reference] getName]"
+    eco_spare_move $iterm [eco_spare_reference $reference]
+    puts "eco: $register/$pin moved to [[eco_spare_reference $reference] getName]"
   }
 
   global eco_spare_path_inputs

@@ -224,7 +224,8 @@ if {$part eq "layout"} {
 if {$part eq "sdc"} {
   set mode $::env(FLOW_VIEW_MODE)
   set ::env(SIGNOFF_MODE) $mode
-  set ::env(FLOW_SDC) constraints/${design}_$mode.sdc
+  # (the functional constraints are the level's own, which an ECO level may have)
+  if {$mode ne "func"} { set ::env(FLOW_SDC) constraints/${design}_$mode.sdc }
 } elseif {$part eq "model"} {
   rename set_driving_cell port_driving_cell
   proc set_driving_cell {args} {}
@@ -233,6 +234,10 @@ if {$part eq "sdc"} {
 }
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 flow_read_constraints
+# A level's additions for its timing model, where it has them
+if {$part eq "model" && [info exists ::env(FLOW_VIEW_MODEL)] && $::env(FLOW_VIEW_MODEL) ne ""} {
+  source $::env(FLOW_VIEW_MODEL)
+}
 
 if {$part eq "sdc"} {
   write_sdc $views/${design}_${mode}_$corner.sdc

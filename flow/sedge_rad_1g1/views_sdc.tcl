@@ -14,7 +14,8 @@ flow_load 6_final
 set ::clock_tree_built 1
 
 set ::env(SIGNOFF_MODE) $mode
-set ::env(FLOW_SDC) [string map {_func.sdc ""} $::env(FLOW_SDC)]_$mode.sdc
+# (the functional constraints are the level's own, which an ECO level may have; the others are the grade's)
+if {$mode ne "func"} { set ::env(FLOW_SDC) constraints/[file tail $::env(FLOW_BLOCK_DIR)]_$mode.sdc }
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 flow_read_constraints
 write_sdc $views/${design}_${mode}_$corner.sdc
