@@ -430,6 +430,7 @@ The plan was fixed for each finding but the last, which metal alone cannot mend.
        budget by 39.3 ps at sign-off, a NAND2 in the place of the second inverter by 23.7 ps, and a NOR2 in the
        place of the first inverter by 10.1 ps, and by 4.9 ps with the register's output on its faster input.
      - medium
-     - None on metal: the spares are slower and farther than the cells they join. The level is not signed off,
-       and the integration notes give the chip the 4.9 ps.
-     - Sign-off's ``slack`` on ``sedge_rad_1g1_eco3`` (r29); open (README).
+     - The register also moves to a neighbouring leaf clock net, clocked 10.6 ps earlier, in the grade's own part of
+       the edits: the port path has +8.2 ps and the register's input +2.4 ps, below the ECO's target of +15.9 ps.
+     - Sign-off's ``slack``, ``frozen`` (the register listed) and hold on ``sedge_rad_1g1_eco3`` (r29); the target
+       miss is open (README).

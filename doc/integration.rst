@@ -495,9 +495,12 @@ Liberty views carry no arc from ``rst_core_n`` to these outputs, for the same re
 bound only from these notes. The gates' release paths from the synchronizer's register are false for setup in the
 level's constraints, since the output registers are still low when the reset is released.
 
-On ``sedge_rad_1g1_eco3`` the gate puts ``sample_ready``'s path 4.9 ps beyond its 650 ps output budget at SS
-(sign-off, r29): the port's data arrives 4.9 ps later than the budget allows, so the front end on grade 1G1 must
-give the ready input 4.9 ps more, or time it flat. The level is not signed off for that reason.
+On ``sedge_rad_1g1_eco3`` ``sample_ready``'s register moves to the neighbouring leaf clock net
+``clknet_leaf_89_clk_core``, which reaches its sinks 10.6 ps before the register's old leaf, so that the port path
+keeps its 650 ps budget with the gate in it (+8.2 ps at SS, sign-off). The register stays a port register within
+30 ps of the mean clock arrival, and no other sink changes its clock net. The hand-off SPEF of that level is the
+flow's own extraction, which times the register's input at -11.1 ps where sign-off's extraction gives +2.4 ps, so a
+chip timing the block flat with that SPEF should allow 11.1 ps there or use sign-off's parasitics.
 
 Spare cells used and left
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -519,5 +522,5 @@ left, by type              INV 36, BUF 36, NAND2 36, NOR2 38,   INV 35, BUF 36, 
                            SDFH 38, TIEHI 40                    SDFH 38, TIEHI 40
 =========================  ===================================  ===================================
 
-No flop is used, so the scan chains and the clock trees are ECO 2's, and a chip tree balanced to release 1.5 needs
-no change. ``runs/layout_eco3.png`` and ``runs/layout_1g1_eco3.png`` mark the spares used by ECO 3 in yellow.
+No flop is added, so the scan chains are ECO 2's, and the clock trees are ECO 2's but for the one register on grade
+1G1, so a chip tree balanced to release 1.5 needs no change. ``runs/layout_eco3.png`` and ``runs/layout_1g1_eco3.png`` mark the spares used by ECO 3 in yellow.

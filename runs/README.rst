@@ -77,6 +77,15 @@ r27    ECO 2 on 1G1, rd 5    final       +9.7      0        +11.9     --        
 r27    ECO 2 on 1G1, rd 5    sign-off    +18.9     0        +11.1     --        0 extra markers              13,076
 r28    release 1.5, ECO 2    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
 r28    release 1.5, 1G1 ECO  sign-off    +18.9     0        +11.1     --        0 extra markers              13,076
+r29    ECO 3 on 1.5, rd 1    final       -366.2    --       +12.1     --        router 0                     12,930
+r29    ECO 3 on 1.5, rd 2    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
+r29    ECO 3 on 1G1, rd 2    sign-off    -39.3     -39.3    +11.3     --        0 extra markers              13,076
+r29    ECO 3 on 1G1, rd 3    final       -101.4    --       +12.1     --        router 0                     13,076
+r29    ECO 3 on 1G1, rd 4    sign-off    -10.1     -10.1    +11.0     --        not run                      13,076
+r29    ECO 3 on 1G1, rd 6    sign-off    -23.7     -23.7    +10.7     --        not run                      13,076
+r29    ECO 3 on 1.5, rd 7    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
+r29    ECO 3 on 1G1, rd 7    sign-off    -4.9      -4.9     +11.0     --        0 extra markers              13,076
+r29    ECO 3 on 1G1, rd 8    sign-off    +2.4      0        +11.3     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -109,5 +118,10 @@ own; the sign-off rows are the working build's full runs, which failed only the 
 is release 1.5: ``make ECO=eco2 signoff SIGNOFF_FLAGS=--record`` (and ``GRADE=1g1``) in clean clones and the release
 runs on the same builds. ``layout_eco2.png`` and ``layout_1g1_eco2.png`` are r26's and r27's layouts, with the used
 spares in yellow.
+
+r29 is metal-only ECO 3 on release 1.5's ECO 2 levels, built round by round in the working build after the base
+was rebuilt from an empty build folder, and judged on the flow's own timing of the final database or on sign-off's
+``slack`` alone; the rows of rounds 7 and 8 are the full ``--record`` runs. ``layout_eco3.png`` and ``layout_1g1_eco3.png``
+are its layouts, with ECO 3's spares in yellow.
 
 ``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

@@ -66,7 +66,10 @@ round  design of the change                                                 resu
        the next cell's input, then by taking over the inverter's output     marker on the cut stub; then -23.7 ps
        net                                                                  (sign-off)
 7      round 5, with the east reset copy through a buffer of its own        1G1: slews at the AO22 inputs 299.6 and
-       before its inverter                                                  298.7 ps fell within 250 ps; final
+       before its inverter                                                  298.7 ps fell within 250 ps; 1.0 GHz final
+8      1G1: round 7, with ``sample_ready``'s register moved to the          port path +8.2 ps, the register's input
+       neighbouring leaf clock net of ``u_ingress.wr_en``, clocked 10.6 ps  +2.4 ps, hold +11.3 ps (sign-off); final
+       earlier (``flow/sedge_rad_1g1/eco3_edits.tcl``)
 =====  ===================================================================  ===========================================
 
 In round 1 the reset tree reached the west gate through five cells, and the gate stood beside the register, 75 um
@@ -88,21 +91,28 @@ than that. The best, round 5, has the register's weak output drive a 20.6 um bra
     output external delay                                               0.4853
     slack (VIOLATED)                                                   -0.0049
 
-A launch from one level up the clock tree would gain 44 ps there, but the register's own input has 12 ps of setup
-slack, so that was not tried. Four forms of the gate missed, so the level stays open with its best figure.
+A launch from one level up the clock tree would gain 44 ps there, but the register's own input had only about 13 ps
+of setup slack. Two leaf nets of the tree pass within 8 um of the register, clocked 10.6 and 10.7 ps before its own
+(``clknet_leaf_89_clk_core`` and ``_90_``, flow's timing), and within the port-register window of 30 ps from the
+mean. Round 8 moves the register's clock pin to the first, by a redirect in the grade's own part of the edits; the
+branch to it is 6.9 um on M2, and the old leaf loses only that pin's stub. The paths that the register starts keep
+at least +11.3 ps of hold at FF. The port path then has +8.2 ps and the register's input +2.4 ps, the level's worst
+setup, which meets the limit of 0 but not the ECO's target of release 1.5 less 3 ps.
 
 Sign-off
 --------
 
-``make ECO=eco3 signoff SIGNOFF_FLAGS="--record -j 6"`` and the same with ``GRADE=1g1``, side by side, 24 and 23
-minutes:
+``make ECO=eco3 signoff SIGNOFF_FLAGS="--record -j 6"`` on round 7 (24 minutes), and the same with ``GRADE=1g1`` on
+round 7 and then on round 8 (23 minutes each):
 
 * ``SIGNOFF PASS sedge_rad_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
-* ``SIGNOFF FAIL sedge_rad_1g1_eco3 (not signed off): 28 passed; failed: slack``, with the line
+* round 7: ``SIGNOFF FAIL sedge_rad_1g1_eco3 (not signed off): 28 passed; failed: slack``, with the line
   ``fail output_setup/func/SS: -0.004914 ns (at least 0), u_ingress.sample_ready$_DFF_P_/QN to sample_ready; 1 of
   183 endpoints miss``
+* round 8: ``SIGNOFF PASS sedge_rad_1g1_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
 
-The record rows of ``runs/signoff.csv`` were written by these runs. The own checks before them passed on both levels:
+The record rows of ``runs/signoff.csv`` were written by the passing runs. Round 8's edit of the shared scripts left
+the 1.0 GHz level's DEF byte-equal to the one signed off (``33d5888f...``), so its run stands. The own checks before them passed on both levels:
 the base check, the shift through every chain, the combiner latency (15 cycles), the four-state reset check, the cell
 classes and the GDS XOR (``43 layers, 6 differ: M2 V1 V2 M3 V3 M4`` against release 1.5, and none between release
 1.5's GDS and a stream of its DEF).
@@ -110,25 +120,38 @@ classes and the GDS XOR (``43 layers, 6 differ: M2 V1 V2 M3 V3 M4`` against rele
 ==============================================  ==========================  ==========================
 figure (sign-off unless named)                  ``sedge_rad_eco3``          ``sedge_rad_1g1_eco3``
 ==============================================  ==========================  ==========================
-setup func SS / TT / FF, ps                     +37.0 / +127.9 / +178.4     -4.9 / +59.8 / +98.2
+setup func SS / TT / FF, ps                     +37.0 / +127.9 / +178.4     +2.4 / +70.6 / +105.9
 setup shift SS, ps                              +778.5                      +683.8
-hold SS / TT / FF, ps                           +26.6 / +17.9 / +11.1       +24.8 / +16.9 / +11.0
+hold SS / TT / FF, ps                           +26.6 / +17.9 / +11.1       +24.8 / +16.9 / +11.3
 standard-cell power at the workload, mW         11.29                       13.11
 ``clk_core`` skew, mean insertion at SS, ps     30.0, 244.6                 23.6, 244.3
 port skew, ps                                   12.6                        10.0
 cells added, removed, moved, resized            0, 0, 0, 0                  0, 0, 0, 0
-nets rerouted (sign-off's count)                20                          20
-frozen                                          13 of 13                    13 of 13
+nets rerouted (sign-off's count)                20                          22
+frozen                                          13 of 13                    14 of 14 (one register listed)
 IR drop, VSS                                    1.59%                       1.63%
 utilization                                     54.0%                       54.3%
-fall from ``rst_core_n``, SS (reset-outputs)    611.4 / 579.9 / 584.5 ps    626.6 / 580.7 / 580.0 ps
-  (``sample_ready`` / ``sym_valid`` / ``rpt_valid``)
-the same at FF                                  301.2 / 279.3 / 281.1 ps    310.5 / 281.8 / 280.7 ps
+fall after ``rst_core_n`` at SS, ps (1)         611.4 / 579.9 / 584.5       626.6 / 580.7 / 580.0
+the same at FF, ps (1)                          301.2 / 279.3 / 281.1       310.5 / 281.8 / 280.7
 ==============================================  ==========================  ==========================
 
+(1) ``make reset-outputs``, for ``sample_ready``, ``sym_valid`` and ``rpt_valid`` in turn.
+
 At TT and FF the worst path of the 1.0 GHz level is now ``sample_ready``'s (+127.9 ps at TT); at SS another path
-stays the worst, so the figure equals release 1.5's. The 1G1 level's reset check was run after its failed sign-off,
-by ``make GRADE=1g1 ECO=eco3 reset-outputs``, on the same parasitics.
+stays the worst, so the figure equals release 1.5's. Each level's reset check ran after its passing sign-off, on its
+parasitics.
+
+Views
+-----
+
+``make ECO=eco3 views views-check`` passed 12 of 12 parts on the 1.0 GHz level after two fixes found by its first
+run (9 of 12). The SDC views of func had been written from the grade's constraints, without ECO 3's false path
+(``setup -161.8 ps at sample_ready``), and they now take the level's own. The timing model's writer does not apply
+that false path, so the Liberty views gave the three outputs the release path as their clock-to-output arc
+(``rpt_valid late to core_clk: view 702.6 ps, flat 526.6 ps``). The model session now reads the level's
+``constraints/LEVEL_model.sdc``, which disables the synchronizer register's launch arc. On grade 1G1 the read-back
+passes 11 of 12: ``views_constraints_func_slow: FAIL (1 items) setup: -11.1 ps at u_ingress.sample_ready$_DFF_P_/D``.
+The views' SPEF is the flow's own extraction, which reads that path 13.5 ps slower than sign-off's.
 
 ``make reset-outputs`` was seen to fail three ways on the 1.0 GHz level's parasitics of an earlier round: with
 bounds of 400 ps (``reset_outputs: FAIL (3 items) sample_ready: 663.4 ps from rst_core_n at the slow corner, bound
@@ -138,8 +161,7 @@ rst_core_n``), and with targets that set no bounds (``FAIL (cannot run)``).
 Not run
 -------
 
-* No release run from clean clones: the ECO 3 levels were built and signed off in the working build only, and the
-  1G1 level is not signed off.
+* No release run from clean clones: the ECO 3 levels were built and signed off in the working build only.
 * ``make ECO=eco3 eco-registers``, which needs ECO 2's synthesis; sign-off's ``equiv`` and ``rtl`` prove each ECO 3
   netlist against the patched RTL and its synthesis. ECO 3 changes no register, so there is no cone proof.
 * The silicon window that T5 of the design review describes is not tested: the bench runs in zero delay.

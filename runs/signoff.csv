@@ -69,15 +69,15 @@ sedge_rad_1g1_eco3,core_area_um2,41990.4
 sedge_rad_1g1_eco3,die_area_um2,43828.6
 sedge_rad_1g1_eco3,excepted_endpoints,702
 sedge_rad_1g1_eco3,exceptions,13
-sedge_rad_1g1_eco3,hold_slack_ns,0.010997
+sedge_rad_1g1_eco3,hold_slack_ns,0.011313
 sedge_rad_1g1_eco3,max_delays_ns,2.25
 sedge_rad_1g1_eco3,period_ns,0.9
-sedge_rad_1g1_eco3,power_mw,59.2165
-sedge_rad_1g1_eco3,setup_slack_ns,-0.004915
-sedge_rad_1g1_eco3,std_cell_power_mw,13.1053
+sedge_rad_1g1_eco3,power_mw,59.2168
+sedge_rad_1g1_eco3,setup_slack_ns,0.002431
+sedge_rad_1g1_eco3,std_cell_power_mw,13.1057
 sedge_rad_1g1_eco3,synth_cells,74421
 sedge_rad_1g1_eco3,timed_endpoints,62835
-sedge_rad_1g1_eco3,wire_length_um,546991
+sedge_rad_1g1_eco3,wire_length_um,546998
 sedge_rad_eco1,bench_occasion_cycles,9934
 sedge_rad_eco1,bench_payload_cycles,2510
 sedge_rad_eco1,cell_area_um2,12929.8
