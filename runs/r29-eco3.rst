@@ -162,6 +162,7 @@ Not run
 -------
 
 * No release run from clean clones: the ECO 3 levels were built and signed off in the working build only.
-* ``make ECO=eco3 eco-registers``, which needs ECO 2's synthesis; sign-off's ``equiv`` and ``rtl`` prove each ECO 3
-  netlist against the patched RTL and its synthesis. ECO 3 changes no register, so there is no cone proof.
+* A cone proof: ECO 3 changes no register. ``make ECO=eco3 eco-registers`` (after ``make ECO=eco2 synth``) found
+  ``0 new registers, 0 registers missing, 0 registers with a changed next state, 131072 patterns``, and sign-off's
+  ``equiv`` and ``rtl`` prove each ECO 3 netlist against the patched RTL and its synthesis.
 * The silicon window that T5 of the design review describes is not tested: the bench runs in zero delay.

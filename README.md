@@ -174,8 +174,11 @@ Closed with ECO 3 (r29):
   the assertion `release_quiet` in every bench run; the fall through the asynchronous clear, which no timing run
   saw, is bounded by `make reset-outputs`, which was seen to fail on tighter bounds, on ECO 2's layout and without
   bounds.
+* `make ECO=eco3 eco-registers` against ECO 2's synthesis finds no new, missing or changed register (131,072
+  patterns): the change is in the three ports' cones alone, which sign-off's `equiv` and `rtl` prove.
 * `make ci` adds each ECO 3 configuration's lock, design and bench with mutants and coverage, the four-state check
-  and the bench at 900 ps.
+  and the bench at 900 ps. `.ci/run` on a clean clone with an empty HOME passed in 502 s on 936f7b7 and in 488 s on
+  c42f5a9.
 
 Open, with figure and cause (ECO 3):
 
@@ -197,8 +200,6 @@ Open, with figure and cause (ECO 3):
   the committed files. Their views were built and read back there only (r29).
 * At TT and FF the 1.0 GHz level's worst path is now `sample_ready`'s port path, +127.9 ps at TT (release 1.5's
   worst there was +181.6 ps); at SS the worst stays +37.0 ps, on another path.
-* `make ECO=eco3 eco-registers` was not run (it needs ECO 2's synthesis); sign-off's `equiv` and `rtl` prove each
-  ECO 3 netlist.
 
 Closed in release 1.5 (metal-only ECO 2; runs r26 to r28):
 
