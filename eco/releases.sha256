@@ -34,3 +34,6 @@ e3feaf0e47b9a84843da2046035c1146a15685b8c02c848475513ece800d12dc  build/sedge_ra
 # them.
 2b4bf9adb0692776f29480f0a2a6c03870e7f86c2b9d3508d3234e1c7baf6407  build/sedge_rad_eco2/6_final.def
 dcf52dc2a5497f109172a05da978dd2c7b6fcf49d1c5d62ae9144b7aaaa689dc  build/sedge_rad_1g1_eco2/6_final.def
+# Routed databases of release 1.6 (sedge_rad_eco3, sedge_rad_1g1_eco3), from its release run.
+33d5888f4d33d653258132bb204503c1e70c2ccd739815cc9d4f364e060c36c7  build/sedge_rad_eco3/6_final.def
+91b9a626ef94f4bfc44325697c750b4e10ef129bdb59dca917e2bbaba2b0e34e  build/sedge_rad_1g1_eco3/6_final.def

@@ -86,6 +86,8 @@ r29    ECO 3 on 1G1, rd 6    sign-off    -23.7     -23.7    +10.7     --        
 r29    ECO 3 on 1.5, rd 7    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
 r29    ECO 3 on 1G1, rd 7    sign-off    -4.9      -4.9     +11.0     --        0 extra markers              13,076
 r29    ECO 3 on 1G1, rd 8    sign-off    +2.4      0        +11.3     --        0 extra markers              13,076
+r30    release 1.6, ECO 3    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
+r30    release 1.6, 1G1 ECO  sign-off    +2.4      0        +11.3     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -122,6 +124,7 @@ spares in yellow.
 r29 is metal-only ECO 3 on release 1.5's ECO 2 levels, built round by round in the working build after the base
 was rebuilt from an empty build folder, and judged on the flow's own timing of the final database or on sign-off's
 ``slack`` alone; the rows of rounds 7 and 8 are the full ``--record`` runs. ``layout_eco3.png`` and ``layout_1g1_eco3.png``
-are its layouts, with ECO 3's spares in yellow.
+are its layouts, with ECO 3's spares in yellow. r30 is release 1.6: ``make ECO=eco3 signoff
+SIGNOFF_FLAGS=--record`` (and ``GRADE=1g1``) in clean clones and the release runs on the same builds.
 
 ``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

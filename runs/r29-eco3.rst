@@ -161,7 +161,7 @@ rst_core_n``), and with targets that set no bounds (``FAIL (cannot run)``).
 Not run
 -------
 
-* No release run from clean clones: the ECO 3 levels were built and signed off in the working build only.
+* Runs from clean clones: r29 is the working build's; r30 repeats the sign-off in clean clones for release 1.6.
 * A cone proof: ECO 3 changes no register. ``make ECO=eco3 eco-registers`` (after ``make ECO=eco2 synth``) found
   ``0 new registers, 0 registers missing, 0 registers with a changed next state, 131072 patterns``, and sign-off's
   ``equiv`` and ``rtl`` prove each ECO 3 netlist against the patched RTL and its synthesis.

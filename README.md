@@ -21,31 +21,33 @@ patch cells in yellow and its spare cells in magenta (r24), and `runs/layout_eco
 mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27), and `runs/layout_eco3.png` and
 `runs/layout_1g1_eco3.png` the same for ECO 3 (r29).
 
-**Status: ECO 3 (r29), both levels signed off in the working build, not released.** `make ECO=eco3 signoff
-SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 and ECO 2 levels equal to
-releases 1.2 or 1.3, 1.4 and 1.5 (`base-check`, now also with release 1.5's DEF hashes), built ECO 3, passed every
-own check and the GDS XOR, and recorded `SIGNOFF PASS sedge_rad_eco3: 29 passed` and `SIGNOFF PASS
-sedge_rad_1g1_eco3: 29 passed`; `make reset-outputs` then held the outputs' fall after `rst_core_n` to its bounds at
-both corners. On grade 1G1 this needed `sample_ready`'s register on a clock leaf 10 ps earlier, and its worst setup
-is +2.4 ps against the ECO's own target of +15.9 ps (below). No release run from clean clones was made for ECO 3,
-so the last release is 1.5.
+**Status: release 1.6, commit c42f5a9, both ECO 3 levels signed off (r29, r30).** In two clean clones of c42f5a9,
+`make ECO=eco3 signoff SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 and
+ECO 2 levels equal to releases 1.2 or 1.3, 1.4 and 1.5 (`base-check`, now also with release 1.5's DEF hashes),
+built ECO 3 byte-equal to the working build, passed every own check and the GDS XOR, and recorded `SIGNOFF PASS
+sedge_rad_eco3: 29 passed` and `SIGNOFF PASS sedge_rad_1g1_eco3: 29 passed`; `make reset-outputs` held the outputs'
+fall after `rst_core_n` to its bounds at both corners, and `signoff run signoff/NAME.toml --release` ended `SIGNOFF
+PASS ...: 30 passed` on each build (r30). On grade 1G1 the change needed `sample_ready`'s register on a clock leaf
+10.6 ps earlier, and its worst setup is +2.4 ps against the ECO's own target of +15.9 ps (below). `runs/signoff.csv`
+holds all eight levels.
 
-**Release 1.5, commit 7fe1876, both ECO 2 levels signed off (r28).** In two clean clones of 7fe1876,
+Release 1.5, commit 7fe1876, signed off both ECO 2 levels (r28). In two clean clones of 7fe1876,
 `make ECO=eco2 signoff SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 level,
 found them equal to releases 1.2 or 1.3 and 1.4 (`make base-check`: the grade's routed DEF, synthesized netlist and
 stage stamps, and ECO 1's routed DEF against r25's hash), built ECO 2, passed every own check, the changed cones'
 proof and the GDS XOR, and recorded `SIGNOFF PASS sedge_rad_eco2: 29 passed` and `SIGNOFF PASS sedge_rad_1g1_eco2: 29
 passed`; `signoff run signoff/NAME.toml --release` on each build then ended `SIGNOFF PASS ...: 30 passed`, the
-record check holding every main figure to `runs/signoff.csv` (r28). `runs/signoff.csv` holds all six levels. The sign-off runs of the earlier levels were not
-repeated, since their files equal their releases': release 1.4 (commit 0d7cea8, r24 and r25) stands for
+record check holding every main figure to `runs/signoff.csv` (r28). The sign-off runs of the earlier levels were
+not repeated, since their files equal their releases': release 1.4 (commit 0d7cea8, r24 and r25) stands for
 `sedge_rad_eco1` and `sedge_rad_1g1_eco1`, releases 1.2 (0fc3aa4, r18) and 1.3 (e9d5839, r21) for the grades. The
 grades' RTL is frozen at commit 1488cb4; the ECOs' RTL is `eco/eco1_rtl.patch`, then `eco/eco2_rtl.patch` and
 `eco/eco3_rtl.patch` on it.
 
 ## Targets and results, metal-only ECO 3
 
-Figures are sign-off's on the ECO 3 levels in the working build (r29); the fall after `rst_core_n` is `make
-reset-outputs` on sign-off's parasitics.
+Figures are sign-off's on the ECO 3 levels in the working build (r29), whose routed DEFs the release clones built
+again byte for byte with the same figures (r30); the fall after `rst_core_n` is `make reset-outputs` on sign-off's
+parasitics.
 
 | target of each ECO 3 level | `sedge_rad_eco3` (on `sedge_rad_eco2`) | `sedge_rad_1g1_eco3` (on `sedge_rad_1g1_eco2`) | run |
 |---|---|---|---|
@@ -196,8 +198,8 @@ Open, with figure and cause (ECO 3):
   ingress's reset one edge or more after the port's, which metal alone cannot do; a front end that shares the core
   reset loses nothing.
 * Software cannot tell ECO 3 from ECO 2: `REVISION` still reads 0x02, since the change was to touch nothing else.
-* No release run from clean clones was made; the ECO 3 levels exist in the working build and were rebuilt there from
-  the committed files. Their views were built and read back there only (r29).
+* The ECO 3 levels' views were built and read back in the working build on the DEFs that the release clones built
+  again byte for byte, not in the clones (r29, r30).
 * At TT and FF the 1.0 GHz level's worst path is now `sample_ready`'s port path, +127.9 ps at TT (release 1.5's
   worst there was +181.6 ps); at SS the worst stays +37.0 ps, on another path.
 
