@@ -179,8 +179,8 @@ Closed with ECO 3 (r29):
 * `make ECO=eco3 eco-registers` against ECO 2's synthesis finds no new, missing or changed register (131,072
   patterns): the change is in the three ports' cones alone, which sign-off's `equiv` and `rtl` prove.
 * `make ci` adds each ECO 3 configuration's lock, design and bench with mutants and coverage, the four-state check
-  and the bench at 900 ps. `.ci/run` on a clean clone with an empty HOME passed in 502 s on 936f7b7 and in 488 s on
-  c42f5a9.
+  and the bench at 900 ps. `.ci/run` on a clean clone with an empty HOME passed in 502 s on 936f7b7, in 488 s on
+  c42f5a9 (release 1.6) and in 489 s on bfaba4d.
 
 Open, with figure and cause (ECO 3):
 
