@@ -12,19 +12,19 @@ DESIGN := sedge_rad
 # sedge_rad_1g1). Each level has its own settings, constraints, design file and build folder.
 GRADE ?=
 # ECO: empty for the grade's released layout, eco1 for functional ECO 1 on it (level sedge_rad_eco1 or
-# sedge_rad_1g1_eco1), eco2 for metal-only ECO 2 on ECO 1 (level sedge_rad_eco2 or sedge_rad_1g1_eco2), eco3 for
-# metal-only ECO 3 on ECO 2 (level sedge_rad_eco3 or sedge_rad_1g1_eco3). An ECO level keeps its grade's settings
+# sedge_rad_1g1_eco1), eco2 for metal-only ECO 2 on ECO 1 (level sedge_rad_eco2 or sedge_rad_1g1_eco2), eco4 for
+# metal-only ECO 4 on ECO 2 (level sedge_rad_eco4 or sedge_rad_1g1_eco4). An ECO level keeps its grade's settings
 # and constraints, takes its sources from the patches in eco/ of its own and every earlier ECO applied to a copy,
 # and starts from the routed database in BASE_BUILD: the grade's for ECO 1, the ECO before it for the others.
 # GRADE_BUILD keeps the grade's stages.
 ECO ?=
 ECO_PARENT_eco2 := eco1
 ECO_KIND_eco2 := metal
-ECO_PARENT_eco3 := eco2
-ECO_KIND_eco3 := metal
+ECO_PARENT_eco4 := eco2
+ECO_KIND_eco4 := metal
 ECO_CHAIN_eco1 := eco1
 ECO_CHAIN_eco2 := eco1 eco2
-ECO_CHAIN_eco3 := eco1 eco2 eco3
+ECO_CHAIN_eco4 := eco1 eco2 eco4
 ECO_CHAIN := $(ECO_CHAIN_$(ECO))
 BASE_LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 LEVEL := $(BASE_LEVEL)$(if $(ECO),_$(ECO))
@@ -69,9 +69,9 @@ $(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_SOURCES)/.applied ;
 # Test cases of an ECO: the patched model writes every case in the copy; the ECO's own cases are committed, and
 # the check holds both them and the frozen cases to what the patched model writes
 ECO_CASES_eco1 := single_estimate strict_quality
-# (ECO 2 and ECO 3 change no model output, so their cases are ECO 1's)
+# (ECO 2 and ECO 4 change no model output, so their cases are ECO 1's)
 ECO_CASES_eco2 := $(ECO_CASES_eco1)
-ECO_CASES_eco3 := $(ECO_CASES_eco1)
+ECO_CASES_eco4 := $(ECO_CASES_eco1)
 FROZEN_CASES := basic workload outcomes windows ncs13 ncs2 framing extremes
 eco-cases: $(ECO_SOURCES)/.applied
 	rm -rf $(ECO_SOURCES)/tests
@@ -114,7 +114,7 @@ STAGE_ENV = FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SD
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts grt route final eco picture base-final base-check run-base-check eco-sources signoff-level eco-registers eco-cone-proof gds-xor eco-cases eco-cases-check eco-changes ci ci-flow equivalence early signoff cell-classes \
-  constraints-check ci-grade ci-eco ci-eco2 ci-eco3 signoff-bench reset-outputs \
+  constraints-check ci-grade ci-eco ci-eco2 ci-eco4 signoff-bench \
   cell-causes views clock-figures model-check signoff-function ci-parts clean FORCE
 
 all: final picture
@@ -305,7 +305,7 @@ eco-registers: $(ECO_REGISTERS)
 # may only be the listed ones. The start's GDS carries its write time, so it is held to its DEF by a second stream
 # of that DEF, whose XOR must be empty on every layer.
 ECO_MASKS_eco2 := V1 M2 V2 M3 V3 M4
-ECO_MASKS_eco3 := V1 M2 V2 M3 V3 M4
+ECO_MASKS_eco4 := V1 M2 V2 M3 V3 M4
 gds-xor: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/reports $(BUILD)/base
 	@$(call stream_gds,$(BASE_BUILD)/6_final.def,$(BUILD)/base/6_final.gds,$(BUILD)/base/gds.log)
@@ -317,8 +317,9 @@ gds-xor: $(BUILD)/6_final.gds
 # Equivalence of the registers that a metal-only ECO adds or changes (those of make eco-registers), proved cone by
 # cone against the synthesized patched RTL, with the other registers as cut points
 ECO_PROVED_eco2 := u_regs.irq_status[3] u_regs.irq_enable[3] u_regs.irq u_regs.ahb_hrdata[0] u_regs.ahb_hrdata[1] u_regs.ahb_hrdata[3]
-# (ECO 3 changes no register, only three output ports' gates, which sign-off's equivalence proves with the rest)
-ECO_PROVED_eco3 :=
+# (ECO 4: the synchronizer's two stages behind the first and the three handshake registers)
+ECO_PROVED_eco4 := u_rst_core_sync.seen_n u_rst_core_sync.rst_sync_n u_ingress.sample_ready u_comb.u_queue.out_valid \
+  u_report.rpt_valid
 eco-cone-proof: $(BUILD)/6_final.v $(SYNTH_NETLIST)
 	python3 scripts/eco_cone_proof.py --reference $(SYNTH_NETLIST) --netlist $(BUILD)/6_final.v --map $(BUILD)/eco/registers.txt \
 	  --liberty $(SLOW_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --work $(BUILD)/cone_proof \
@@ -357,8 +358,8 @@ PICTURE_PATCH_eco1 := eco1_* u_regs.u_revision.* u_regs.shadow?168?* u_regs.snap
 PICTURE_PATCH_eco2 = $(shell cat $(BUILD)/eco/spares_used.txt)
 PICTURE_SPARES_eco1 := spare_*
 PICTURE_SPARES_eco2 = $(shell cat $(BUILD)/eco/spares_left.txt)
-PICTURE_PATCH_eco3 = $(PICTURE_PATCH_eco2)
-PICTURE_SPARES_eco3 = $(PICTURE_SPARES_eco2)
+PICTURE_PATCH_eco4 = $(PICTURE_PATCH_eco2)
+PICTURE_SPARES_eco4 = $(PICTURE_SPARES_eco2)
 $(eval $(call stamp,picture,$(BUILD)/6_final.def flow/lib/picture.py))
 $(BUILD)/layout.png: $(BUILD)/stamps/picture.hash
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(BUILD)/6_final.def -rd output=$@ \
@@ -412,13 +413,13 @@ signoff-bench:
 # Continuous integration, the README's test command. Its parts run side by side: the checks of the sources
 # beside the flow through placement and the checks that follow it, for the 1.0 GHz grade and for grade 1G1
 # (its constraints against the 1.0 GHz grade's, its bench at 900 ps and its flow through placement), and for
-# functional ECO 1 and metal-only ECO 2 the patched sources' lock, design, bench, coverage and mutants with the
-# four-state check, and their bench at 900 ps. The ECO levels' layouts start from routed databases, so their flow
+# functional ECO 1 and metal-only ECOs 2 and 4 the patched sources' lock, design, bench, coverage and mutants with
+# the four-state check, and their bench at 900 ps. The ECO levels' layouts start from routed databases, so their flow
 # is make signoff's.
 CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-parts
-ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco ci-eco2 ci-eco3
+ci-parts: model-check signoff-function ci-flow check-placed check-fourstate check-selftest ci-grade ci-eco ci-eco2 ci-eco4
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g1 constraints-check signoff-bench ci-flow check-placed
 ci-eco:
@@ -427,9 +428,9 @@ ci-eco:
 ci-eco2:
 	$(MAKE) --no-print-directory ECO=eco2 eco-sources eco-cases-check signoff-function check-fourstate
 	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco2 signoff-bench
-ci-eco3:
-	$(MAKE) --no-print-directory ECO=eco3 eco-sources eco-cases-check signoff-function check-fourstate
-	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco3 signoff-bench
+ci-eco4:
+	$(MAKE) --no-print-directory ECO=eco4 eco-sources eco-cases-check signoff-function check-fourstate
+	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco4 signoff-bench
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
 CELL_CLASSES := $(BUILD)/reports/6_final.cell_classes.txt
@@ -461,7 +462,7 @@ SIGNOFF_FLAGS ?=
 # make signoff also signs off the grade's ECO levels after it. SIGNOFF_BASE=skip leaves out the grade's own
 # sign-off when its routed database, netlist and stage stamps equal its release's (base-check), which was
 # signed off with them.
-ECOS := eco1 eco2 eco3
+ECOS := eco1 eco2 eco4
 SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
@@ -469,22 +470,6 @@ signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-chec
 signoff-level: $(if $(ECO),eco-sources $(SYNTH_NETLIST)) final check-routed check-fourstate cell-classes \
   $(if $(filter metal,$(ECO_KIND_$(ECO))),$(if $(ECO_PROVED_$(ECO)),eco-cone-proof) gds-xor)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
-	$(if $(filter $(ECO),$(ECO_RESET_GATED)),$(MAKE) --no-print-directory reset-outputs)
-
-# Fall of the handshake outputs after rst_core_n falls, on the levels whose reset gates them: the delay from the
-# pin through the synchronizer's clear at each corner, on sign-off's parasitics (after make signoff), against the
-# targets' bounds. Each corner is timed in a session of its own.
-ECO_RESET_GATED := eco3
-reset-outputs:
-	@mkdir -p $(CHECKS)
-	@for corner in slow:SS fast:FF; do \
-	  name=$${corner%:*}; \
-	  $(CHECK_ENV) CHECK_DEF=$(ROUTED_DEF) RESET_CORNER=$$name RESET_SPEF=$(CLOCK_PARASITICS)/$${corner#*:}.spef \
-	    RESET_SDC=$(SDC_FUNC) $(LAYOUT_CHECK) -threads 3 scripts/check_reset_outputs.tcl > $(CHECKS)/reset_outputs_$$name.log 2>&1; \
-	  status=$$?; grep -v '^\[' $(CHECKS)/reset_outputs_$$name.log | grep -E '^(PASS|FAIL) |^reset_outputs: ' \
-	    || echo "reset_outputs: FAIL (cannot run) no closing line, exit $$status"; \
-	  test $$status -eq 0 || exit 1; \
-	done
 
 # Hand-off views: the merged GDS, LEF abstract, SPEF, netlist and scan chains from one session, the Liberty
 # view of each corner and the constraints of each mode at each corner from sessions of their own

@@ -1,0 +1,333 @@
+Metal-only ECO 4, RTL: the handshake outputs fall two edges ahead of the core logic's reset.
+
+Applied by make after ECO 1's and ECO 2's patches (make ECO=eco4 eco-sources), in the place of ECO 3's. The
+synchronized core reset fell with the pin, anywhere in the cycle, and every core register sampled it, so the
+handshake registers fell at the edge where the logic behind them entered reset, and a peer that sees them through
+its port budget could count a transfer at that edge. Now only the synchronizer's first stage is cleared by the pin.
+Two more stages without a clear give rst_core_sync_n, which resets every core register at one edge, two edges
+after the first stage falls, and opens the unit clock gates. sample_ready, sym_valid and rpt_valid also take
+rst_core_early_n, which is low from the pin's fall until rst_core_sync_n is released, so they fall at the first
+edge that sees the reset and leave it with the logic. The layout is not built from this RTL: its synthesized
+netlist is the equivalence reference of the spare-cell change.
+diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
+--- a/rtl/sedge_rad.sv	2026-12-23 08:33:03.112748698 +0000
++++ b/rtl/sedge_rad.sv	2026-12-23 09:00:40.466958034 +0000
+@@ -56,12 +56,17 @@
+   assign scan_out = '0;
+ 
+   // core reset synchronizer
++  // The logic takes rst_core_sync_n, which falls two edges after the pin is first seen. The three handshake
++  // registers also take rst_core_early_n, which falls with the pin, so they are low at every edge at which the
++  // logic behind them is in reset, as a peer sees them through its port budget.
+   logic rst_core_sync_n;
++  logic rst_core_early_n;
+ 
+   srad_reset_sync u_rst_core_sync (
+     .clk         (clk_core),
+     .rst_async_n (rst_core_n),
+-    .rst_sync_n  (rst_core_sync_n)
++    .rst_sync_n  (rst_core_sync_n),
++    .rst_early_n (rst_core_early_n)
+   );
+ 
+   // configuration
+@@ -189,9 +194,15 @@
+     .gclk        (clk_comb)
+   );
+ 
++  // sym_valid falls on the combiner's gated clock ahead of the reset that opens its gate, so the combiner must ask
++  // for its clock whenever sym_valid is high
++  combiner_clock_on : assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
++    sym_valid |-> comb_clock_request);
++
+   srad_ingress u_ingress (
+     .clk               (clk_core),
+     .rst_n             (rst_core_sync_n),
++    .handshake_rst_n   (rst_core_early_n),
+     .sample_data       (sample_data),
+     .sample_valid      (sample_valid),
+     .sample_last       (sample_last),
+@@ -347,42 +358,44 @@
+   );
+ 
+   srad_comb #(.LANES(LANES)) u_comb (
+-    .clk           (clk_comb),
+-    .rst_n         (rst_core_sync_n),
+-    .cfg           (cfg),
+-    .clock_request (comb_clock_request),
+-    .start         (comb_start),
+-    .ta            (comb_ta),
+-    .last_read     (comb_last_read),
+-    .busy          (comb_busy),
+-    .rd_req        (comb_rd_req),
+-    .rd_word       (comb_rd_word),
+-    .rd_grant      (comb_rd_grant),
+-    .rd_valid      (comb_rd_valid),
+-    .rd_data       (grid_rd_data),
+-    .prb_index     (prb_index),
+-    .prb_h         (prb_h),
+-    .prb_mantissa  (prb_mantissa),
+-    .prb_exponent  (prb_exponent),
+-    .prb_weight    (prb_weight),
+-    .sym_data      (sym_data),
+-    .sym_valid     (sym_valid),
+-    .sym_last      (sym_last),
+-    .sym_ready     (sym_ready)
++    .clk             (clk_comb),
++    .rst_n           (rst_core_sync_n),
++    .handshake_rst_n (rst_core_early_n),
++    .cfg             (cfg),
++    .clock_request   (comb_clock_request),
++    .start           (comb_start),
++    .ta              (comb_ta),
++    .last_read       (comb_last_read),
++    .busy            (comb_busy),
++    .rd_req          (comb_rd_req),
++    .rd_word         (comb_rd_word),
++    .rd_grant        (comb_rd_grant),
++    .rd_valid        (comb_rd_valid),
++    .rd_data         (grid_rd_data),
++    .prb_index       (prb_index),
++    .prb_h           (prb_h),
++    .prb_mantissa    (prb_mantissa),
++    .prb_exponent    (prb_exponent),
++    .prb_weight      (prb_weight),
++    .sym_data        (sym_data),
++    .sym_valid       (sym_valid),
++    .sym_last        (sym_last),
++    .sym_ready       (sym_ready)
+   );
+ 
+   srad_report u_report (
+-    .clk         (clk_core),
+-    .rst_n       (rst_core_sync_n),
+-    .det_valid   (det_rpt_valid),
+-    .det_data    (det_rpt_data),
+-    .det_ready   (det_rpt_ready),
+-    .assoc_valid (assoc_rpt_valid),
+-    .assoc_data  (assoc_rpt_data),
+-    .assoc_ready (assoc_rpt_ready),
+-    .rpt_data    (rpt_data),
+-    .rpt_valid   (rpt_valid),
+-    .rpt_ready   (rpt_ready)
++    .clk             (clk_core),
++    .rst_n           (rst_core_sync_n),
++    .handshake_rst_n (rst_core_early_n),
++    .det_valid       (det_rpt_valid),
++    .det_data        (det_rpt_data),
++    .det_ready       (det_rpt_ready),
++    .assoc_valid     (assoc_rpt_valid),
++    .assoc_data      (assoc_rpt_data),
++    .assoc_ready     (assoc_rpt_ready),
++    .rpt_data        (rpt_data),
++    .rpt_valid       (rpt_valid),
++    .rpt_ready       (rpt_ready)
+   );
+ 
+   srad_regs u_regs (
+diff -ruN a/rtl/srad_comb.sv b/rtl/srad_comb.sv
+--- a/rtl/srad_comb.sv	2026-12-23 08:33:03.112839925 +0000
++++ b/rtl/srad_comb.sv	2026-12-23 09:00:40.466237583 +0000
+@@ -8,6 +8,7 @@
+ ) (
+   input  logic                                clk,
+   input  logic                                rst_n,
++  input  logic                                handshake_rst_n,
+   // the combiner reads only the DMRS mask of the configuration
+   /* verilator lint_off UNUSEDSIGNAL */
+   input  srad_pkg::cfg_t                      cfg,
+@@ -392,15 +393,16 @@
+     .DEPTH (QUEUE_DEPTH),
+     .WIDTH (41)
+   ) u_queue (
+-    .clk           (clk),
+-    .rst_n         (rst_n),
+-    .push          (push),
+-    .push_data     (push_data),
+-    .out_data      (out_data),
+-    .out_valid     (sym_valid),
+-    .out_ready     (sym_ready),
+-    .credit_return (credit_return),
+-    .empty         (queue_empty)
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .handshake_rst_n (handshake_rst_n),
++    .push            (push),
++    .push_data       (push_data),
++    .out_data        (out_data),
++    .out_valid       (sym_valid),
++    .out_ready       (sym_ready),
++    .credit_return   (credit_return),
++    .empty           (queue_empty)
+   );
+ 
+   assign sym_last = out_data[40];
+@@ -433,7 +435,7 @@
+   assert property (@(posedge clk) disable iff (!rst_n) push == grant_history[13]);
+ 
+   // into an empty queue with the port free, a read reaches the port register on edge 15
+-  assert property (@(posedge clk) disable iff (!rst_n)
++  assert property (@(posedge clk) disable iff (!rst_n || !handshake_rst_n)
+                    !(grant_history[15] && $past(queue_empty, 2) && $past(!sym_valid || sym_ready)) ||
+                    (sym_valid && {sym_last, sym_data} == $past(push_data, 2)));
+ 
+diff -ruN a/rtl/srad_comb_queue.sv b/rtl/srad_comb_queue.sv
+--- a/rtl/srad_comb_queue.sv	2026-12-23 08:33:03.112855208 +0000
++++ b/rtl/srad_comb_queue.sv	2026-12-23 08:37:19.112265417 +0000
+@@ -8,6 +8,7 @@
+ ) (
+   input  logic             clk,
+   input  logic             rst_n,
++  input  logic             handshake_rst_n,
+   input  logic             push,
+   input  logic [WIDTH-1:0] push_data,
+   output logic [WIDTH-1:0] out_data,
+@@ -44,7 +45,6 @@
+       write_pointer <= '0;
+       read_pointer  <= '0;
+       count         <= '0;
+-      out_valid     <= 1'b0;
+       credit_return <= 1'b0;
+     end else begin
+       if (push) begin
+@@ -55,11 +55,17 @@
+       end
+       count         <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+       credit_return <= pop;
+-      if (pop) begin
+-        out_valid <= 1'b1;
+-      end else if (out_ready) begin
+-        out_valid <= 1'b0;
+-      end
++    end
++  end
++
++  // valid falls ahead of the queue's reset
++  always_ff @(posedge clk) begin
++    if (!rst_n || !handshake_rst_n) begin
++      out_valid <= 1'b0;
++    end else if (pop) begin
++      out_valid <= 1'b1;
++    end else if (out_ready) begin
++      out_valid <= 1'b0;
+     end
+   end
+ 
+diff -ruN a/rtl/srad_ingress.sv b/rtl/srad_ingress.sv
+--- a/rtl/srad_ingress.sv	2026-12-23 08:33:03.112937992 +0000
++++ b/rtl/srad_ingress.sv	2026-12-23 08:37:19.111926729 +0000
+@@ -6,6 +6,7 @@
+ module srad_ingress (
+   input  logic                                clk,
+   input  logic                                rst_n,
++  input  logic                                handshake_rst_n,
+ 
+   input  logic [127:0]                        sample_data,
+   input  logic                                sample_valid,
+@@ -93,14 +94,21 @@
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      receiving    <= 1'b0;
+-      holding      <= 1'b0;
+-      skid_valid   <= 1'b0;
++      receiving  <= 1'b0;
++      holding    <= 1'b0;
++      skid_valid <= 1'b0;
++    end else begin
++      receiving  <= receiving_next;
++      holding    <= holding_next;
++      skid_valid <= skid_valid_next;
++    end
++  end
++
++  // ready falls ahead of the unit's reset
++  always_ff @(posedge clk) begin
++    if (!rst_n || !handshake_rst_n) begin
+       sample_ready <= 1'b0;
+     end else begin
+-      receiving    <= receiving_next;
+-      holding      <= holding_next;
+-      skid_valid   <= skid_valid_next;
+       sample_ready <= cfg_valid & ~holding_next & ~skid_valid_next & (receiving_next | ~cfg_pending);
+     end
+   end
+diff -ruN a/rtl/srad_report.sv b/rtl/srad_report.sv
+--- a/rtl/srad_report.sv	2026-12-23 08:33:03.113019985 +0000
++++ b/rtl/srad_report.sv	2026-12-23 08:37:19.112128362 +0000
+@@ -5,6 +5,7 @@
+ module srad_report (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        handshake_rst_n,
+ 
+   input  logic        det_valid,
+   input  logic [63:0] det_data,
+@@ -55,14 +56,19 @@
+       write_point <= '0;
+       read_point  <= '0;
+       count       <= '0;
+-      rpt_valid   <= 1'b0;
+     end else begin
+       write_point <= write_point + POINT_BITS'(push);
+       read_point  <= read_point + POINT_BITS'(pop);
+       count       <= count + (POINT_BITS + 1)'(push) - (POINT_BITS + 1)'(pop);
+-      if (port_load) begin
+-        rpt_valid <= ~empty;
+-      end
++    end
++  end
++
++  // valid falls ahead of the unit's reset
++  always_ff @(posedge clk) begin
++    if (!rst_n || !handshake_rst_n) begin
++      rpt_valid <= 1'b0;
++    end else if (port_load) begin
++      rpt_valid <= ~empty;
+     end
+   end
+ 
+diff -ruN a/rtl/srad_reset_sync.sv b/rtl/srad_reset_sync.sv
+--- a/rtl/srad_reset_sync.sv	2026-12-23 08:33:03.113030851 +0000
++++ b/rtl/srad_reset_sync.sv	2026-12-23 08:55:27.900922817 +0000
+@@ -1,22 +1,32 @@
+-// Reset synchronizer: asserts at once, releases on the second clock edge
+-// The two stages are cleared asynchronously so that a core reset shorter than a clock period still reaches
+-// every register at the next edge; they stay out of the scan chains.
++// Reset synchronizer: asserts at once, releases on the third clock edge
++// Only the first stage is cleared asynchronously, so that a reset shorter than a clock period is still caught, and
++// its fall reaches the logic through two more flops: every register on rst_sync_n then enters reset at one and the
++// same edge, two edges after the first stage falls. rst_early_n is low from the pin's fall until rst_sync_n is
++// released, for registers that must clear ahead of the logic behind them. All three stages stay out of the scan
++// chains.
+ module srad_reset_sync (
+   input  logic clk,
+   input  logic rst_async_n,
+-  output logic rst_sync_n
++  output logic rst_sync_n,
++  output logic rst_early_n
+ );
+ 
+   logic meta_n;
++  logic seen_n;
+ 
+   always_ff @(posedge clk or negedge rst_async_n) begin
+     if (!rst_async_n) begin
+-      meta_n     <= 1'b0;
+-      rst_sync_n <= 1'b0;
++      meta_n <= 1'b0;
+     end else begin
+-      meta_n     <= 1'b1;
+-      rst_sync_n <= meta_n;
++      meta_n <= 1'b1;
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    seen_n     <= meta_n;
++    rst_sync_n <= seen_n;
++  end
++
++  assign rst_early_n = meta_n & seen_n & rst_sync_n;
++
+ endmodule
