@@ -23,17 +23,11 @@ foreach edits $::env(ECO_EDITS) { source $edits }
 eco_spare_apply
 
 # The spares used, by type and group, and those left with the group ties. A spare that an earlier metal-only ECO
-# used drives a net with loads, and is neither used here nor left.
-proc eco_spare_idle {inst} {
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 1 }
-  set net [$output getNet]
-  expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}
-}
+# used is neither used here nor left.
 set idle_at_start {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [lsearch -exact $eco_spare_used $inst] >= 0} continue
-  if {[string match *_tie [$inst getName]] || [eco_spare_idle $inst]} {
+  if {[string match *_tie [$inst getName]] || [eco_spare_free $inst]} {
     lappend idle_at_start $inst
   }
 }

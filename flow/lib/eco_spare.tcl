@@ -3,21 +3,25 @@
 # The ECO's edit file declares the patch: eco_spare_gate and eco_spare_flop name a cell of a spare type and the
 # net of each pin, eco_spare_redirect moves a register pin to a net of the patch, eco_spare_port_input moves the
 # input of an output port's buffer to one, eco_spare_path_input puts a gate in the place of the first inverter on
-# a port's path, and eco_tie_swap moves a gate pin to the other tie cell of its pair.
+# a port's path, eco_tie_swap moves a gate pin to the other tie cell of its pair, and eco_spare_pin_input moves a
+# gate pin to a net of the patch.
 # eco_spare_apply then gives each cell the free spare of its type with the shortest wires to the nets it joins, and
 # makes the connections. Net references are those of eco_edit.tcl, f:NAME, a net that scripts/eco_nets.py found
-# for a function, o:PORT, the net into an output port's buffer, and, for a redirect, c:REGISTER, a register's clock
-# net. A pin that leaves a net drops its own stub of wire, and a pin that joins one is noted for the branch route
+# for a function, o:PORT, the net into an output port's buffer, r:REGISTER, the copy of the core reset nearest to a
+# register that is low in reset, and, for a redirect, c:REGISTER, a register's clock net. A pin that leaves a net drops its own stub of wire, and a pin that joins one is noted for the branch route
 # (flow/lib/eco_wiring.tcl).
 
 set eco_spare_types {
   INV INVx1_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R
   AOI21 AOI21x1_ASAP7_75t_R OAI21 OAI21x1_ASAP7_75t_R AO22 AO22x1_ASAP7_75t_R SDFH SDFHx1_ASAP7_75t_R
+  TIEHI TIEHIx1_ASAP7_75t_R
 }
 set eco_spare_cells {}
 set eco_spare_redirects {}
 set eco_spare_port_inputs {}
 set eco_spare_path_inputs {}
+set eco_spare_pin_inputs {}
+set eco_spare_target_weight 0
 set eco_spare_avoid {}
 set eco_tie_swaps {}
 set eco_spare_used {}
@@ -31,6 +35,13 @@ proc eco_spare_gate {name type pins} {
 proc eco_spare_flop {name type pins} {
   global eco_spare_cells
   lappend eco_spare_cells [list $name $type $pins flop]
+}
+
+# A flop of a synchronizer: on the nearest leaf clock net of eco_spare_leaf_registers, and out of the chains, with
+# its scan enable and scan input left on the group's tie
+proc eco_spare_sync_flop {name type pins} {
+  global eco_spare_cells
+  lappend eco_spare_cells [list $name $type $pins sync]
 }
 
 # A function that scripts/eco_nets.py found on a net, or else the AND of two found parts from two spares: the
@@ -57,6 +68,126 @@ proc eco_spare_redirect {register pin reference} {
 proc eco_spare_port_input {port reference} {
   global eco_spare_port_inputs
   lappend eco_spare_port_inputs [list $port $reference]
+}
+
+proc eco_spare_pin_input {iterm reference} {
+  global eco_spare_pin_inputs
+  lappend eco_spare_pin_inputs [list $iterm $reference]
+}
+
+# The core reset's tree: every net behind the root through buffers and inverters, with its polarity, high or low
+# in reset. The root is the synchronizer register's inverted output, which is high in reset. It is taken once,
+# before any edit.
+proc eco_reset_tree {} {
+  global eco_reset_root eco_reset_nets
+  if {[info exists eco_reset_nets]} { return $eco_reset_nets }
+  set eco_reset_nets [dict create [[eco_net $eco_reset_root] getName] high]
+  set queue [list [eco_net $eco_reset_root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output eq "NULL" || [dict exists $eco_reset_nets [$output getName]]} continue
+      set polarity [dict get $eco_reset_nets [$net getName]]
+      if {[string match INV* $master]} { set polarity [expr {$polarity eq "high" ? "low" : "high"}] }
+      dict set eco_reset_nets [$output getName] $polarity
+      lappend queue $output
+    }
+  }
+  set low 0
+  dict for {name polarity} $eco_reset_nets { if {$polarity eq "low"} { incr low } }
+  puts "eco: core reset tree of [dict size $eco_reset_nets] nets, $low of them low in reset"
+  return $eco_reset_nets
+}
+
+# The gate pins where the core reset enters a register's next state: the pins on the reset tree in the cone behind
+# its data input, which must all be on one gate. Returns the pins, the polarity of their net, and whether that
+# gate's output reaches the register's input alone, through buffers and inverters.
+proc eco_reset_pins {register} {
+  set tree [eco_reset_tree]
+  set inst [eco_register_inst $register]
+  set found {}
+  set seen {}
+  set queue [list [list [[$inst findITerm D] getNet] 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || $depth > 12} continue
+    set gate [$driver getInst]
+    if {[[$gate getMaster] isSequential] || [lsearch -exact $seen $gate] >= 0} continue
+    lappend seen $gate
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[dict exists $tree [[$iterm getNet] getName]]} {
+        lappend found $iterm
+      } else {
+        lappend queue [list [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  if {![llength $found]} { error "eco: no reset pin in the input cone of $register" }
+  set gate [[lindex $found 0] getInst]
+  foreach iterm $found {
+    if {[$iterm getInst] ne $gate} { error "eco: the core reset enters the input cone of $register on several gates" }
+  }
+  set polarity [dict get $tree [[[lindex $found 0] getNet] getName]]
+  set names [lmap iterm $found { set name [[$iterm getMTerm] getName] }]
+  set net [[$gate getFirstOutput] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {[$load getInst] eq $inst} {
+      puts "eco: $register takes the core reset at [$gate getName]/[join $names /], $polarity in reset"
+      return [list $found $polarity 1]
+    }
+    set master [[[$load getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} break
+    set net [[[$load getInst] getFirstOutput] getNet]
+  }
+  puts "eco: $register takes the core reset at [$gate getName]/[join $names /], $polarity in reset, which feeds other loads"
+  return [list $found $polarity 0]
+}
+
+# A register's next state ANDed with a net that is low in reset: on the pins where the core reset enters it, where
+# their gate feeds the register alone (through a spare inverter where those pins are high in reset), or else by a
+# spare AO22, its B inputs on the group's tie-low, in front of the register's data input
+proc eco_reset_and {name register reference} {
+  lassign [eco_reset_pins $register] pins polarity alone
+  if {!$alone} {
+    eco_spare_gate $name AO22 [list A1 d:$register A2 $reference Y n:$name]
+    eco_spare_redirect $register D n:$name
+    return
+  }
+  if {$polarity eq "high"} {
+    eco_spare_gate $name INV [list A $reference Y n:$name]
+    set reference n:$name
+  }
+  foreach pin $pins { eco_spare_pin_input $pin $reference }
+}
+
+# The copy of the core reset, low in reset, nearest to a register that can take one more load
+proc eco_reset_copy {register} {
+  lassign [eco_spare_centre [eco_register_inst $register]] x y
+  set best ""
+  set best_distance ""
+  dict for {name polarity} [eco_reset_tree] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$polarity ne "low" || ![eco_spare_room $net]} continue
+    set distance [eco_spare_distance $net $x $y]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no copy of the core reset near $register" }
+  return $best
 }
 
 # A net reference of eco_edit.tcl, or c:REGISTER, the clock net of a register
@@ -216,6 +347,7 @@ proc eco_spare_net {reference x y} {
   if {[string match f:* $reference]} { return [eco_found_net [string range $reference 2 end] $x $y] }
   if {[string match p:* $reference]} { return [eco_port_net [string range $reference 2 end] $x $y] }
   if {[string match o:* $reference]} { return [[[eco_output_buffer [string range $reference 2 end]] findITerm A] getNet] }
+  if {[string match r:* $reference]} { return [eco_reset_copy [string range $reference 2 end]] }
   eco_net $reference [list $x $y]
 }
 
@@ -260,7 +392,8 @@ proc eco_spare_chain_neighbour {leaf x y} {
 # placed spares of other cells of the patch for its own nets and to the port buffers that take them, and for a
 # flop to its leaf net and chain
 proc eco_spare_cost {cell inst assigned} {
-  global eco_spare_cells eco_spare_port_inputs eco_spare_path_inputs
+  global eco_spare_cells eco_spare_port_inputs eco_spare_path_inputs eco_spare_redirects eco_spare_pin_inputs
+  global eco_spare_target_weight
   lassign $cell name type pins kind
   lassign [eco_spare_centre $inst] x y
   set cost 0
@@ -277,6 +410,17 @@ proc eco_spare_cost {cell inst assigned} {
         if {[lindex $move 1] ne $reference} continue
         lassign [eco_spare_centre [lindex $move 2]] ox oy
         incr cost [expr {4 * (abs($ox - $x) + abs($oy - $y))}]
+      }
+      # (and, with eco_spare_target_weight set, the wire to a register or gate pin that the net takes over)
+      foreach move $eco_spare_redirects {
+        if {[lindex $move 2] ne $reference} continue
+        lassign [eco_spare_centre [eco_register_inst [lindex $move 0]]] ox oy
+        incr cost [expr {$eco_spare_target_weight * (abs($ox - $x) + abs($oy - $y))}]
+      }
+      foreach move $eco_spare_pin_inputs {
+        if {[lindex $move 1] ne $reference} continue
+        lassign [eco_spare_centre [[lindex $move 0] getInst]] ox oy
+        incr cost [expr {$eco_spare_target_weight * (abs($ox - $x) + abs($oy - $y))}]
       }
       foreach other $eco_spare_cells {
         if {[lindex $other 0] eq $name || ![dict exists $assigned [lindex $other 0]]} continue
@@ -297,8 +441,23 @@ proc eco_spare_cost {cell inst assigned} {
       if {$best eq "" || $distance < $best} { set best $distance }
     }
     incr cost $best
+  } elseif {$kind eq "sync"} {
+    set best ""
+    foreach leaf [eco_spare_leaves] {
+      set distance [eco_spare_distance $leaf $x $y]
+      if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    incr cost $best
   }
   return $cost
+}
+
+# A spare that an earlier metal-only ECO used drives a net with loads
+proc eco_spare_free {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 1 }
+  set net [$output getNet]
+  expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}
 }
 
 # Each cell of the patch to the free spare of its type with the least wire, flops first, then twice more with the
@@ -308,10 +467,11 @@ proc eco_spare_assign {} {
   set free {}
   foreach inst [$eco_block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
-    if {[lsearch -exact $eco_spare_avoid [$inst getName]] >= 0} continue
+    if {[lsearch -exact $eco_spare_avoid [$inst getName]] >= 0 || ![eco_spare_free $inst]} continue
     dict lappend free [[$inst getMaster] getName] $inst
   }
-  set order [concat [lsearch -all -inline -index 3 $eco_spare_cells flop] [lsearch -all -inline -index 3 $eco_spare_cells gate]]
+  set order [concat [lsearch -all -inline -index 3 $eco_spare_cells flop] [lsearch -all -inline -index 3 $eco_spare_cells sync] \
+    [lsearch -all -inline -index 3 $eco_spare_cells gate]]
   set assigned {}
   for {set pass 0} {$pass < 3} {incr pass} {
     foreach cell $order {
@@ -349,7 +509,11 @@ proc eco_spare_move {iterm net} {
     $iterm disconnect
     $old setDoNotTouch $kept
   }
+  # (a tie net, which a pin joins, keeps its dont_touch as well)
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
   eco_wiring_note_new_pin $iterm
 }
 
@@ -373,6 +537,7 @@ proc eco_spare_apply {} {
       eco_spare_move $iterm [eco_spare_net $reference $x $y]
     }
     if {$kind eq "flop"} { eco_spare_join_chain $inst }
+    if {$kind eq "sync"} { eco_spare_join_leaf $inst }
     regexp {^spare_(\d+)_} [$inst getName] -> group
     lappend eco_spare_table [list $name $type [$inst getName] $group [format %.1f [expr {double($x) / $eco_units}]] \
       [format %.1f [expr {double($y) / $eco_units}]] [format %.1f [expr {double($cost) / $eco_units}]]]
@@ -398,6 +563,14 @@ proc eco_spare_apply {} {
     set buffer [eco_output_buffer $port]
     eco_spare_move [$buffer findITerm A] [eco_net $reference]
     puts "eco: [$buffer getName]/A of port $port moved to [[eco_net $reference] getName]"
+  }
+
+  global eco_spare_pin_inputs
+  foreach move $eco_spare_pin_inputs {
+    lassign $move iterm reference
+    set old [$iterm getNet]
+    eco_spare_move $iterm [eco_net $reference]
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$old getName] to [[eco_net $reference] getName]"
   }
 
   # A tie swap leaves the old tie with no load: its net goes. The other tie gets a net of its own.
@@ -468,4 +641,22 @@ proc eco_spare_join_chain {inst} {
   eco_spare_move [$inst findITerm SI] $si_net
   eco_spare_move [$neighbour findITerm SI] [[$inst findITerm QN] getNet]
   puts "eco: [$inst getName] on clock net [$leaf getName], in the chain in front of [$neighbour getName]"
+}
+
+# A synchronizer's flop takes the nearest leaf clock net, and keeps its scan pins on its group's tie
+proc eco_spare_join_leaf {inst} {
+  lassign [eco_spare_centre $inst] x y
+  set best ""
+  foreach leaf [eco_spare_leaves] {
+    set distance [eco_spare_distance $leaf $x $y]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+  }
+  foreach pin {SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match *_tie* [[[eco_driver $net] getInst] getName]]} {
+      error "eco: [$inst getName]/$pin is not on its group's tie"
+    }
+  }
+  eco_spare_move [$inst findITerm CLK] [lindex $best 0]
+  puts "eco: [$inst getName] on clock net [[lindex $best 0] getName], out of the chains"
 }
