@@ -3,20 +3,20 @@ Metal-only ECO 4, RTL: the handshake outputs fall two edges ahead of the core lo
 Applied by make after ECO 1's and ECO 2's patches (make ECO=eco4 eco-sources), in the place of ECO 3's. The
 synchronized core reset fell with the pin, anywhere in the cycle, and every core register sampled it, so the
 handshake registers fell at the edge where the logic behind them entered reset, and a peer that sees them through
-its port budget could count a transfer at that edge. Now only the synchronizer's first stage is cleared by the pin.
-Two more stages without a clear give rst_core_sync_n, which resets every core register at one edge, two edges
-after the first stage falls, and opens the unit clock gates. sample_ready, sym_valid and rpt_valid also take
-rst_core_early_n, which is low from the pin's fall until rst_core_sync_n is released, so they fall at the first
-edge that sees the reset and leave it with the logic. The layout is not built from this RTL: its synthesized
-netlist is the equivalence reference of the spare-cell change.
+its port budget could count a transfer at that edge. Now two plain stages follow the two stages that the pin
+clears, and the last, rst_logic_n, resets every core register at one edge, two edges after the reset is first
+seen, and opens the unit clock gates. sample_ready, sym_valid and rpt_valid also take rst_early_n, the AND of the
+last three stages, which falls with the pin, so they fall at the first edge that sees the reset and leave it with
+the logic. The layout is not built from this RTL: its synthesized netlist is the equivalence reference of the
+spare-cell change.
 diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
 --- a/rtl/sedge_rad.sv	2026-12-23 08:33:03.112748698 +0000
-+++ b/rtl/sedge_rad.sv	2026-12-23 09:00:40.466958034 +0000
++++ b/rtl/sedge_rad.sv	2026-12-23 09:11:10.695148005 +0000
 @@ -56,12 +56,17 @@
    assign scan_out = '0;
  
    // core reset synchronizer
-+  // The logic takes rst_core_sync_n, which falls two edges after the pin is first seen. The three handshake
++  // The logic takes rst_core_sync_n, which falls two edges after the reset is first seen. The three handshake
 +  // registers also take rst_core_early_n, which falls with the pin, so they are low at every edge at which the
 +  // logic behind them is in reset, as a peer sees them through its port budget.
    logic rst_core_sync_n;
@@ -26,7 +26,7 @@ diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
      .clk         (clk_core),
      .rst_async_n (rst_core_n),
 -    .rst_sync_n  (rst_core_sync_n)
-+    .rst_sync_n  (rst_core_sync_n),
++    .rst_logic_n (rst_core_sync_n),
 +    .rst_early_n (rst_core_early_n)
    );
  
@@ -289,45 +289,39 @@ diff -ruN a/rtl/srad_report.sv b/rtl/srad_report.sv
  
 diff -ruN a/rtl/srad_reset_sync.sv b/rtl/srad_reset_sync.sv
 --- a/rtl/srad_reset_sync.sv	2026-12-23 08:33:03.113030851 +0000
-+++ b/rtl/srad_reset_sync.sv	2026-12-23 08:55:27.900922817 +0000
-@@ -1,22 +1,32 @@
++++ b/rtl/srad_reset_sync.sv	2026-12-23 09:11:10.612434494 +0000
+@@ -1,13 +1,18 @@
 -// Reset synchronizer: asserts at once, releases on the second clock edge
 -// The two stages are cleared asynchronously so that a core reset shorter than a clock period still reaches
 -// every register at the next edge; they stay out of the scan chains.
-+// Reset synchronizer: asserts at once, releases on the third clock edge
-+// Only the first stage is cleared asynchronously, so that a reset shorter than a clock period is still caught, and
-+// its fall reaches the logic through two more flops: every register on rst_sync_n then enters reset at one and the
-+// same edge, two edges after the first stage falls. rst_early_n is low from the pin's fall until rst_sync_n is
-+// released, for registers that must clear ahead of the logic behind them. All three stages stay out of the scan
-+// chains.
++// Reset synchronizer: asserts at once, releases on the second clock edge, and a copy for the logic two edges later
++// The two first stages are cleared asynchronously so that a reset shorter than a clock period is still caught, and
++// they stay out of the scan chains with the two plain stages behind them. rst_logic_n, the last stage, resets the
++// logic at one and the same edge for every register, two edges after rst_sync_n falls. rst_early_n is low from the
++// pin's fall until rst_logic_n is released, for registers that must clear ahead of the logic behind them.
  module srad_reset_sync (
    input  logic clk,
    input  logic rst_async_n,
 -  output logic rst_sync_n
-+  output logic rst_sync_n,
++  output logic rst_logic_n,
 +  output logic rst_early_n
  );
  
    logic meta_n;
++  logic rst_sync_n;
 +  logic seen_n;
  
    always_ff @(posedge clk or negedge rst_async_n) begin
      if (!rst_async_n) begin
--      meta_n     <= 1'b0;
--      rst_sync_n <= 1'b0;
-+      meta_n <= 1'b0;
-     end else begin
--      meta_n     <= 1'b1;
--      rst_sync_n <= meta_n;
-+      meta_n <= 1'b1;
+@@ -19,4 +24,11 @@
      end
    end
  
 +  always_ff @(posedge clk) begin
-+    seen_n     <= meta_n;
-+    rst_sync_n <= seen_n;
++    seen_n      <= rst_sync_n;
++    rst_logic_n <= seen_n;
 +  end
 +
-+  assign rst_early_n = meta_n & seen_n & rst_sync_n;
++  assign rst_early_n = rst_sync_n & seen_n & rst_logic_n;
 +
  endmodule

@@ -26,12 +26,13 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
-# The bench again, with checkers bound into the design: the unit clock gates' windows and the array indexes
-# that the equivalence reference reads as x. Binds reach inside the design, which the bench proper must not,
-# and the netlists are flat, so these checks run here, in every run of the bench, by coverage and mutants.
+# The bench again, with checkers bound into the design: the unit clock gates' windows, the array indexes that the
+# equivalence reference reads as x, and no transfer while the logic's reset acts. Binds reach inside the design,
+# which the bench proper must not, and the netlists are flat, so these checks run here, in every run of the bench,
+# by coverage and mutants.
 [[extra_bench]]
 top = "sedge_rad_tb"
-files = ["build/eco4/src/tb/srad_gate_checks.sv", "tb/srad_index_checks.sv", "build/eco4/src/tb/sedge_rad_tb.sv"]
+files = ["build/eco4/src/tb/srad_gate_checks.sv", "tb/srad_index_checks.sv", "build/eco4/src/tb/srad_reset_checks.sv", "build/eco4/src/tb/sedge_rad_tb.sv"]
 plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=outcomes", "+test=ready", "+test=windows", "+test=ncs13", "+test=framing", "+test=slow_payload", "+test=core_reset", "+test=fabric_reset", "+test=ahb", "+test=stress +seed=2"]
 
 [[inserted]]
@@ -53,9 +54,9 @@ reason = "scan_mode only selects the shift mode's case analysis, since every cor
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_rst_core_sync.meta_n"]
+to = ["u_rst_core_sync.meta_n", "u_rst_core_sync.rst_sync_n"]
 modes = ["func"]
-reason = "the core reset pin is asynchronous and reaches only the first stage of its reset synchronizer, the one flop with an asynchronous clear; the two stages behind it and the handshake registers sample that stage's output on clk_core"
+reason = "the core reset pin is asynchronous and reaches only its two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -104,4 +105,4 @@ start = "build/sedge_rad_1g1_eco2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "M6", "M7", "M8", "M9"]
 except = ["spare_15_8"]
-reason = "The spare scan flop that becomes the core reset synchronizer's middle stage (the edit stage's choice, in eco/registers.txt of the build) joins the clock tree: its clock pin leaves its group's tie net for the synchronizer's leaf clock net, which no clock gate drives. No cell is added, removed, moved or resized."
+reason = "The two spare scan flops that take the core reset synchronizer's output through two more stages (the edit stage's choice, in eco/registers.txt of the build) join the clock tree: their clock pins leave their group's tie net for the synchronizer's leaf clock net, which no clock gate drives. No cell is added, removed, moved or resized."

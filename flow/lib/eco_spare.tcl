@@ -3,8 +3,8 @@
 # The ECO's edit file declares the patch: eco_spare_gate and eco_spare_flop name a cell of a spare type and the
 # net of each pin, eco_spare_redirect moves a register pin to a net of the patch, eco_spare_port_input moves the
 # input of an output port's buffer to one, eco_spare_path_input puts a gate in the place of the first inverter on
-# a port's path, eco_tie_swap moves a gate pin to the other tie cell of its pair, and eco_spare_pin_input moves a
-# gate pin to a net of the patch.
+# a port's path, eco_tie_swap moves a gate pin to the other tie cell of its pair, eco_spare_pin_input moves a
+# gate pin to a net of the patch, and eco_spare_move_loads moves every other load of a net to another.
 # eco_spare_apply then gives each cell the free spare of its type with the shortest wires to the nets it joins, and
 # makes the connections. Net references are those of eco_edit.tcl, f:NAME, a net that scripts/eco_nets.py found
 # for a function, o:PORT, the net into an output port's buffer, r:REGISTER, the copy of the core reset nearest to a
@@ -14,13 +14,13 @@
 set eco_spare_types {
   INV INVx1_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R
   AOI21 AOI21x1_ASAP7_75t_R OAI21 OAI21x1_ASAP7_75t_R AO22 AO22x1_ASAP7_75t_R SDFH SDFHx1_ASAP7_75t_R
-  TIEHI TIEHIx1_ASAP7_75t_R
 }
 set eco_spare_cells {}
 set eco_spare_redirects {}
 set eco_spare_port_inputs {}
 set eco_spare_path_inputs {}
 set eco_spare_pin_inputs {}
+set eco_spare_load_moves {}
 set eco_spare_target_weight 0
 set eco_spare_avoid {}
 set eco_tie_swaps {}
@@ -37,8 +37,9 @@ proc eco_spare_flop {name type pins} {
   lappend eco_spare_cells [list $name $type $pins flop]
 }
 
-# A flop of a synchronizer: on the nearest leaf clock net of eco_spare_leaf_registers, and out of the chains, with
-# its scan enable and scan input left on the group's tie
+# A flop of a synchronizer: on the nearest leaf clock net of eco_spare_leaf_registers, or on the clock net that
+# eco_spare_sync_clock(NAME) gives, and out of the chains, with its scan enable and scan input left on the group's
+# tie
 proc eco_spare_sync_flop {name type pins} {
   global eco_spare_cells
   lappend eco_spare_cells [list $name $type $pins sync]
@@ -73,6 +74,11 @@ proc eco_spare_port_input {port reference} {
 proc eco_spare_pin_input {iterm reference} {
   global eco_spare_pin_inputs
   lappend eco_spare_pin_inputs [list $iterm $reference]
+}
+
+proc eco_spare_move_loads {from to} {
+  global eco_spare_load_moves
+  lappend eco_spare_load_moves [list $from $to]
 }
 
 # The core reset's tree: every net behind the root through buffers and inverters, with its polarity, high or low
@@ -190,9 +196,21 @@ proc eco_reset_copy {register} {
   return $best
 }
 
-# A net reference of eco_edit.tcl, or c:REGISTER, the clock net of a register
+# A net reference of eco_edit.tcl, c:REGISTER, the clock net of a register, or uN:REGISTER, the clock net N buffers up
+# the tree from it (u:REGISTER for one)
 proc eco_spare_reference {reference} {
   if {[string match c:* $reference]} { return [[[eco_register_inst [string range $reference 2 end]] findITerm CLK] getNet] }
+  if {[regexp {^u(\d*):(.*)$} $reference -> levels register]} {
+    set net [[[eco_register_inst $register] findITerm CLK] getNet]
+    for {set level 0} {$level < [expr {$levels eq "" ? 1 : $levels}]} {incr level} {
+      set driver [eco_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "eco: no clock buffer drives [$net getName]"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+  }
   eco_net $reference
 }
 
@@ -393,7 +411,7 @@ proc eco_spare_chain_neighbour {leaf x y} {
 # flop to its leaf net and chain
 proc eco_spare_cost {cell inst assigned} {
   global eco_spare_cells eco_spare_port_inputs eco_spare_path_inputs eco_spare_redirects eco_spare_pin_inputs
-  global eco_spare_target_weight
+  global eco_spare_target_weight eco_spare_load_moves
   lassign $cell name type pins kind
   lassign [eco_spare_centre $inst] x y
   set cost 0
@@ -422,6 +440,14 @@ proc eco_spare_cost {cell inst assigned} {
         lassign [eco_spare_centre [[lindex $move 0] getInst]] ox oy
         incr cost [expr {$eco_spare_target_weight * (abs($ox - $x) + abs($oy - $y))}]
       }
+      foreach move $eco_spare_load_moves {
+        if {[lindex $move 1] ne $reference} continue
+        foreach iterm [[eco_net [lindex $move 0]] getITerms] {
+          if {![$iterm isInputSignal] || [string match spare_* [[$iterm getInst] getName]]} continue
+          lassign [eco_spare_centre [$iterm getInst]] ox oy
+          incr cost [expr {$eco_spare_target_weight * (abs($ox - $x) + abs($oy - $y))}]
+        }
+      }
       foreach other $eco_spare_cells {
         if {[lindex $other 0] eq $name || ![dict exists $assigned [lindex $other 0]]} continue
         if {[lsearch -exact [dict values [lindex $other 2]] $reference] < 0} continue
@@ -442,12 +468,17 @@ proc eco_spare_cost {cell inst assigned} {
     }
     incr cost $best
   } elseif {$kind eq "sync"} {
-    set best ""
-    foreach leaf [eco_spare_leaves] {
-      set distance [eco_spare_distance $leaf $x $y]
-      if {$best eq "" || $distance < $best} { set best $distance }
+    global eco_spare_sync_clock
+    if {[info exists eco_spare_sync_clock($name)]} {
+      incr cost [eco_spare_distance [eco_spare_reference $eco_spare_sync_clock($name)] $x $y]
+    } else {
+      set best ""
+      foreach leaf [eco_spare_leaves] {
+        set distance [eco_spare_distance $leaf $x $y]
+        if {$best eq "" || $distance < $best} { set best $distance }
+      }
+      incr cost $best
     }
-    incr cost $best
   }
   return $cost
 }
@@ -537,7 +568,7 @@ proc eco_spare_apply {} {
       eco_spare_move $iterm [eco_spare_net $reference $x $y]
     }
     if {$kind eq "flop"} { eco_spare_join_chain $inst }
-    if {$kind eq "sync"} { eco_spare_join_leaf $inst }
+    if {$kind eq "sync"} { eco_spare_join_leaf $name $inst }
     regexp {^spare_(\d+)_} [$inst getName] -> group
     lappend eco_spare_table [list $name $type [$inst getName] $group [format %.1f [expr {double($x) / $eco_units}]] \
       [format %.1f [expr {double($y) / $eco_units}]] [format %.1f [expr {double($cost) / $eco_units}]]]
@@ -571,6 +602,22 @@ proc eco_spare_apply {} {
     set old [$iterm getNet]
     eco_spare_move $iterm [eco_net $reference]
     puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$old getName] to [[eco_net $reference] getName]"
+  }
+
+  # (the loads that the patch's own cells joined stay)
+  global eco_spare_load_moves
+  foreach move $eco_spare_load_moves {
+    lassign $move from to
+    set from_net [eco_net $from]
+    set loads {}
+    foreach iterm [$from_net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $eco_spare_used [$iterm getInst]] < 0} { lappend loads $iterm }
+    }
+    if {![llength $loads]} { error "eco: no load of [$from_net getName] to move" }
+    foreach iterm $loads {
+      eco_spare_move $iterm [eco_net $to]
+      puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$from_net getName] to [[eco_net $to] getName]"
+    }
   }
 
   # A tie swap leaves the old tie with no load: its net goes. The other tie gets a net of its own.
@@ -643,13 +690,19 @@ proc eco_spare_join_chain {inst} {
   puts "eco: [$inst getName] on clock net [$leaf getName], in the chain in front of [$neighbour getName]"
 }
 
-# A synchronizer's flop takes the nearest leaf clock net, and keeps its scan pins on its group's tie
-proc eco_spare_join_leaf {inst} {
+# A synchronizer's flop takes its own clock net or the nearest leaf clock net, and keeps its scan pins on its
+# group's tie
+proc eco_spare_join_leaf {name inst} {
+  global eco_spare_sync_clock
   lassign [eco_spare_centre $inst] x y
   set best ""
-  foreach leaf [eco_spare_leaves] {
-    set distance [eco_spare_distance $leaf $x $y]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+  if {[info exists eco_spare_sync_clock($name)]} {
+    set best [list [eco_spare_reference $eco_spare_sync_clock($name)] 0]
+  } else {
+    foreach leaf [eco_spare_leaves] {
+      set distance [eco_spare_distance $leaf $x $y]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+    }
   }
   foreach pin {SE SI} {
     set net [[$inst findITerm $pin] getNet]
