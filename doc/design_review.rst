@@ -414,10 +414,9 @@ The plan was fixed for each finding but the last, which metal alone cannot mend.
      - The sender sees ``sample_ready`` through its 650 ps budget, so a core reset that starts less than 1,400 ps
        before the edge at which it acts still shows the sender a transfer there on silicon, and that beat is lost.
      - medium
-     - None on metal: it needs the ingress's reset one edge or more after the port's, a change to the reset's timing
-       in every unit. The interface and the integration notes state the window and what a sender that stays out of
-       reset must do; the front end shares the core reset.
-     - Open (README).
+     - None on metal alone at the time: it needs the logic's reset one edge or more after the port's, a change to
+       the reset's timing in every unit. The interface and the integration notes stated the window.
+     - Closed by metal-only ECO 4 (below).
    * - T6
      - On grade 1G1's layout the input of spare buffer ``spare_15_2`` has no access point for the router
        (DRT-0073), so the branch route of the first layout stopped.
@@ -434,3 +433,109 @@ The plan was fixed for each finding but the last, which metal alone cannot mend.
        the edits: the port path has +8.2 ps and the register's input +2.4 ps, below the ECO's target of +15.9 ps.
      - Sign-off's ``slack``, ``frozen`` (the register listed) and hold on ``sedge_rad_1g1_eco3`` (r29); the target
        miss is open (README).
+
+Metal-only ECO 4
+----------------
+
+The plan's section on metal-only ECO 4, in its first form with two spare stages behind the synchronizer and the
+reset tree on the second, was reviewed against the requirements and the interface description by a reviewer with
+no part in it. The cases U1 to U9 are that review's; U10 to U13 came from the runs of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The reset tree moved from the synchronizer's SLVT register to a spare flop 40 um away on grade 1G1, whose
+       output took 145 ps: 47 endpoints missed setup at SS, the worst by 77.0 ps, where release 1.5 left the tree
+       +19.9 ps.
+     - high
+     - The stage that drives the tree takes its spare first, beside the tree's first cell, and on grade 1G1 both new
+       stages take their clock from the net one buffer above the synchronizer's leaf.
+     - Sign-off's ``slack`` on both ECO 4 levels at every corner (r31).
+   * - U2
+     - At the ports alone, in zero delay, ECO 2 and ECO 4 look alike: both register the outputs low at the first edge
+       after the fall, and a beat taken there is lost with its msgA. The difference is inside: on ECO 2 the logic is
+       already in reset at that edge. A bench that watches only the ports cannot fail on ECO 2.
+     - high
+     - The interface states plainly what ECO 4 changes and what it does not. A checker bound into the design fails a
+       run at any edge where a port transfers while the logic's reset acts.
+     - That checker in every run of the ECO 4 bench; its first form was seen to fail on ECO 2's RTL (r31).
+   * - U3
+     - The fall reaches the handshake registers through an untimed clear and a long copy chain, and the new stage
+       through a short one, so a fall close to an edge can reach them at different edges.
+     - medium
+     - The handshake registers take the AND of the synchronizer and both new stages, so they fall no later than the
+       edge after the first new stage does, one edge before the logic, whatever the arrival. The interface gives the
+       edges for both cases.
+     - ``make eco-cone-proof`` of the five changed registers on both levels; sign-off's ``equiv`` and ``rtl`` (r31).
+   * - U4
+     - The bench runs in zero delay, so the cases where the outputs and the new stage see a fall at different
+       edges are never simulated.
+     - medium
+     - None in the bench; U3's structure orders them.
+     - Open (README).
+   * - U5
+     - The assertion that ``sym_valid`` is high only while the combiner is busy was clocked on the combiner's gated
+       clock, so a closed gate hid the very case that it guards.
+     - low
+     - ``combiner_clock_on`` in the top, on ``clk_core``: ``sym_valid`` implies the combiner's clock request.
+     - Every run of the ECO 4 bench (r31).
+   * - U6
+     - A msgA done while the outputs are low but before the logic's reset is counted in ``MSGA_COUNT`` although its
+       report is lost, and the interface did not say so.
+     - low
+     - The interface says so.
+     - Not tested (README).
+   * - U7
+     - A runt pulse that clears only one synchronizer stage could reach the new stage and miss the handshake
+       registers.
+     - low
+     - None needed in the final form: the AND holds every stage behind the synchronizer, so the outputs fall no later
+       than one edge before the logic whichever stages see the pulse.
+     - Reasoning only.
+   * - U8
+     - Wording: the sample input section and Resets named the edge differently; "both resets" clashed with the
+       interface's name for a core and a fabric reset; the gate window had no silicon slip.
+     - low
+     - Reworded in the interface and the plan.
+     - Text.
+   * - U9
+     - The sign-off configurations named three spare flops where the edits used two.
+     - low
+     - Corrected.
+     - Text.
+   * - U10
+     - In the first form the outputs fell at the third edge, behind two new stages. After a pulse of one or two
+       cycles ``sample_ready`` was still high at the first edges after the rise, so ECO 2's bench failed its check
+       of the first cycle after the reset, and beats that a sender offered then were lost.
+     - high
+     - The outputs take the synchronizer itself, which falls with the pin, in the AND, so they fall at the first
+       edge.
+     - ECO 2's ``core_reset`` run on the ECO 4 RTL, 16 of 16 runs (r31).
+   * - U11
+     - A second form cleared only the synchronizer's first stage and fed that stage's output to the AND as well as to
+       the next stage. Sign-off's crossing check refuses a first stage that feeds anything but the next flop.
+     - medium
+     - The final form keeps the synchronizer's two cleared stages as they were and adds the two plain stages behind
+       its output.
+     - Sign-off's ``crossings`` on both levels (r31).
+   * - U12
+     - The clock gate checks hold the gates open from the first edge after the fall to the second after the rise,
+       the window of the levels before ECO 4, and failed on ECO 4, whose units are in reset from the third edge after
+       the fall to the fourth after the rise.
+     - medium
+     - The ECO 4 bench patch moves the checks' reset window to the plan's ECO 4 window, in the patched copy.
+     - The gate checks in every run of the ECO 4 bench (r31).
+   * - U13
+     - On grade 1G1 the gate where the reset enters ``rpt_valid``'s next state also feeds the report count, so
+       moving its reset pin would change ``count[4]`` as well.
+     - medium
+     - There the AND goes in front of the register's data input, on a spare AO22.
+     - ``make eco-cone-proof`` and sign-off's ``equiv`` on ``sedge_rad_1g1_eco4`` (r31).
+

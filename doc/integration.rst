@@ -169,22 +169,15 @@ the two clocks meet only inside the block, through synchronizers and held handsh
 Resets
 ------
 
-Both resets are active low. ``rst_core_n`` may be asserted at any time and for any width. The block synchronizes it on
-``clk_core``, so the core reset takes effect at the first ``clk_core`` edge after the pin falls and ends on the second
-edge after it rises. ``rst_fabric_n`` is the AHB HRESETn, must be released synchronously to ``clk_fabric`` and must
-stay low for at least four ``clk_fabric`` cycles with ``clk_core`` running, so that the core side sees it.
+Both resets are active low. ``rst_core_n`` may be asserted at any time and for any width, and is synchronized on
+``clk_core`` inside the block. ``rst_fabric_n`` is the AHB HRESETn, must be released synchronously to ``clk_fabric``
+and must stay low for at least four ``clk_fabric`` cycles with ``clk_core`` running, so that the core side sees it.
 
-A core reset alone clears the core units and holds ``sym_valid`` and ``rpt_valid`` low, and ``sample_ready`` stays low
-until the registers have resent the configuration. On the ECO 3 levels the three outputs fall with the pin, at most
-750 ps after it for ``sample_ready`` and 650 ps for the other two, so a sender that sees them through its port
-budget sees them low at the edge where the reset first acts if the reset starts at least 1,400 ps (sample input) or
-1,100 ps (symbols and reports) before that edge. A reset that starts later can still show a transfer at that edge,
-and the sample beat of such a transfer is lost, as it always is on the earlier levels. The front end shares the core
-reset and starts its msgA again after it, so it loses nothing. A sender that stays out of reset must count no
-transfer as taken in the 1,400 ps after ``rst_core_n`` falls. The registers keep their contents. A
-fabric reset alone clears the registers, and the core finishes the msgA in flight and then waits for a new commit with
-``sample_ready`` low. Both together are the power-up reset. The outcome of each case, and the first cycle after each
-reset, are given in the Sedge-RAD interface, section Resets.
+A core reset alone clears the core units and keeps the registers' contents. A fabric reset alone clears the
+registers, and the core finishes the msgA in flight and then waits for a new commit with ``sample_ready`` low. Both
+together are the power-up reset. The Sedge-RAD interface, section Resets, gives the edges at which the handshake
+outputs fall and the core logic enters and leaves reset, what becomes of the msgA in flight, and the first cycle
+after each reset.
 
 Test
 ----
@@ -473,54 +466,64 @@ Views
 ``make ECO=eco2 views`` (``GRADE=1g1`` for the grade) writes the ECO 2 levels' views as for ECO 1, with the Liberty
 libraries ``sedge_rad_eco2_slow`` and so on. Their LEF abstracts equal ECO 1's in outline and all 422 pins (r28).
 
-Metal-only ECO 3
+Metal-only ECO 4
 ----------------
 
-``sedge_rad_eco3`` and ``sedge_rad_1g1_eco3`` are release 1.5's ECO 2 levels with metal-only ECO 3 made on their
-routed databases (run record r29). As for ECO 2, no cell is added, removed, moved or resized, and the change is
-drawn on V1, M2, V2, M3, V3 and M4 alone. Everything above holds for the ECO 3 levels but what this section says.
-``REVISION`` still reads 0x00000002, so software cannot tell an ECO 3 level from an ECO 2 level.
+``sedge_rad_eco4`` and ``sedge_rad_1g1_eco4`` are release 1.5's ECO 2 levels with metal-only ECO 4 made on their
+routed databases (run record r31). They replace release 1.6's ECO 3 levels. As for ECO 2, no cell is added,
+removed, moved or resized, and the change is drawn on V1, M2, V2, M3, V3 and M4 alone. Everything above holds for
+the ECO 4 levels but what this section says. ``REVISION`` still reads 0x00000002, so software cannot tell an ECO 4
+level from an ECO 2 level.
 
-Handshake outputs in a core reset
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Core reset
+^^^^^^^^^^
 
-``sample_ready``, ``sym_valid`` and ``rpt_valid`` pass a spare gate with a copy of the synchronized core reset, so
-they fall with ``rst_core_n`` instead of at the edge where the reset acts (section Resets above, and the interface,
-section Resets). The fall reaches the ports through the synchronizer's asynchronous clear, which static timing
-does not follow unless preset and clear arcs are enabled. ``make ECO=eco3 reset-outputs`` times it on sign-off's
-parasitics: at most 611.4 ps (``sample_ready``), 579.9 ps (``sym_valid``) and 584.5 ps (``rpt_valid``) after the pin
-at SS on ``sedge_rad_eco3``, and 626.6, 580.7 and 580.0 ps on ``sedge_rad_1g1_eco3``, against the bounds of 750 and
-650 ps that the interface states. The block's
-Liberty views carry no arc from ``rst_core_n`` to these outputs, for the same reason, so the chip's timing sees the
-bound only from these notes. The gates' release paths from the synchronizer's register are false for setup in the
-level's constraints, since the output registers are still low when the reset is released.
-
-On ``sedge_rad_1g1_eco3`` ``sample_ready``'s register moves to the neighbouring leaf clock net
-``clknet_leaf_89_clk_core``, which reaches its sinks 10.6 ps before the register's old leaf, so that the port path
-keeps its 650 ps budget with the gate in it (+8.2 ps at SS, sign-off). The register stays a port register within
-30 ps of the mean clock arrival, and no other sink changes its clock net. The hand-off SPEF of that level is the
-flow's own extraction, which times the register's input at -11.1 ps where sign-off's extraction gives +2.4 ps, so a
-chip timing the block flat with that SPEF should allow 11.1 ps there or use sign-off's parasitics.
+Two plain stages follow the core reset synchronizer, and the core logic enters reset two edges after the
+synchronizer falls. ``sample_ready``, ``sym_valid`` and ``rpt_valid`` fall at the first edge, through their
+registers, so their fall is timed like any other output and keeps the port budgets. The interface description,
+section Resets, gives the edges. The Liberty views still carry no arc from ``rst_core_n``, which is asynchronous.
 
 Spare cells used and left
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 =========================  ===================================  ===================================
-                           ``sedge_rad_eco3``                   ``sedge_rad_1g1_eco3``
+                           ``sedge_rad_eco4``                   ``sedge_rad_1g1_eco4``
 =========================  ===================================  ===================================
-``sample_ready`` gate      NOR2 ``spare_13_4``, in the place    NOR2 ``spare_14_4``, in the place
-                           of the register's first inverter     of the register's first inverter
-``sym_valid``,             AO22 ``spare_25_7`` and              the same
-``rpt_valid`` gates        ``spare_18_7``
-reset copy                 BUF ``spare_23_2``, ``spare_22_2``,  BUF ``spare_16_2``, ``spare_23_2``,
-                           ``spare_14_2`` (west), BUF           ``spare_22_2`` (west), BUF
-                           ``spare_16_2`` and INV               ``spare_17_2`` and INV
-                           ``spare_18_1`` (east)                ``spare_18_1`` (east)
-spare cells used           8                                    8
-left, by type              INV 36, BUF 36, NAND2 36, NOR2 38,   INV 35, BUF 36, NAND2 35, NOR2 38,
-                           AOI21 38, OAI21 39, AO22 37,         AOI21 38, OAI21 39, AO22 37,
-                           SDFH 38, TIEHI 40                    SDFH 38, TIEHI 40
+two plain stages           SDFH ``spare_24_8`` (``seen_n``),    SDFH ``spare_22_8`` (``seen_n``),
+                           ``spare_23_8`` (``rst_logic_n``),    ``spare_15_8`` (``rst_logic_n``),
+                           INV ``spare_23_1``, ``spare_24_1``   INV ``spare_15_1``, ``spare_23_1``
+AND of the three stages    NAND2 ``spare_24_3``, NOR2           NAND2 ``spare_16_3``, NOR2
+                           ``spare_24_4``                       ``spare_16_4``
+copies to the edges        BUF ``spare_17_2``, ``spare_14_2``   BUF ``spare_16_2``, ``spare_14_2``
+                           (west), ``spare_24_2``,              (west), ``spare_23_2``,
+                           ``spare_25_2`` (east)                ``spare_32_2`` (east)
+handshake registers        on the reset pins of their next      INV ``spare_14_1`` for
+                           state                                ``sample_ready``'s, AO22
+                                                                ``spare_32_7`` in front of
+                                                                ``rpt_valid``'s data input
+ECO 1's reset inverter     on ``rst_logic_n``                   INV ``spare_16_1`` from the tree's
+                                                                first net
+spare cells used           10                                   13
 =========================  ===================================  ===================================
 
-No flop is added, so the scan chains are ECO 2's, and the clock trees are ECO 2's but for the one register on grade
-1G1, so a chip tree balanced to release 1.5 needs no change. ``runs/layout_eco3.png`` and ``runs/layout_1g1_eco3.png`` mark the spares used by ECO 3 in yellow.
+``runs/layout_eco4.png`` and ``runs/layout_1g1_eco4.png`` mark the spares used by ECO 4 in yellow and those left in
+magenta. The build's ``eco/spares_used.txt`` and ``eco/spares_left.txt`` list them by name.
+
+Scan chains and clocks
+^^^^^^^^^^^^^^^^^^^^^^
+
+The two new stages are spare scan flops whose scan pins stay on their group's tie, so the scan chains are ECO 2's.
+They join no chain, like the synchronizer's two stages, and the core reset reaches the registers through four flops
+outside the chains, which test generation must treat as sequential depth on the reset. The flops take their clock
+from ungated nets of the core clock tree: both from the synchronizer's leaf net ``clknet_leaf_47_clk_core`` on
+``sedge_rad_eco4``, and on ``sedge_rad_1g1_eco4`` the last stage from ``clknet_leaf_46_clk_core``, one buffer above
+the synchronizer's leaf, and the other from ``clknet_leaf_103_clk_core``. They are the only sinks that the clock
+trees gain. The mean insertion delays stay as release 1.5's and so does the skew of the 1.0 GHz level, so a chip
+tree balanced to release 1.5 needs no change. On grade 1G1 the early stage is the earliest sink, and the register
+skew of ``clk_core`` at SS grows from 23.6 to 35.2 ps (README, r31).
+
+Views
+^^^^^
+
+``make ECO=eco4 views`` (``GRADE=1g1`` for the grade) writes the ECO 4 levels' views as for ECO 2, with the Liberty
+libraries ``sedge_rad_eco4_slow`` and so on.

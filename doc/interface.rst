@@ -8,9 +8,7 @@ specified in the Sedge-RAD specification.
 Ports
 -----
 
-All signals are active high unless named ``_n``. Every output comes straight from a flop, except that on the
-metal-only ECO 3 levels ``sample_ready``, ``sym_valid`` and ``rpt_valid`` pass a gate with the synchronized core
-reset (see Resets).
+All signals are active high unless named ``_n``. Every output comes straight from a flop.
 
 =================  ===  =====  ==========  ======================================================
 port               dir  width  clock       description
@@ -62,7 +60,8 @@ Sample input
 A msgA is 1,483 beats, 139 preamble subcarriers and then 1,344 payload REs, with ``sample_last`` on the last. The
 sender may pause (``sample_valid`` low) anywhere and for any time. ``sample_ready`` is low:
 
-* during a core reset and until a configuration has arrived after it;
+* in a core reset, at every edge after the one at which it falls (Resets), until a configuration has arrived
+  after the reset;
 * from the second clock edge after the edge that takes a beat with ``sample_last``, until the msgA is done (its
   reports are queued and the combiner has read its grid);
 * while the core has no configuration (after a fabric reset, once the msgA in flight is done, until a new commit);
@@ -187,10 +186,10 @@ Functional ECO 1 adds ``REVISION`` and ``ASSOC.SINGLE_ESTIMATE``. The levels ``s
 ``sedge_rad_1g1_eco1`` carry both. Releases 1.2 and 1.3 (levels ``sedge_rad`` and ``sedge_rad_1g1``) carry neither.
 Metal-only ECO 2 is made on top of functional ECO 1. It adds ``IRQ_STATUS[3]`` ACCESS_ERROR and its enable
 ``IRQ_ENABLE[3]``, and raises ``REVISION`` to 0x02. Its levels ``sedge_rad_eco2`` and ``sedge_rad_1g1_eco2`` carry
-ECO 1's changes as well. Software can tell the three apart by a read of 0x018. Metal-only ECO 3, made on top of
-ECO 2, changes only the handshake outputs in a core reset (Resets). Its levels ``sedge_rad_eco3`` and
-``sedge_rad_1g1_eco3`` answer every transfer below as the ECO 2 levels do, ``REVISION`` included, so software
-cannot tell ECO 3 from ECO 2.
+ECO 1's changes as well. Software can tell the three apart by a read of 0x018. Metal-only ECO 4, made on top of
+ECO 2, changes only what a core reset does at the ports and inside the core (Resets). It replaces metal-only ECO 3
+of release 1.6. Its levels ``sedge_rad_eco4`` and ``sedge_rad_1g1_eco4`` answer every transfer below as the ECO 2
+levels do, ``REVISION`` included, so software cannot tell ECO 4 from ECO 2.
 
 ================================  ========================  ========================  ========================
 transfer or field                 releases 1.2 and 1.3      ``sedge_rad_eco1``,       ``sedge_rad_eco2``,
@@ -250,10 +249,11 @@ Resets
 ========================  ====================================================================================
 event                     outcome
 ========================  ====================================================================================
-core reset alone          Core units and the core's configuration cleared; ``sample_ready``, ``sym_valid`` and
-                          ``rpt_valid`` low, on the ECO 3 levels from the fall of ``rst_core_n`` (see below).
-                          Registers unchanged. The registers resend the last snapshot; the first beat taken
-                          afterwards starts a new msgA. Reports and symbols of the interrupted msgA are lost.
+core reset alone          Core units and the core's configuration cleared, and ``sample_ready``, ``sym_valid``
+                          and ``rpt_valid`` low, at the edges given below. Registers unchanged. The registers
+                          resend the last snapshot, and the first beat taken afterwards starts a new msgA. A msgA
+                          not yet done is lost, with its beats, and so is every report and symbol not yet
+                          taken.
 fabric reset alone        Registers, snapshot and handshake state cleared. The core finishes the msgA in flight,
                           then drops its configuration and waits for a commit (``sample_ready`` low).
                           ``MSGA_COUNT`` restarts at 0. It counts the msgA in flight, also when that msgA is done
@@ -268,27 +268,40 @@ msgA done while           Counted once the reset ends. Then ``MSGA_COUNT`` reads
                           ``IRQ_ENABLE[1]`` raises ``irq`` at once.
 both resets together      As at power-up: ``MSGA_COUNT`` reads 0 and nothing is committed. The resets count as
                           together when ``rst_core_n`` is low at any time from the fall of ``rst_fabric_n`` until
-                          three core cycles after it rises. A core reset that starts five or more core cycles after
-                          the rise is a core reset alone, and one that starts in between can count either way. A
-                          msgA done between the rise and such a core reset may be left out of ``MSGA_COUNT``, and no
-                          reset ever sets ``IRQ_STATUS[1]``.
+                          it rises. A core reset that starts three or more core cycles after the rise is a core
+                          reset alone, and one that starts in between can count either way, as can one that ends
+                          less than two core cycles before ``rst_fabric_n`` falls. A msgA done between the rise and
+                          such a core reset may be left out of ``MSGA_COUNT``, and no reset ever sets
+                          ``IRQ_STATUS[1]``.
 first AHB cycle after     A transfer whose address phase is in the first cycle after ``rst_fabric_n`` rises is
 ``rst_fabric_n`` rises    taken normally.
 first core cycle after    ``sample_ready`` is low until the resent configuration has arrived, so no beat is taken in
 ``rst_core_n`` rises      the first cycle.
 ========================  ====================================================================================
 
-On the metal-only ECO 3 levels the synchronized core reset, which falls as soon as the pin does, gates
-``sample_ready``, ``sym_valid`` and ``rpt_valid``. In simulation they fall with ``rst_core_n``, so no transfer takes
-place at the ``clk_core`` edge where the core reset first acts, and a beat that the sender sees taken is never
-dropped. On the layout they fall at most 750 ps (``sample_ready``) and 650 ps (``sym_valid``, ``rpt_valid``) after
-the pin at every corner, through the synchronizer's asynchronous clear. The core reset first acts at the first or
-second ``clk_core`` edge after the pin falls. Because the sender sees ``sample_ready`` through its 650 ps budget, a
-fall of ``rst_core_n`` is seen in time at that edge only if it comes at least 1,400 ps before it (1,100 ps for the
-sinks of ``sym_*`` and ``rpt_*``, with their 450 ps budget). A front end that is reset with the block, as in the
-chip, loses nothing by this. A sender that stays out of reset must count no transfer as taken in the 1,400 ps after
-``rst_core_n`` falls. On the earlier levels the three outputs fall only at the edge where the reset acts, so a
-transfer can be seen at that edge, and its beat is lost.
+In a core reset, ``sample_ready``, ``sym_valid`` and ``rpt_valid`` are registered low at the first ``clk_core``
+edge after ``rst_core_n`` falls, so a peer sees them low at every later edge while the reset lasts, whatever its
+port budget. Every other core register enters reset two edges later, at one and the same edge, so the logic
+behind each port is never in reset at an edge where the port can still transfer. A transfer at the edge where the
+outputs fall is made as usual: a symbol or report taken there has been sent, and a beat taken there belongs to the
+msgA in progress. At the edge where the logic enters reset, every msgA that is not done is lost with its beats, the
+skid beat included, and so is every report and symbol still in the block. A msgA that is done before that edge is
+counted in ``MSGA_COUNT`` even if its reports are lost. For example, with a fall 300 ps before edge 1 in
+simulation, a beat offered at edge 1 is taken and lost at edge 3, and the sender starts its msgA again from the
+first beat after the reset. The outputs and the logic leave reset together, and run normally from the fifth
+``clk_core`` edge after ``rst_core_n`` rises. ``sample_ready`` then stays low until the resent configuration has
+arrived.
+
+In silicon the block's own synchronizer can see a fall or a rise that comes close to an edge only at the next
+edge. The outputs then fall at the first or second edge after the fall, and the logic enters reset at the third or
+fourth, always at least one edge after the outputs have fallen. The logic runs normally again from the fifth or
+sixth edge after the rise.
+
+ECO 4 does not change what a core reset loses, since the msgA in progress was lost before as well. It changes the
+edge at which the logic behind the ports enters reset. On the levels before ECO 4 every core register, the three
+output registers included, saw the reset at the same edge, so a peer counted a transfer at the edge where the
+logic behind the port was already in reset, and no register took the beat. On ECO 4 every transfer that a peer
+counts is one that the block makes.
 
 A msgA is counted in ``MSGA_COUNT``, and sets ``IRQ_STATUS[1]``, by the third rising edge of ``clk_fabric`` after the
 later of two ``clk_core`` edges: the edge at which its last output (symbol or report) is taken, and the 20th edge after
@@ -318,8 +331,9 @@ report FIFO full                                      detector and association w
 ``sym_ready`` low                                     symbol held; reads stop on credits; none lost or repeated
 ``rpt_ready`` low                                     report held; none lost or repeated
 sample beat in the first cycle after a core reset     not taken (``sample_ready`` low)
-sample beat, symbol or report at the edge where a     not transferred on the ECO 3 levels: the three outputs are
-core reset first acts                                 low from the fall of ``rst_core_n`` (Resets)
+sample beat, symbol or report at the edge where       transferred: a symbol or report has been sent, and a beat
+``sample_ready``, ``sym_valid`` and ``rpt_valid``     is lost with its msgA when the logic enters reset two
+fall in a core reset                                  edges later (Resets)
 sample beat while ``sample_ready`` falls              taken, first beat of the next msgA
 AHB transfer in the first cycle after fabric reset    taken
 AHB transfer while ``rst_fabric_n`` is low            not taken: ``ahb_hreadyout`` stays high with OKAY, and

@@ -127,4 +127,7 @@ was rebuilt from an empty build folder, and judged on the flow's own timing of t
 are its layouts, with ECO 3's spares in yellow. r30 is release 1.6: ``make ECO=eco3 signoff
 SIGNOFF_FLAGS=--record`` (and ``GRADE=1g1``) in clean clones and the release runs on the same builds.
 
+r31 is metal-only ECO 4 on release 1.5's ECO 2 levels in the working build, in six forms judged by sign-off's
+``slack``; the whole recorded sign-off run is not part of it.
+
 ``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

@@ -2,13 +2,12 @@
 source scripts/targets_eco2.tcl
 
 # Spare cells that the edit stage gave to ECO 4's patch (eco/spares_used.txt of the build)
-set eco4_used_spares {spare_14_2 spare_16_2 spare_16_3 spare_16_9 spare_23_1 spare_23_2 spare_23_4 spare_23_8 spare_25_2}
+set eco4_used_spares {spare_14_2 spare_17_2 spare_23_1 spare_23_8 spare_24_1 spare_24_2 spare_24_3 spare_24_4 spare_24_8 spare_25_2}
 set eco_spare_names [lmap name $eco_spare_names {
   if {[lsearch -exact $eco4_used_spares $name] >= 0} continue
   set name
 }]
 set eco_function_names [concat $eco_function_names $eco4_used_spares]
 
-# The spare flop that became the core reset synchronizer's middle stage stays out of the chains, like the
-# synchronizer's other stages
-lappend scan_exempt_registers spare_23_8
+# The spare flops that became the core reset's two plain stages stay out of the chains, like the synchronizer
+lappend scan_exempt_registers spare_24_8 spare_23_8

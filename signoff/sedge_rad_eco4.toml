@@ -104,5 +104,5 @@ load_ff = 4
 start = "build/sedge_rad_eco2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "M6", "M7", "M8", "M9"]
-except = ["spare_23_8"]
+except = ["spare_24_8", "spare_23_8"]
 reason = "The two spare scan flops that take the core reset synchronizer's output through two more stages (the edit stage's choice, in eco/registers.txt of the build) join the clock tree: their clock pins leave their group's tie net for the synchronizer's leaf clock net, which no clock gate drives. No cell is added, removed, moved or resized."

@@ -8,9 +8,13 @@ channel from the DMRS and equalizes the payload with a single-layer MMSE combine
 pins: `sedge_rad` closed at 1.0 GHz at the slow corner, and `sedge_rad_1g1` closed at 900 ps (1.11 GHz). Functional
 ECO 1 (ASSOC[12] SINGLE_ESTIMATE and a REVISION register) is made on each grade's routed database as the levels
 `sedge_rad_eco1` and `sedge_rad_1g1_eco1`, and metal-only ECO 2 (IRQ_STATUS[3] ACCESS_ERROR, IRQ_ENABLE[3] and
-REVISION 0x02) on each of those from its spare cells, as `sedge_rad_eco2` and `sedge_rad_1g1_eco2`. Metal-only ECO 3
-gates `sample_ready`, `sym_valid` and `rpt_valid` with the synchronized core reset on each ECO 2 level, as
-`sedge_rad_eco3` and `sedge_rad_1g1_eco3`, so that no transfer is seen at the edge where a core reset first acts.
+REVISION 0x02) on each of those from its spare cells, as `sedge_rad_eco2` and `sedge_rad_1g1_eco2`. Metal-only ECO 4
+on each ECO 2 level, as `sedge_rad_eco4` and `sedge_rad_1g1_eco4`, lets the core logic enter reset two edges after
+`sample_ready`, `sym_valid` and `rpt_valid` have fallen, so that no peer counts a transfer at an edge at which the
+logic behind the port is in reset. It replaces metal-only ECO 3 of release 1.6, whose patches, edits, constraints and
+check (`eco/eco3_*.patch`, `flow/eco3/`, `flow/sedge_rad_1g1/eco3_edits.tcl`, `constraints/*eco3*`,
+`signoff/*eco3.toml`, `design*_eco3.json`, `scripts/targets*_eco3.tcl`, `scripts/check_reset_outputs.tcl`) stay in the
+tree outside the build and CI; they run at commit c42f5a9.
 
 ![Routed layout of sedge_rad: standard cells in grey, the six grid SRAMs and four profile register files in green, pins in red](runs/layout.png)
 
@@ -21,7 +25,14 @@ patch cells in yellow and its spare cells in magenta (r24), and `runs/layout_eco
 mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27), and `runs/layout_eco3.png` and
 `runs/layout_1g1_eco3.png` the same for ECO 3 (r29).
 
-**Status: release 1.6, commit c42f5a9, both ECO 3 levels signed off (r29, r30).** In two clean clones of c42f5a9,
+**Status: metal-only ECO 4 in the working build (r31); not yet signed off in one run, and no release of it.** On
+each ECO 4 level a sign-off run of every check but bench, coverage and mutants passed all but `frozen`, whose
+exception list then named only one of the two new flops (corrected since), and `goals`, which needs the bench's
+figures of the same run; lock, design, bench, coverage and mutants passed in runs of their own. The whole recorded
+run of each level is r31's last step and is reported there. Release 1.6 (commit
+c42f5a9) stays the last release, with its ECO 3 levels.
+
+Release 1.6, commit c42f5a9, signed off both ECO 3 levels (r29, r30). In two clean clones of c42f5a9,
 `make ECO=eco3 signoff SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 and
 ECO 2 levels equal to releases 1.2 or 1.3, 1.4 and 1.5 (`base-check`, now also with release 1.5's DEF hashes),
 built ECO 3 byte-equal to the working build, passed every own check and the GDS XOR, and recorded `SIGNOFF PASS
@@ -43,7 +54,24 @@ not repeated, since their files equal their releases': release 1.4 (commit 0d7ce
 grades' RTL is frozen at commit 1488cb4; the ECOs' RTL is `eco/eco1_rtl.patch`, then `eco/eco2_rtl.patch` and
 `eco/eco3_rtl.patch` on it.
 
-## Targets and results, metal-only ECO 3
+## Targets and results, metal-only ECO 4
+
+Figures are sign-off's on the ECO 4 levels in the working build (r31): `--only` runs of every check but the bench,
+coverage and mutants on the final databases, and of lock, design, bench, coverage and mutants on the patched sources.
+Clock figures are `make ECO=eco4 clock-figures` on sign-off's parasitics.
+
+| target of each ECO 4 level | `sedge_rad_eco4` (on `sedge_rad_eco2`) | `sedge_rad_1g1_eco4` (on `sedge_rad_1g1_eco2`) | run |
+|---|---|---|---|
+| no peer counts a transfer at an edge at which the logic behind the port is in reset | the `core_reset` run's trials (pins against the 650 / 450 ps views, falls 10 ps to a period less 10 ps before the edge) pass, and fail on ECO 3's RTL (79 failures); the bound reset check passes, and fails on ECO 2's RTL | the same at 900 ps | r31 |
+| frozen: ports, pins and order, outline, placement, base layers and fill, clock tree but the two new flops, V4 and M5 to M9 | kept but for the listed flops | the same | r31 |
+| no cell added, removed, moved or resized; spares used | 0 / 0 / 0 / 0; 10 spares; 21 nets rerouted | 0 / 0 / 0 / 0; 13 spares; 27 nets rerouted | r31 |
+| setup func at SS at least release 1.5 less 3 ps (+34.0 / +15.9 ps); every mode and corner at least 0 | **+37.0 ps** (SS), +181.6 (TT), +214.8 (FF); shift +778.5 | **+9.8 ps** (SS): at least 0 met, release less 3 ps **missed**; +94.0 (TT), +122.8 (FF); shift +683.8 | r31 |
+| hold at least +9.4 ps at FF, at least 0 elsewhere | +26.6 (SS), +17.9 (TT), **+11.1** (FF) | +24.8, +16.9, **+10.5** | r31 |
+| `clk_core` register skew at SS at most 40 ps; mean insertion as release 1.5 | 30.0 ps, mean 244.6 ps, as release 1.5 | **35.2 ps** (release 1.5: 23.6), mean 244.3 ps | r31 |
+| equivalence, crossings, DRC, LVS, IR, electrical | `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `electrical` pass; IR 1.59%; the five changed registers' cones proved (`make eco-cone-proof`) | the same; IR 1.63%; standard-cell power 13.11 mW | r31 |
+| bench, coverage, mutants on the patched RTL | bench 16 of 16, coverage and mutants pass | bench 16 of 16 at 900 ps | r31 |
+
+## Targets and results, metal-only ECO 3 (release 1.6, replaced by ECO 4)
 
 Figures are sign-off's on the ECO 3 levels in the working build (r29), whose routed DEFs the release clones built
 again byte for byte with the same figures (r30); the fall after `rst_core_n` is `make reset-outputs` on sign-off's
@@ -163,7 +191,27 @@ run. Bench figures come from the sign-off bench check's workload run on the RTL.
 
 ## Closed and open
 
-Closed with ECO 3 (r29):
+Closed with ECO 4 (r31):
+
+* The core reset no longer lets a peer count a transfer while the logic behind the port is in reset: the outputs are
+  registered low at the first edge after the fall and the logic enters reset two edges later (interface, Resets;
+  plan, Metal-only ECO 4; integration notes). Review T5 and the 1G1 sample_ready port gate of ECO 3 are gone, since
+  the outputs come straight from their flops again.
+* The design review of ECO 4 (rows U1 to U13) and the reset structure that sign-off's crossing check asks for.
+
+Open, with figure and cause (ECO 4):
+
+* Grade 1G1's ECO 4 level keeps +9.8 ps of setup at SS against the ECO's own target of +15.9 ps: the reset tree now
+  starts at a spare flop, slower than the synchronizer's SLVT register, 15 um from the tree's first cell; the flop is
+  clocked one buffer up the tree, which raises the register skew at SS from 23.6 to 35.2 ps (target 40 ps met).
+* The silicon cases in which the outputs and the new stages see a fall one edge apart are not simulated (U4); the
+  count of a msgA done before the logic's reset edge whose report is lost is stated but not tested (U6); the
+  together/alone window of the two resets is derived from the synchronizer stages, not measured.
+* `REVISION` still reads 0x02, so software cannot tell ECO 4 from ECO 2 or ECO 3.
+* No release clones, `--release` runs or views of the ECO 4 levels were made in this work; the ECO 4 views are not
+  built or read back.
+
+Closed with ECO 3 (r29; replaced by ECO 4):
 
 * A core reset's edge no longer shows a transfer: the synchronized core reset gates `sample_ready`, `sym_valid` and
   `rpt_valid` (interface, sections Ports and Resets; plan, section Metal-only ECO 3; integration notes). The bench
@@ -182,7 +230,7 @@ Closed with ECO 3 (r29):
   and the bench at 900 ps. `.ci/run` on a clean clone with an empty HOME passed in 502 s on 936f7b7, in 488 s on
   c42f5a9 (release 1.6) and in 489 s on bfaba4d.
 
-Open, with figure and cause (ECO 3):
+Open in release 1.6, with figure and cause (ECO 3; the ECO 4 levels replace these):
 
 * Grade 1G1's ECO 3 level keeps +2.4 ps of setup at SS against the ECO's own target of release 1.5 less 3 ps
   (+15.9 ps). `sample_ready`'s path had about 20 ps of slack at 900 ps, and every spare that can join it is a slow x1
