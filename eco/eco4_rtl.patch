@@ -9,9 +9,12 @@ seen, and opens the unit clock gates. sample_ready, sym_valid and rpt_valid also
 last three stages, which falls with the pin, so they fall at the first edge that sees the reset and leave it with
 the logic. The layout is not built from this RTL: its synthesized netlist is the equivalence reference of the
 spare-cell change.
+The logic's reset now comes from flops without a clear, so a four-state simulation holds it unknown until the pin's
+reset reaches them; the units' assertions are therefore disabled while it is not known to be high.
+
 diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
 --- a/rtl/sedge_rad.sv	2026-12-23 08:33:03.112748698 +0000
-+++ b/rtl/sedge_rad.sv	2026-12-23 09:11:10.695148005 +0000
++++ b/rtl/sedge_rad.sv	2026-12-23 15:04:43.914722929 +0000
 @@ -56,12 +56,17 @@
    assign scan_out = '0;
  
@@ -37,7 +40,7 @@ diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
  
 +  // sym_valid falls on the combiner's gated clock ahead of the reset that opens its gate, so the combiner must ask
 +  // for its clock whenever sym_valid is high
-+  combiner_clock_on : assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
++  combiner_clock_on : assert property (@(posedge clk_core) disable iff (rst_core_sync_n !== 1'b1)
 +    sym_valid |-> comb_clock_request);
 +
    srad_ingress u_ingress (
@@ -125,9 +128,20 @@ diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
    );
  
    srad_regs u_regs (
+diff -ruN a/rtl/srad_cfg_rx.sv b/rtl/srad_cfg_rx.sv
+--- a/rtl/srad_cfg_rx.sv	2026-12-23 08:33:03.112789940 +0000
++++ b/rtl/srad_cfg_rx.sv	2026-12-23 15:04:43.915716870 +0000
+@@ -115,6 +115,6 @@
+   end
+ 
+   // msgAs are over a thousand cycles apart, so one held event is enough
+-  single_pending : assert property (@(posedge clk) disable iff (!rst_n) !(msga_pending && msga_done));
++  single_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(msga_pending && msga_done));
+ 
+ endmodule
 diff -ruN a/rtl/srad_comb.sv b/rtl/srad_comb.sv
 --- a/rtl/srad_comb.sv	2026-12-23 08:33:03.112839925 +0000
-+++ b/rtl/srad_comb.sv	2026-12-23 09:00:40.466237583 +0000
++++ b/rtl/srad_comb.sv	2026-12-23 15:04:43.916042599 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic                                clk,
@@ -162,18 +176,26 @@ diff -ruN a/rtl/srad_comb.sv b/rtl/srad_comb.sv
    );
  
    assign sym_last = out_data[40];
-@@ -433,7 +435,7 @@
-   assert property (@(posedge clk) disable iff (!rst_n) push == grant_history[13]);
+@@ -430,13 +432,13 @@
+   end
+ 
+   // fixed pipeline: every granted read enters the queue 14 cycles later
+-  assert property (@(posedge clk) disable iff (!rst_n) push == grant_history[13]);
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push == grant_history[13]);
  
    // into an empty queue with the port free, a read reaches the port register on edge 15
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  assert property (@(posedge clk) disable iff (!rst_n || !handshake_rst_n)
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !handshake_rst_n)
                     !(grant_history[15] && $past(queue_empty, 2) && $past(!sym_valid || sym_ready)) ||
                     (sym_valid && {sym_last, sym_data} == $past(push_data, 2)));
  
+-  assert property (@(posedge clk) disable iff (!rst_n) rd_valid == sideband_valid[3]);
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_valid == sideband_valid[3]);
+ 
+ endmodule
 diff -ruN a/rtl/srad_comb_queue.sv b/rtl/srad_comb_queue.sv
 --- a/rtl/srad_comb_queue.sv	2026-12-23 08:33:03.112855208 +0000
-+++ b/rtl/srad_comb_queue.sv	2026-12-23 08:37:19.112265417 +0000
++++ b/rtl/srad_comb_queue.sv	2026-12-23 15:04:43.916199274 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic             clk,
@@ -213,9 +235,68 @@ diff -ruN a/rtl/srad_comb_queue.sv b/rtl/srad_comb_queue.sv
      end
    end
  
+@@ -73,6 +79,6 @@
+   end
+ 
+   // credits keep the queue from overflowing
+-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == COUNT_BITS'(DEPTH)));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == COUNT_BITS'(DEPTH)));
+ 
+ endmodule
+diff -ruN a/rtl/srad_corr.sv b/rtl/srad_corr.sv
+--- a/rtl/srad_corr.sv	2026-12-23 08:33:03.112876840 +0000
++++ b/rtl/srad_corr.sv	2026-12-23 15:04:43.916371112 +0000
+@@ -613,17 +613,17 @@
+                          || (state == IDLE && preamble_complete);
+ 
+   // despread data arrive at most once a lane group's worth of cycles
+-  despread_spacing : assert property (@(posedge clk) disable iff (!rst_n)
++  despread_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !(rd_valid && half_pending));
+ 
+-  operand_sources : assert property (@(posedge clk) disable iff (!rst_n)
++  operand_sources : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !(transform_load && despread_load));
+ 
+   // the detector reads the final bins only after the transform, and releases them before the next root
+-  replay_when_judging : assert property (@(posedge clk) disable iff (!rst_n)
++  replay_when_judging : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !(replay_valid || replay_done) || (state == JUDGE && !readback));
+ 
+-  replay_before_writes : assert property (@(posedge clk) disable iff (!rst_n)
++  replay_before_writes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !(replay_valid || |replay_delay) || !(|write_enable || readback || issue));
+ 
+ endmodule
+diff -ruN a/rtl/srad_dmrs.sv b/rtl/srad_dmrs.sv
+--- a/rtl/srad_dmrs.sv	2026-12-23 08:33:03.112891933 +0000
++++ b/rtl/srad_dmrs.sv	2026-12-23 15:04:43.916548328 +0000
+@@ -667,6 +667,6 @@
+   assign clock_request = start || state != IDLE || done;
+ 
+   // the grid answers every granted read four cycles later
+-  assert property (@(posedge clk) disable iff (!rst_n) rd_valid == sideband_valid[3]);
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_valid == sideband_valid[3]);
+ 
+ endmodule
+diff -ruN a/rtl/srad_grid.sv b/rtl/srad_grid.sv
+--- a/rtl/srad_grid.sv	2026-12-23 08:33:03.112923089 +0000
++++ b/rtl/srad_grid.sv	2026-12-23 15:04:43.916769500 +0000
+@@ -185,8 +185,8 @@
+   assign comb_rd_valid = reader[3][2];
+ 
+   // only one reader is active at a time, and every word lies inside the grid
+-  one_reader : assert property (@(posedge clk) disable iff (!rst_n) !((corr_rd_req && dmrs_rd_req) || (corr_rd_req && comb_rd_req) || (dmrs_rd_req && comb_rd_req)));
+-  write_inside : assert property (@(posedge clk) disable iff (!rst_n) !wr_en || (wr_word < GRID_WORD_BITS'(MSGA_BEATS)));
+-  read_inside : assert property (@(posedge clk) disable iff (!rst_n) !rd_request || (rd_word < GRID_WORD_BITS'(MSGA_BEATS)));
++  one_reader : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((corr_rd_req && dmrs_rd_req) || (corr_rd_req && comb_rd_req) || (dmrs_rd_req && comb_rd_req)));
++  write_inside : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wr_en || (wr_word < GRID_WORD_BITS'(MSGA_BEATS)));
++  read_inside : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rd_request || (rd_word < GRID_WORD_BITS'(MSGA_BEATS)));
+ 
+ endmodule
 diff -ruN a/rtl/srad_ingress.sv b/rtl/srad_ingress.sv
 --- a/rtl/srad_ingress.sv	2026-12-23 08:33:03.112937992 +0000
-+++ b/rtl/srad_ingress.sv	2026-12-23 08:37:19.111926729 +0000
++++ b/rtl/srad_ingress.sv	2026-12-23 15:04:43.916857652 +0000
 @@ -6,6 +6,7 @@
  module srad_ingress (
    input  logic                                clk,
@@ -252,9 +333,54 @@ diff -ruN a/rtl/srad_ingress.sv b/rtl/srad_ingress.sv
        sample_ready <= cfg_valid & ~holding_next & ~skid_valid_next & (receiving_next | ~cfg_pending);
      end
    end
+@@ -174,7 +182,7 @@
+   assign quiet = ~receiving & ~holding & ~sample_ready & ~ready_seen;
+ 
+   // the skid buffer is filled only while the grid is held, after sample_ready has dropped
+-  skid_single : assert property (@(posedge clk) disable iff (!rst_n) !(skid_load && skid_valid));
+-  replay_alone : assert property (@(posedge clk) disable iff (!rst_n) !(replay && beat_in));
++  skid_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_load && skid_valid));
++  replay_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(replay && beat_in));
+ 
+ endmodule
+diff -ruN a/rtl/srad_peak.sv b/rtl/srad_peak.sv
+--- a/rtl/srad_peak.sv	2026-12-23 08:33:03.112950791 +0000
++++ b/rtl/srad_peak.sv	2026-12-23 15:04:43.916939325 +0000
+@@ -598,25 +598,25 @@
+   assign clock_request = in_valid || msga_done || need_setup || state != IDLE || stage != EMPTY || replay_done;
+ 
+   // the stream must find the detector idle, with its window constants
+-  stream_when_ready : assert property (@(posedge clk) disable iff (!rst_n)
++  stream_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !in_valid || (state == IDLE && !need_setup) || state == RECEIVE);
+ 
+   // THRESHOLD times the total is complete before the first bin is judged
+-  product_before_judging : assert property (@(posedge clk) disable iff (!rst_n)
++  product_before_judging : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !(join_valid && multiplying));
+ 
+   // a window runs on from the previous low bin to the high bin unless the low bin closed it
+-  windows_contiguous : assert property (@(posedge clk) disable iff (!rst_n)
++  windows_contiguous : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !accept || !previous_in || previous_first || high_in);
+ 
+-  sample_when_fetching : assert property (@(posedge clk) disable iff (!rst_n)
++  sample_when_fetching : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !sample_arrive || stage == FETCH);
+ 
+   // the reread shares the input with the stream, which comes long after the profile is released
+-  sample_apart_from_stream : assert property (@(posedge clk) disable iff (!rst_n)
++  sample_apart_from_stream : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !(in_valid && stage == FETCH));
+ 
+-  done_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
++  done_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+     !msga_done || state == IDLE || state == SETUP);
+ 
+ endmodule
 diff -ruN a/rtl/srad_report.sv b/rtl/srad_report.sv
 --- a/rtl/srad_report.sv	2026-12-23 08:33:03.113019985 +0000
-+++ b/rtl/srad_report.sv	2026-12-23 08:37:19.112128362 +0000
++++ b/rtl/srad_report.sv	2026-12-23 15:04:43.917410482 +0000
 @@ -5,6 +5,7 @@
  module srad_report (
    input  logic        clk,
@@ -287,9 +413,17 @@ diff -ruN a/rtl/srad_report.sv b/rtl/srad_report.sv
      end
    end
  
+@@ -72,6 +78,6 @@
+     end
+   end
+ 
+-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) count <= (POINT_BITS + 1)'(DEPTH));
++  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= (POINT_BITS + 1)'(DEPTH));
+ 
+ endmodule
 diff -ruN a/rtl/srad_reset_sync.sv b/rtl/srad_reset_sync.sv
 --- a/rtl/srad_reset_sync.sv	2026-12-23 08:33:03.113030851 +0000
-+++ b/rtl/srad_reset_sync.sv	2026-12-23 09:11:10.612434494 +0000
++++ b/rtl/srad_reset_sync.sv	2026-12-23 15:04:43.917492134 +0000
 @@ -1,13 +1,18 @@
 -// Reset synchronizer: asserts at once, releases on the second clock edge
 -// The two stages are cleared asynchronously so that a core reset shorter than a clock period still reaches
