@@ -465,7 +465,7 @@ no part in it. The cases U1 to U9 are that review's; U10 to U13 came from the ru
      - high
      - The interface states plainly what ECO 4 changes and what it does not. A checker bound into the design fails a
        run at any edge where a port transfers while the logic's reset acts.
-     - That checker in every run of the ECO 4 bench; its first form was seen to fail on ECO 2's RTL (r31).
+     - That checker in every run of the ECO 4 bench, seen to fail on ECO 2's RTL (r31).
    * - U3
      - The fall reaches the handshake registers through an untimed clear and a long copy chain, and the new stage
        through a short one, so a fall close to an edge can reach them at different edges.

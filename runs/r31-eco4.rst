@@ -38,6 +38,11 @@ Runs
 * ``signoff run ... --only`` (every check but bench, coverage, mutants, record) on both final databases: 24 passed;
   ``frozen`` failed (``clock_tree: 1 changes: spare_24_8``, and ``spare_22_8`` on 1G1, the exception list then named
   one flop only) and ``goals`` has no bench figures in such a run.
+* The bench's reset checker on ECO 2's RTL, in a scratch build with its probe on ECO 2's ``rst_sync_n`` and no gate
+  checks: ``reset checks: transfer on port(s) sample at cycle 806, where the core logic is in reset``.
+* The first recorded sign-off run of the 1.0 GHz level stopped in the project's four-state check: the units'
+  assertions fired on the logic's reset while it was still unknown, now that it comes from flops without a clear.
+  The RTL patch disables them while that reset is not known high, and the check passes (441 core cycles known).
 * ``make eco-cone-proof`` on both levels: ``PASS 5 registers proved equal``.
 * ``make clock-figures``: 1.0 GHz core_clk mean 244.6 ps, skew 30.0 ps at SS; 1G1 244.3 ps, 35.2 ps.
 
