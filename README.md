@@ -210,6 +210,8 @@ Open, with figure and cause (ECO 4):
 * `REVISION` still reads 0x02, so software cannot tell ECO 4 from ECO 2 or ECO 3.
 * No release clones, `--release` runs or views of the ECO 4 levels were made in this work; the ECO 4 views are not
   built or read back.
+* `.ci/run` on a clean clone of e9e9183 with an empty HOME passed in 485 s, with each ECO 4 configuration's lock,
+  design, bench, coverage and mutants, the four-state check and the bench at 900 ps.
 
 Closed with ECO 3 (r29; replaced by ECO 4):
 
