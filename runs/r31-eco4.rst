@@ -57,5 +57,8 @@ nets rerouted                          21                          27
 IR drop                                1.59%                       1.63%
 =====================================  ==========================  ==========================
 
-Not done in this record: the complete ``--record`` run of each level (started last; its outcome is not part of
-this record), the release clones and ``--release`` runs, the views and their read-back, and the layout pictures.
+``make ECO=eco4 signoff SIGNOFF_FLAGS="--record -j 6"``, after the four-state mend: ``SIGNOFF PASS sedge_rad_eco4: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record``, with the own checks before it (chains, latency,
+four-state, cell classes, cone proof, GDS XOR) passing; it wrote the level's rows of ``runs/signoff.csv``.
+
+Not done in this record: the complete ``--record`` run of grade 1G1's level, the release clones and ``--release`` runs, the views and their read-back, and the layout pictures.

@@ -123,3 +123,18 @@ sedge_rad_eco3,setup_slack_ns,0.036971
 sedge_rad_eco3,synth_cells,73807
 sedge_rad_eco3,timed_endpoints,62835
 sedge_rad_eco3,wire_length_um,545126
+sedge_rad_eco4,bench_occasion_cycles,9934
+sedge_rad_eco4,bench_payload_cycles,2510
+sedge_rad_eco4,cell_area_um2,12929.8
+sedge_rad_eco4,core_area_um2,41990.4
+sedge_rad_eco4,die_area_um2,43828.6
+sedge_rad_eco4,excepted_endpoints,699
+sedge_rad_eco4,exceptions,12
+sedge_rad_eco4,hold_slack_ns,0.011078
+sedge_rad_eco4,max_delays_ns,2.4
+sedge_rad_eco4,period_ns,1
+sedge_rad_eco4,power_mw,53.8399
+sedge_rad_eco4,setup_slack_ns,0.036969
+sedge_rad_eco4,synth_cells,73427
+sedge_rad_eco4,timed_endpoints,62839
+sedge_rad_eco4,wire_length_um,545042

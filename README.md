@@ -25,11 +25,12 @@ patch cells in yellow and its spare cells in magenta (r24), and `runs/layout_eco
 mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27), and `runs/layout_eco3.png` and
 `runs/layout_1g1_eco3.png` the same for ECO 3 (r29).
 
-**Status: metal-only ECO 4 in the working build (r31); not yet signed off in one run, and no release of it.** On
-each ECO 4 level a sign-off run of every check but bench, coverage and mutants passed all but `frozen`, whose
-exception list then named only one of the two new flops (corrected since), and `goals`, which needs the bench's
-figures of the same run; lock, design, bench, coverage and mutants passed in runs of their own. The whole recorded
-run of each level is r31's last step and is reported there. Release 1.6 (commit
+**Status: metal-only ECO 4 in the working build (r31); `sedge_rad_eco4` signed off, `sedge_rad_1g1_eco4` not yet,
+and no release of it.** `make ECO=eco4 signoff SIGNOFF_FLAGS="--record -j 6"` ended `SIGNOFF PASS sedge_rad_eco4: 29
+passed` and wrote its rows of `runs/signoff.csv`. On `sedge_rad_1g1_eco4` a sign-off run of every check but bench,
+coverage and mutants passed all but `frozen`, whose exception list then named only one of the two new flops
+(corrected since), and `goals`, which needs the bench's figures of the same run; lock, design, bench, coverage and
+mutants passed in a run of their own. Its whole recorded run was not finished in this work. Release 1.6 (commit
 c42f5a9) stays the last release, with its ECO 3 levels.
 
 Release 1.6, commit c42f5a9, signed off both ECO 3 levels (r29, r30). In two clean clones of c42f5a9,
@@ -64,7 +65,7 @@ Clock figures are `make ECO=eco4 clock-figures` on sign-off's parasitics.
 |---|---|---|---|
 | no peer counts a transfer at an edge at which the logic behind the port is in reset | the `core_reset` run's trials (pins against the 650 / 450 ps views, falls 10 ps to a period less 10 ps before the edge) pass, and fail on ECO 3's RTL (79 failures); the bound reset check passes, and fails on ECO 2's RTL | the same at 900 ps | r31 |
 | frozen: ports, pins and order, outline, placement, base layers and fill, clock tree but the two new flops, V4 and M5 to M9 | kept but for the listed flops | the same | r31 |
-| no cell added, removed, moved or resized; spares used | 0 / 0 / 0 / 0; 10 spares; 21 nets rerouted | 0 / 0 / 0 / 0; 13 spares; 27 nets rerouted | r31 |
+| no cell added, removed, moved or resized; spares used; masks | 0 / 0 / 0 / 0; 10 spares; 21 nets rerouted; GDS differs from release 1.5 on M2, V1, V2, M3, V3, M4 only (`make gds-xor`) | 0 / 0 / 0 / 0; 13 spares; 27 nets rerouted | r31 |
 | setup func at SS at least release 1.5 less 3 ps (+34.0 / +15.9 ps); every mode and corner at least 0 | **+37.0 ps** (SS), +181.6 (TT), +214.8 (FF); shift +778.5 | **+9.8 ps** (SS): at least 0 met, release less 3 ps **missed**; +94.0 (TT), +122.8 (FF); shift +683.8 | r31 |
 | hold at least +9.4 ps at FF, at least 0 elsewhere | +26.6 (SS), +17.9 (TT), **+11.1** (FF) | +24.8, +16.9, **+10.5** | r31 |
 | `clk_core` register skew at SS at most 40 ps; mean insertion as release 1.5 | 30.0 ps, mean 244.6 ps, as release 1.5 | **35.2 ps** (release 1.5: 23.6), mean 244.3 ps | r31 |
