@@ -61,4 +61,6 @@ IR drop                                1.59%                       1.63%
 passed; not applicable: antenna, rebuilt, levels, faults, record``, with the own checks before it (chains, latency,
 four-state, cell classes, cone proof, GDS XOR) passing; it wrote the level's rows of ``runs/signoff.csv``.
 
-Not done in this record: the complete ``--record`` run of grade 1G1's level, the release clones and ``--release`` runs, the views and their read-back, and the layout pictures.
+The same with ``GRADE=1g1`` (``-j 8``): ``SIGNOFF PASS sedge_rad_1g1_eco4: 29 passed``.
+
+Not done in this record: the release clones and ``--release`` runs, the views and their read-back, and the layout pictures.

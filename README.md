@@ -25,13 +25,11 @@ patch cells in yellow and its spare cells in magenta (r24), and `runs/layout_eco
 mark the spare cells that ECO 2 used in yellow and those left in magenta (r26, r27), and `runs/layout_eco3.png` and
 `runs/layout_1g1_eco3.png` the same for ECO 3 (r29).
 
-**Status: metal-only ECO 4 in the working build (r31); `sedge_rad_eco4` signed off, `sedge_rad_1g1_eco4` not yet,
-and no release of it.** `make ECO=eco4 signoff SIGNOFF_FLAGS="--record -j 6"` ended `SIGNOFF PASS sedge_rad_eco4: 29
-passed` and wrote its rows of `runs/signoff.csv`. On `sedge_rad_1g1_eco4` a sign-off run of every check but bench,
-coverage and mutants passed all but `frozen`, whose exception list then named only one of the two new flops
-(corrected since), and `goals`, which needs the bench's figures of the same run; lock, design, bench, coverage and
-mutants passed in a run of their own. Its whole recorded run was not finished in this work. Release 1.6 (commit
-c42f5a9) stays the last release, with its ECO 3 levels.
+**Status: metal-only ECO 4 signed off on both levels in the working build (r31); no release of it yet.**
+`make ECO=eco4 signoff SIGNOFF_FLAGS="--record -j 6"` and the same with `GRADE=1g1` ended `SIGNOFF PASS
+sedge_rad_eco4: 29 passed` and `SIGNOFF PASS sedge_rad_1g1_eco4: 29 passed` and wrote their rows of
+`runs/signoff.csv`. No release clone or `--release` run was made. Release 1.6 (commit c42f5a9) stays the last
+release, with its ECO 3 levels.
 
 Release 1.6, commit c42f5a9, signed off both ECO 3 levels (r29, r30). In two clean clones of c42f5a9,
 `make ECO=eco3 signoff SIGNOFF_FLAGS=--record` and the same with `GRADE=1g1` rebuilt each grade and its ECO 1 and
