@@ -5,23 +5,25 @@ synchronized core reset fell with the pin, anywhere in the cycle, and every core
 handshake registers fell at the edge where the logic behind them entered reset, and a peer that sees them through
 its port budget could count a transfer at that edge. Now two plain stages follow the two stages that the pin
 clears, and the last, rst_logic_n, resets every core register at one edge, two edges after the reset is first
-seen, and opens the unit clock gates. sample_ready, sym_valid and rpt_valid also take rst_early_n, the AND of the
-last three stages, which falls with the pin, so they fall at the first edge that sees the reset and leave it with
-the logic. The layout is not built from this RTL: its synthesized netlist is the equivalence reference of the
-spare-cell change.
+seen, and opens the clock gates of the correlator, detector and estimator. sample_ready, sym_valid and rpt_valid
+also take rst_early_n, the AND of the last three stages, which falls with the pin, so they fall at the first edge
+that sees the reset and leave it with the logic. sym_valid is on the combiner's gated clock, so the combiner's gate
+opens with rst_early_n, and sym_valid clears at the first edge whatever the combiner's request and the two plain
+stages power up at. The layout is not built from this RTL: its synthesized netlist is the equivalence reference of
+the spare-cell change.
 The logic's reset now comes from flops without a clear, so a four-state simulation holds it unknown until the pin's
 reset reaches them; the units' assertions are therefore disabled while it is not known to be high.
 
 diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
---- a/rtl/sedge_rad.sv	2026-12-23 08:33:03.112748698 +0000
-+++ b/rtl/sedge_rad.sv	2026-12-23 15:04:43.914722929 +0000
+--- a/rtl/sedge_rad.sv	2026-12-23 17:03:40.312665841 +0000
++++ b/rtl/sedge_rad.sv	2026-12-23 17:04:06.786182714 +0000
 @@ -56,12 +56,17 @@
    assign scan_out = '0;
  
    // core reset synchronizer
 +  // The logic takes rst_core_sync_n, which falls two edges after the reset is first seen. The three handshake
 +  // registers also take rst_core_early_n, which falls with the pin, so they are low at every edge at which the
-+  // logic behind them is in reset, as a peer sees them through its port budget.
++  // logic behind them is in reset, as a peer sees them through its port budget; sym_valid's clock gate opens with it.
    logic rst_core_sync_n;
 +  logic rst_core_early_n;
  
@@ -34,12 +36,30 @@ diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
    );
  
    // configuration
-@@ -189,9 +194,15 @@
+@@ -160,7 +165,7 @@
+   logic clk_dmrs;
+   logic clk_comb;
+ 
+-  // each gate is open during reset so that no unit misses it
++  // each gate is open while its unit is in reset so that no unit misses it
+   srad_clock_gate u_cg_corr (
+     .clk         (clk_core),
+     .enable      (corr_clock_request | ~rst_core_sync_n),
+@@ -182,16 +187,23 @@
+     .gclk        (clk_dmrs)
+   );
+ 
++  // sym_valid is on the combiner's clock and clears with rst_core_early_n, so this gate opens from the first edge
++  // of a core reset, whatever the state of the combiner's request and of the logic's reset at power-up
+   srad_clock_gate u_cg_comb (
+     .clk         (clk_core),
+-    .enable      (comb_clock_request | ~rst_core_sync_n),
++    .enable      (comb_clock_request | ~rst_core_early_n),
+     .test_enable (scan_en),
      .gclk        (clk_comb)
    );
  
-+  // sym_valid falls on the combiner's gated clock ahead of the reset that opens its gate, so the combiner must ask
-+  // for its clock whenever sym_valid is high
++  // a symbol waits at the port only while the combiner's clock runs
 +  combiner_clock_on : assert property (@(posedge clk_core) disable iff (rst_core_sync_n !== 1'b1)
 +    sym_valid |-> comb_clock_request);
 +
@@ -50,7 +70,7 @@ diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
      .sample_data       (sample_data),
      .sample_valid      (sample_valid),
      .sample_last       (sample_last),
-@@ -347,42 +358,44 @@
+@@ -347,42 +359,44 @@
    );
  
    srad_comb #(.LANES(LANES)) u_comb (
@@ -129,8 +149,8 @@ diff -ruN a/rtl/sedge_rad.sv b/rtl/sedge_rad.sv
  
    srad_regs u_regs (
 diff -ruN a/rtl/srad_cfg_rx.sv b/rtl/srad_cfg_rx.sv
---- a/rtl/srad_cfg_rx.sv	2026-12-23 08:33:03.112789940 +0000
-+++ b/rtl/srad_cfg_rx.sv	2026-12-23 15:04:43.915716870 +0000
+--- a/rtl/srad_cfg_rx.sv	2026-12-23 17:03:40.312846129 +0000
++++ b/rtl/srad_cfg_rx.sv	2026-12-23 17:03:40.382677364 +0000
 @@ -115,6 +115,6 @@
    end
  
@@ -140,8 +160,8 @@ diff -ruN a/rtl/srad_cfg_rx.sv b/rtl/srad_cfg_rx.sv
  
  endmodule
 diff -ruN a/rtl/srad_comb.sv b/rtl/srad_comb.sv
---- a/rtl/srad_comb.sv	2026-12-23 08:33:03.112839925 +0000
-+++ b/rtl/srad_comb.sv	2026-12-23 15:04:43.916042599 +0000
+--- a/rtl/srad_comb.sv	2026-12-23 17:03:40.313065590 +0000
++++ b/rtl/srad_comb.sv	2026-12-23 17:03:40.382922373 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic                                clk,
@@ -194,8 +214,8 @@ diff -ruN a/rtl/srad_comb.sv b/rtl/srad_comb.sv
  
  endmodule
 diff -ruN a/rtl/srad_comb_queue.sv b/rtl/srad_comb_queue.sv
---- a/rtl/srad_comb_queue.sv	2026-12-23 08:33:03.112855208 +0000
-+++ b/rtl/srad_comb_queue.sv	2026-12-23 15:04:43.916199274 +0000
+--- a/rtl/srad_comb_queue.sv	2026-12-23 17:03:40.313162783 +0000
++++ b/rtl/srad_comb_queue.sv	2026-12-23 17:03:40.383218018 +0000
 @@ -8,6 +8,7 @@
  ) (
    input  logic             clk,
@@ -244,8 +264,8 @@ diff -ruN a/rtl/srad_comb_queue.sv b/rtl/srad_comb_queue.sv
  
  endmodule
 diff -ruN a/rtl/srad_corr.sv b/rtl/srad_corr.sv
---- a/rtl/srad_corr.sv	2026-12-23 08:33:03.112876840 +0000
-+++ b/rtl/srad_corr.sv	2026-12-23 15:04:43.916371112 +0000
+--- a/rtl/srad_corr.sv	2026-12-23 17:03:40.313274111 +0000
++++ b/rtl/srad_corr.sv	2026-12-23 17:03:40.383426930 +0000
 @@ -613,17 +613,17 @@
                           || (state == IDLE && preamble_complete);
  
@@ -269,8 +289,8 @@ diff -ruN a/rtl/srad_corr.sv b/rtl/srad_corr.sv
  
  endmodule
 diff -ruN a/rtl/srad_dmrs.sv b/rtl/srad_dmrs.sv
---- a/rtl/srad_dmrs.sv	2026-12-23 08:33:03.112891933 +0000
-+++ b/rtl/srad_dmrs.sv	2026-12-23 15:04:43.916548328 +0000
+--- a/rtl/srad_dmrs.sv	2026-12-23 17:03:40.313350635 +0000
++++ b/rtl/srad_dmrs.sv	2026-12-23 17:03:40.383703979 +0000
 @@ -667,6 +667,6 @@
    assign clock_request = start || state != IDLE || done;
  
@@ -280,8 +300,8 @@ diff -ruN a/rtl/srad_dmrs.sv b/rtl/srad_dmrs.sv
  
  endmodule
 diff -ruN a/rtl/srad_grid.sv b/rtl/srad_grid.sv
---- a/rtl/srad_grid.sv	2026-12-23 08:33:03.112923089 +0000
-+++ b/rtl/srad_grid.sv	2026-12-23 15:04:43.916769500 +0000
+--- a/rtl/srad_grid.sv	2026-12-23 17:03:40.313472634 +0000
++++ b/rtl/srad_grid.sv	2026-12-23 17:03:40.383921006 +0000
 @@ -185,8 +185,8 @@
    assign comb_rd_valid = reader[3][2];
  
@@ -295,8 +315,8 @@ diff -ruN a/rtl/srad_grid.sv b/rtl/srad_grid.sv
  
  endmodule
 diff -ruN a/rtl/srad_ingress.sv b/rtl/srad_ingress.sv
---- a/rtl/srad_ingress.sv	2026-12-23 08:33:03.112937992 +0000
-+++ b/rtl/srad_ingress.sv	2026-12-23 15:04:43.916857652 +0000
+--- a/rtl/srad_ingress.sv	2026-12-23 17:03:40.313562703 +0000
++++ b/rtl/srad_ingress.sv	2026-12-23 17:03:40.384162299 +0000
 @@ -6,6 +6,7 @@
  module srad_ingress (
    input  logic                                clk,
@@ -344,8 +364,8 @@ diff -ruN a/rtl/srad_ingress.sv b/rtl/srad_ingress.sv
  
  endmodule
 diff -ruN a/rtl/srad_peak.sv b/rtl/srad_peak.sv
---- a/rtl/srad_peak.sv	2026-12-23 08:33:03.112950791 +0000
-+++ b/rtl/srad_peak.sv	2026-12-23 15:04:43.916939325 +0000
+--- a/rtl/srad_peak.sv	2026-12-23 17:03:40.313618367 +0000
++++ b/rtl/srad_peak.sv	2026-12-23 17:03:40.384372884 +0000
 @@ -598,25 +598,25 @@
    assign clock_request = in_valid || msga_done || need_setup || state != IDLE || stage != EMPTY || replay_done;
  
@@ -379,8 +399,8 @@ diff -ruN a/rtl/srad_peak.sv b/rtl/srad_peak.sv
  
  endmodule
 diff -ruN a/rtl/srad_report.sv b/rtl/srad_report.sv
---- a/rtl/srad_report.sv	2026-12-23 08:33:03.113019985 +0000
-+++ b/rtl/srad_report.sv	2026-12-23 15:04:43.917410482 +0000
+--- a/rtl/srad_report.sv	2026-12-23 17:03:40.314528404 +0000
++++ b/rtl/srad_report.sv	2026-12-23 17:03:40.384592816 +0000
 @@ -5,6 +5,7 @@
  module srad_report (
    input  logic        clk,
@@ -422,8 +442,8 @@ diff -ruN a/rtl/srad_report.sv b/rtl/srad_report.sv
  
  endmodule
 diff -ruN a/rtl/srad_reset_sync.sv b/rtl/srad_reset_sync.sv
---- a/rtl/srad_reset_sync.sv	2026-12-23 08:33:03.113030851 +0000
-+++ b/rtl/srad_reset_sync.sv	2026-12-23 15:04:43.917492134 +0000
+--- a/rtl/srad_reset_sync.sv	2026-12-23 17:03:40.314576263 +0000
++++ b/rtl/srad_reset_sync.sv	2026-12-23 17:03:40.384780739 +0000
 @@ -1,13 +1,18 @@
 -// Reset synchronizer: asserts at once, releases on the second clock edge
 -// The two stages are cleared asynchronously so that a core reset shorter than a clock period still reaches
