@@ -2,7 +2,7 @@
 source scripts/targets_eco2.tcl
 
 # Spare cells that the edit stage gave to ECO 4's patch (eco/spares_used.txt of the build)
-set eco4_used_spares {spare_14_2 spare_17_2 spare_23_1 spare_23_8 spare_24_1 spare_24_2 spare_24_3 spare_24_4 spare_24_8 spare_25_2}
+set eco4_used_spares {spare_14_2 spare_15_3 spare_16_2 spare_23_1 spare_23_2 spare_23_4 spare_23_7 spare_23_8 spare_24_1 spare_24_2 spare_24_3 spare_24_8 spare_25_2}
 set eco_spare_names [lmap name $eco_spare_names {
   if {[lsearch -exact $eco4_used_spares $name] >= 0} continue
   set name

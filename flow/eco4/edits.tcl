@@ -6,7 +6,9 @@
 # registers take the AND of the synchronizer and both new stages, which is low from the pin's fall until the tree's
 # release, from a NAND2 and a NOR2 beside the synchronizer and two buffers to each edge. It goes on the pins where
 # the tree enters each register's next state, in the place of the tree, or in front of the data input where that
-# gate also feeds other registers (rpt_valid's on grade 1G1, which the report count shares).
+# gate also feeds other registers (rpt_valid's on grade 1G1, which the report count shares). sym_valid is on the
+# combiner's gated clock, so that gate's enable takes the same AND in the place of the logic's reset, and the gate
+# passes the first edge of a reset whatever the combiner's request and the new stages power up at.
 #
 # A net is given as in ECO 1's edits, and r:REGISTER is the copy of the core reset nearest to a register that is
 # low in reset.
@@ -53,3 +55,12 @@ eco_spare_gate early_east BUF {A n:early_reset Y n:early_east}
 eco_spare_gate early_east_far BUF {A n:early_east Y n:early_east_far}
 eco_reset_and sym_valid_reset u_comb.u_queue.out_valid n:early_east_far
 eco_reset_and rpt_valid_reset u_report.rpt_valid n:early_east_far
+
+# The combiner's clock gate takes a new enable, the combiner's request (start or busy) or the AND low, from a spare
+# AO22 with its B inputs on the group's tie-low and a NAND2. The old enable also held the logic's reset, whose tree
+# is too slow for a gate's enable at 900 ps, and it is left without a load. The gate sits between the two edges, so a
+# buffer of its own brings it the AND.
+eco_spare_gate comb_early BUF {A n:early_reset Y n:comb_early}
+eco_spare_gate comb_idle AO22 {A1 q:u_assoc.comb_start A2 q:u_comb.busy Y n:comb_idle}
+eco_spare_gate comb_enable NAND2 {A n:comb_idle B n:comb_early Y n:comb_enable}
+eco_spare_pin_input [[eco_clock_gate u_comb.u_queue.out_valid] findITerm ENA] n:comb_enable

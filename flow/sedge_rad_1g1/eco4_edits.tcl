@@ -2,6 +2,8 @@
 # The branch route to this spare flop's data input shorted its group's tie-low net on M2 beside the pin on this
 # layout, so the new stages take other spares
 lappend eco_spare_avoid spare_16_8
+# The B input of this spare NAND2 has no access point for the router on this layout (DRT-0073)
+lappend eco_spare_avoid spare_23_3
 
 # The reset tree's worst paths at 900 ps start at the stage that drives it, a spare flop of a slower kind than the
 # synchronizer's register and 15 um from the tree's first cell. That stage takes its clock from the net one buffer
