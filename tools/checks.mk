@@ -28,7 +28,7 @@ CHECK_MACRO_MODELS := $(foreach macro,$(MACROS),rtl/macros/$(macro).v)
 CHECK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: checks check-placed check-routed check-fourstate check-scan-shift check-latency check-selftest run-layout \
-  run-reset run-shift run-latency views-check
+  run-reset run-shift run-latency views-check run-power-up check-power-up
 
 checks: check-placed check-fourstate
 
@@ -112,6 +112,111 @@ check-fourstate:
 	@test -n "$(RTL_FILES)" || (echo "fourstate_reset: FAIL (cannot run) no RTL files"; exit 1)
 	@$(CHECKS_MAKE) run-reset RUN_DIR=$(CHECKS)/fourstate \
 	  RUN_FILES="$(RTL_FILES) $(CHECK_MACRO_MODELS) $(CHECK_GATE_MODEL)"
+
+# Handshake outputs at power-up, from random start states: make run-power-up RUN_DIR=DIR RUN_FILES="FILES"
+# Each row of the batch is one seed at one LANES value and core period. The simulator runs the block in two states
+# and draws every flop's start value from the row's --seed, which the bench also gets as +seed for its closing line.
+# The units' assertions are left out (--two-state-no-assert): until the logic's reset has acted they judge a state
+# that no reset has made, and they are run from reset by the bench and the four-state check.
+POWER_UP_BENCH = $(ECO_SOURCES)/tb/srad_power_up_tb.sv
+POWER_UP_LANES := 2 4
+POWER_UP_PERIODS := 1.0 0.9
+POWER_UP_SEEDS := 256
+POWER_UP_JOBS := 4
+POWER_UP_SECONDS := 150
+POWER_UP_ROW_SECONDS := 60
+POWER_UP_OPTIONS := -nospecify --top srad_power_up_tb --threads 1 --build-threads 1 --two-state=random \
+  --two-state-module sedge_rad --two-state-no-assert
+
+run-power-up:
+	@rm -rf $(RUN_DIR) && mkdir -p $(RUN_DIR)
+	@printf '%s\n' $(RUN_FILES) > $(RUN_DIR)/files.f
+	@seed=0; for lanes in $(POWER_UP_LANES); do for period in $(POWER_UP_PERIODS); do \
+	  for row in $$(seq $(POWER_UP_SEEDS)); do \
+	    seed=$$((seed + 1)); echo "-G LANES=$$lanes --seed $$seed +seed=$$seed +period_ns=$$period"; \
+	  done; \
+	done; done > $(RUN_DIR)/rows.txt
+	@missing=$$(for file in $(RUN_FILES); do test -s $$file || echo $$file; done | head -1); \
+	if [ -n "$$missing" ]; then echo "power_up: FAIL (cannot run) no file $$missing"; exit 1; fi; \
+	timeout --kill-after=30 $(POWER_UP_SECONDS) $(CHECK_SIM) batch --plain -f $(RUN_DIR)/files.f $(POWER_UP_OPTIONS) \
+	  --lanes $(RUN_DIR)/rows.txt --out $(RUN_DIR)/batch -j $(POWER_UP_JOBS) --timeout $(POWER_UP_ROW_SECONDS) \
+	  > $(RUN_DIR)/batch.log 2>&1; status=$$?; \
+	rows=$$(wc -l < $(RUN_DIR)/rows.txt); passed=0; failed=0; broken=0; first_failure=""; first_broken=""; \
+	: > $(RUN_DIR)/failures.txt; \
+	for row in $$(seq 0 $$((rows - 1))); do \
+	  output=$(RUN_DIR)/batch/rows/$$row; \
+	  closing=$$(grep -h '^power_up: ' $$output/stdout 2>/dev/null | tail -1); \
+	  record=$$(grep "^$$row " $(RUN_DIR)/batch/records.txt 2>/dev/null | cut -d' ' -f2-); \
+	  name="row $$((row + 1)) ($$(sed -n $$((row + 1))p $(RUN_DIR)/rows.txt))"; \
+	  case "$$closing" in \
+	    "power_up: FAIL ("[0-9]*) \
+	      failed=$$((failed + 1)); echo "$$closing" >> $(RUN_DIR)/failures.txt; \
+	      [ -n "$$first_failure" ] || first_failure=$$closing;; \
+	    "power_up: PASS "*) \
+	      if [ "$$record" = "V EXIT status=0" ]; then passed=$$((passed + 1)); continue; fi; \
+	      broken=$$((broken + 1)); \
+	      [ -n "$$first_broken" ] || first_broken="$$name: $$record after its closing line";; \
+	    *) \
+	      broken=$$((broken + 1)); \
+	      last=$$(cat $$output/stdout $$output/stderr 2>/dev/null | grep -v '^ ' | tail -1); \
+	      [ -n "$$first_broken" ] || \
+	        first_broken="$$name: no closing line, $${record:-no record}$${last:+, $$last}";; \
+	  esac; \
+	done; \
+	if [ $$failed -gt 0 ]; then \
+	  sed 's/^power_up: FAIL ([0-9]* failures) first //; s/, seed .*//' $(RUN_DIR)/failures.txt \
+	    | sort | uniq -c | sort -rn | head -5; \
+	fi; \
+	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	  echo "power_up: FAIL (cannot run) time-out after $(POWER_UP_SECONDS) s, $$passed of $$rows rows passed"; exit 1; \
+	elif [ $$broken -gt 0 ]; then \
+	  tail -3 $(RUN_DIR)/batch.log; \
+	  echo "power_up: FAIL (cannot run) $$broken of $$rows rows gave no verdict, first $$first_broken"; exit 1; \
+	elif [ $$failed -gt 0 ]; then \
+	  echo "power_up: FAIL ($$failed of $$rows seeds) $$(echo "$$first_failure" \
+	    | sed 's/^power_up: FAIL (\([0-9]*\) failures) \(.*\)/\2, \1 failures in that run/')"; exit 1; \
+	fi; \
+	echo "power_up: PASS $$passed of $$rows seeds, $(POWER_UP_SEEDS) at each of LANES $(POWER_UP_LANES)" \
+	  "and $(POWER_UP_PERIODS) ns" | sed 's/\([0-9]\) \([0-9]\)/\1, \2/g'
+
+# Power-up check on the level's sources, then on a copy whose combiner clock gate opens with the logic's reset, as
+# before the fix, which must fail
+POWER_UP_SELFTEST = $(CHECKS)/power_up_selftest
+POWER_UP_COPY = $(foreach file,$(RTL_FILES),$(POWER_UP_SELFTEST)/rtl/$(notdir $(file)))
+POWER_UP_MODELS = $(CHECK_MACRO_MODELS) $(CHECK_GATE_MODEL) $(POWER_UP_BENCH)
+
+check-power-up:
+	@test -n "$(RTL_FILES)" || (echo "power_up: FAIL (cannot run) no RTL files"; exit 1)
+	@mkdir -p $(CHECKS)
+	@$(CHECKS_MAKE) run-power-up RUN_DIR=$(CHECKS)/power_up RUN_FILES="$(RTL_FILES) $(POWER_UP_MODELS)" \
+	  > $(CHECKS)/power_up.log 2>&1; sources=$$?; grep -v '^make' $(CHECKS)/power_up.log; \
+	rm -rf $(POWER_UP_SELFTEST) && mkdir -p $(POWER_UP_SELFTEST)/rtl; \
+	cp $(RTL_FILES) $(POWER_UP_SELFTEST)/rtl/ 2>/dev/null; \
+	sed -i 's/comb_clock_request | ~rst_core_early_n/comb_clock_request | ~rst_core_sync_n/' \
+	  $(POWER_UP_SELFTEST)/rtl/sedge_rad.sv 2>/dev/null; \
+	if grep -q 'comb_clock_request | ~rst_core_sync_n' $(POWER_UP_SELFTEST)/rtl/sedge_rad.sv 2>/dev/null; then \
+	  $(CHECKS_MAKE) run-power-up RUN_DIR=$(POWER_UP_SELFTEST)/run RUN_FILES="$(POWER_UP_COPY) $(POWER_UP_MODELS)" \
+	    > $(POWER_UP_SELFTEST)/run.log 2>&1; copy=$$?; \
+	  grep '^ *[0-9]* ' $(POWER_UP_SELFTEST)/run.log; \
+	  copy_closing=$$(grep '^power_up: ' $(POWER_UP_SELFTEST)/run.log | tail -1); \
+	else \
+	  copy=0; copy_closing="no combiner gate enable to change in the copy"; \
+	fi; \
+	echo "power_up self-test, combiner gate on the logic's reset: $$copy_closing"; \
+	sources_closing=$$(grep '^power_up: ' $(CHECKS)/power_up.log | tail -1); \
+	case "$$sources:$$sources_closing" in \
+	  "0:power_up: PASS "*) ;; \
+	  *"power_up: FAIL ("[0-9]*) \
+	     echo "check-power-up: FAIL on the sources, $${sources_closing#power_up: FAIL }"; exit 1;; \
+	  *) reason=$${sources_closing#power_up: FAIL (cannot run) }; \
+	     echo "check-power-up: FAIL (cannot run) on the sources, $${reason:-no closing line}"; exit 1;; \
+	esac; \
+	expected='^power_up: FAIL ([0-9]* of [0-9]* seeds) first sym_valid high at edge 2'; \
+	if [ $$copy -eq 0 ] || ! echo "$$copy_closing" | grep -q "$$expected"; then \
+	  echo "check-power-up: FAIL, the copy with the combiner gate on the logic's reset does not fail at sym_valid"; \
+	  exit 1; \
+	fi; \
+	echo "check-power-up: PASS, the sources pass and the copy with the combiner gate on the logic's reset fails"
 
 # Hand-off views read back, after make views: the GDS, the abstract on a scratch design, the scan chain
 # description on the netlist, each mode's constraints at each corner, and each Liberty view against flat
