@@ -429,7 +429,7 @@ ci-eco2:
 	$(MAKE) --no-print-directory ECO=eco2 eco-sources eco-cases-check signoff-function check-fourstate
 	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco2 signoff-bench
 ci-eco4:
-	$(MAKE) --no-print-directory ECO=eco4 eco-sources eco-cases-check signoff-function check-fourstate
+	$(MAKE) --no-print-directory ECO=eco4 eco-sources eco-cases-check signoff-function check-fourstate check-power-up
 	$(MAKE) --no-print-directory GRADE=1g1 ECO=eco4 signoff-bench
 
 # Placed cells of the routed database by class and unit, checked against the stage logs' own counts
@@ -467,7 +467,8 @@ SIGNOFF_BASE ?= run
 signoff: $(if $(ECO),signoff-level,$(if $(filter skip,$(SIGNOFF_BASE)),base-check,signoff-level))
 	@$(if $(ECO),true,for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco signoff-level || exit 1; done)
 # (a metal-only ECO's layout needs neither its sources nor their synthesis, which its checks and sign-off read)
-signoff-level: $(if $(ECO),eco-sources $(SYNTH_NETLIST)) final check-routed check-fourstate cell-classes \
+signoff-level: $(if $(ECO),eco-sources $(SYNTH_NETLIST)) final check-routed check-fourstate \
+  $(if $(filter eco4,$(ECO)),check-power-up) cell-classes \
   $(if $(filter metal,$(ECO_KIND_$(ECO))),$(if $(ECO_PROVED_$(ECO)),eco-cone-proof) gds-xor)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 

@@ -1,5 +1,5 @@
 Metal-only ECO 4: the testbench, against tb/sedge_rad_tb.sv as eco/eco1_bench.patch and eco/eco2_bench.patch leave it,
-and against tb/srad_gate_checks.sv. It adds tb/srad_reset_checks.sv.
+and against tb/srad_gate_checks.sv. It adds tb/srad_reset_checks.sv and tb/srad_power_up_tb.sv.
 
 Changed line groups, in file order:
 tb/sedge_rad_tb.sv
@@ -47,7 +47,16 @@ tb/srad_reset_checks.sv (new)
     edge after the fall and both transfer there; on ECO 2 the logic behind the ports is already in reset at that
     edge. The core_reset run fails the check when no transfer came at the first edge after a fall. Like the other
     checkers it binds into the design, so it belongs to the extra bench of the sign-off configuration, on the RTL.
-No run is added, and nothing else changes. The core_reset run grows from 104,624 to 231,722 core cycles at 1.0 GHz
+tb/srad_power_up_tb.sv (new)
+ 6. srad_power_up_tb, a bench of its own for the handshake outputs at power-up, with LANES as its parameter and
+    +period_ns and +seed as in sedge_rad_tb. Both resets are low, with rst_core_n falling 1 ps after the start so
+    that the synchronizer's clear sees an edge. Both clocks run, and sample_valid, sym_ready and rpt_ready are high
+    throughout. rst_fabric_n rises after eight fabric edges and rst_core_n between core edges 24 and 25. As a peer
+    samples them at each rising edge of clk_core, sample_ready, sym_valid and rpt_valid must be known and low from
+    the second edge after the fall to the fifth after the rise, where the logic runs normally again. The bench is
+    meant for start states drawn at random for every flop of the block, one seed a run (make check-power-up), and
+    its closing line names the first failing output, its edge and the seed.
+No run is added to sedge_rad_tb, and nothing else changes. The core_reset run grows from 104,624 to 231,722 core cycles at 1.0 GHz
 (104,636 to 231,782 at 900 ps). A 300 ps pulse with a symbol waiting is used only where it covers the edge, because
 the hold checks of the symbol and report monitors sample rst_core_n at edges and would take a reset that they do not
 see for a symbol dropped before its transfer. The 300 ps pulse that falls 300 ps ahead of the edge rises exactly at
@@ -628,3 +637,171 @@ diff -ruN a/tb/srad_reset_checks.sv b/tb/srad_reset_checks.sv
 +  .rpt_valid    (rpt_valid),
 +  .rpt_ready    (rpt_ready)
 +);
+diff -ruN a/tb/srad_power_up_tb.sv b/tb/srad_power_up_tb.sv
+--- a/tb/srad_power_up_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/srad_power_up_tb.sv	2026-12-23 17:59:36.551326374 +0000
+@@ -0,0 +1,164 @@
++// Handshake outputs at power-up, whatever state the block's flops start in
++`timescale 1ns/1ps
++
++module srad_power_up_tb #(
++  parameter int LANES = 2
++);
++
++  // Core edges are counted from the first rising edge after rst_core_n falls (edge 1). The outputs are registered
++  // low there, so they are judged from edge 2 to the fifth edge after the rise, the first at which the logic runs
++  // normally, where a peer still sees the value registered in reset.
++  localparam int FirstJudgedEdge  = 2;
++  localparam int RiseAfterEdge    = 24;
++  localparam int EdgesToNormal    = 5;
++  localparam int FabricResetEdges = 8;
++
++  // Run settings. The start state is drawn outside the bench, and +seed names it in the closing line.
++  int unsigned seed = 1;
++  real         core_period = 1.0;
++
++  // Ports
++  logic         clk_core = 1'b0;
++  logic         clk_fabric = 1'b0;
++  logic         rst_core_n = 1'b1;
++  logic         rst_fabric_n = 1'b0;
++  logic [127:0] sample_data = '0;
++  logic         sample_valid = 1'b1;
++  logic         sample_last = 1'b0;
++  logic         sample_ready;
++  logic [39:0]  sym_data;
++  logic         sym_valid;
++  logic         sym_last;
++  logic         sym_ready = 1'b1;
++  logic [63:0]  rpt_data;
++  logic         rpt_valid;
++  logic         rpt_ready = 1'b1;
++  logic         ahb_hsel = 1'b0;
++  logic [11:0]  ahb_haddr = '0;
++  logic [1:0]   ahb_htrans = 2'b00;
++  logic         ahb_hwrite = 1'b0;
++  logic [2:0]   ahb_hsize = 3'b010;
++  logic [2:0]   ahb_hburst = '0;
++  logic [3:0]   ahb_hprot = 4'b0011;
++  logic [31:0]  ahb_hwdata = '0;
++  logic         ahb_hready = 1'b1;
++  logic         ahb_hreadyout;
++  logic [31:0]  ahb_hrdata;
++  logic         ahb_hresp;
++  logic         irq;
++  logic [39:0]  scan_in = '0;
++  logic         scan_en = 1'b0;
++  logic         scan_mode = 1'b0;
++  logic [39:0]  scan_out;
++
++  sedge_rad #(.LANES(LANES)) dut (.*);
++
++  // core clock, first rising edge half a period in
++  initial begin
++    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
++    #(0.5 * core_period);
++    forever begin
++      clk_core = 1'b1;
++      #(0.5 * core_period);
++      clk_core = 1'b0;
++      #(0.5 * core_period);
++    end
++  end
++
++  // fabric clock, 0.37 ns late so that no fabric edge meets a core edge
++  initial begin
++    #0.37;
++    forever begin
++      clk_fabric = 1'b1;
++      #1.0;
++      clk_fabric = 1'b0;
++      #1.0;
++    end
++  end
++
++  // The core reset falls 1 ps after the start rather than starting low, so that the synchronizer's asynchronous
++  // clear sees a falling edge, as in silicon it sees the pin's level. A reset low from time 0 gives no event, and
++  // the simulation would take it only at edge 1.
++  initial begin
++    #0.001;
++    rst_core_n = 1'b0;
++  end
++
++  // fabric reset, released just after a fabric edge
++  initial begin
++    repeat (FabricResetEdges) @(posedge clk_fabric);
++    #0.1;
++    rst_fabric_n = 1'b1;
++  end
++
++  // the ports as a peer samples them at the edge
++  clocking peer @(posedge clk_core);
++    input sample_valid, sample_ready, sym_valid, sym_ready, rpt_valid, rpt_ready;
++  endclocking
++
++  int    edge_count = 0;
++  int    rise_edge = 0;
++  int    failure_count = 0;
++  string first_failure = "";
++
++  function automatic string edge_name(input int count);
++    if (rise_edge > 0 && count > rise_edge) begin
++      return $sformatf("edge %0d (%0d after the rise)", count, count - rise_edge);
++    end
++    return $sformatf("edge %0d", count);
++  endfunction
++
++  task automatic judge(input string name, input logic valid, input logic ready);
++    string failure;
++    if ($isunknown(valid)) begin
++      failure = $sformatf("%s unknown (%b) at %s", name, valid, edge_name(edge_count));
++    end else if (valid && ready) begin
++      failure = $sformatf("%s high at %s, a transfer", name, edge_name(edge_count));
++    end else if (valid) begin
++      failure = $sformatf("%s high at %s", name, edge_name(edge_count));
++    end else begin
++      return;
++    end
++    $error("%s", failure);
++    if (failure_count == 0) begin
++      first_failure = failure;
++    end
++    failure_count++;
++  endtask
++
++  always @(peer) begin
++    if (!rst_core_n || edge_count > 0) begin
++      edge_count++;
++    end
++    if (edge_count >= FirstJudgedEdge) begin
++      judge("sample_ready", peer.sample_ready, peer.sample_valid);
++      judge("sym_valid", peer.sym_valid, peer.sym_ready);
++      judge("rpt_valid", peer.rpt_valid, peer.rpt_ready);
++    end
++    if (rise_edge > 0 && edge_count == rise_edge + EdgesToNormal) begin
++      finish_run();
++    end
++  end
++
++  // core reset released between two edges
++  initial begin
++    if (!$value$plusargs("seed=%d", seed)) seed = 1;
++    wait (edge_count == RiseAfterEdge);
++    #(0.4 * core_period);
++    rst_core_n = 1'b1;
++    rise_edge = edge_count;
++  end
++
++  function automatic void finish_run();
++    string setting;
++    setting = $sformatf("seed %0d, LANES %0d, %.1f ns", seed, LANES, core_period);
++    if (failure_count == 0) begin
++      $display("power_up: PASS %s: sample_ready, sym_valid and rpt_valid low at edges %0d to %0d", setting,
++               FirstJudgedEdge, edge_count);
++    end else begin
++      $display("power_up: FAIL (%0d failures) first %s, %s", failure_count, first_failure, setting);
++    end
++    $finish;
++  endfunction
++
++endmodule
