@@ -8,6 +8,8 @@ set eco_spare_names [lmap name $eco_spare_names {
   set name
 }]
 set eco_function_names [concat $eco_function_names $eco4_used_spares]
+# The gate that drove the combiner clock gate's old enable, which the patch leaves without a load
+lappend eco_function_names remap29916
 
 # The spare flops that became the core reset's two plain stages stay out of the chains, like the synchronizer
 lappend scan_exempt_registers spare_24_8 spare_23_8
