@@ -35,9 +35,11 @@ tb/sedge_rad_tb.sv
     trials.
  3. run_core_reset(), end: the new trials on workload, from msgA 2.
 tb/srad_gate_checks.sv
- 4. srad_gate_observer, reset edges: the units are held from the third edge after rst_core_n falls to the fourth edge
-    after it rises, as the plan gives for the ECO 4 levels (Unit clock gate windows), in place of the first edge after
-    the fall to the second after the rise.
+ 4. srad_gate_observer, reset edges and idle windows: the units are held (reset rule) from the third edge after
+    rst_core_n falls to the fourth edge after it rises, as the plan gives for the ECO 4 levels (Unit clock gate
+    windows), in place of the first edge after the fall to the second after the rise. A core reset ends every unit's
+    idle window from the first edge after the fall to the same fourth edge after the rise, because the combiner's
+    gate opens with the early reset at that first edge, two edges before the units are held.
 tb/srad_reset_checks.sv (new)
  5. srad_reset_check, bound into sedge_rad: at every rising edge of clk_core with a transfer at the sample, symbol or
     report port, as the pins show it, the core logic's reset (rst_logic_n of srad_reset_sync, taken by a probe bound
@@ -502,24 +504,26 @@ diff -ruN a/tb/sedge_rad_tb.sv b/tb/sedge_rad_tb.sv
  
    task automatic run_fabric_reset();
 diff -ruN a/tb/srad_gate_checks.sv b/tb/srad_gate_checks.sv
---- a/tb/srad_gate_checks.sv	2026-12-23 08:58:42.863913905 +0000
-+++ b/tb/srad_gate_checks.sv	2026-12-23 09:20:31.809854973 +0000
-@@ -93,8 +93,13 @@
+--- a/tb/srad_gate_checks.sv	2026-12-23 19:27:04.982106095 +0000
++++ b/tb/srad_gate_checks.sv	2026-12-23 19:27:11.983669687 +0000
+@@ -93,8 +93,15 @@
      if (rst_fabric_n && ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == RegCtrl) commits++;
    end
  
 -  // A core reset pulse can fall and rise between two edges
-+  // A core reset pulse can fall and rise between two edges. The units are held from the third edge after the fall
-+  // to the fourth edge after the rise; an edge that finds the pin low is not one after the rise.
++  // A core reset pulse can fall and rise between two edges, and an edge that finds the pin low is not one after the
++  // rise. The units are held from the third edge after the fall to the fourth edge after the rise. Idle windows end
++  // at the first edge after the fall, because the combiner's gate opens there with the early reset.
 +  localparam int HoldFromFall  = 3;
 +  localparam int HoldAfterRise = 4;
 +
    bit reset_fell = 1'b0;
++  bit reset_acts = 1'b0;
 +  int after_fall = 0;
    int after_rise = 0;
  
    always @(negedge rst_core_n) reset_fell = 1'b1;
-@@ -122,19 +127,13 @@
+@@ -122,19 +129,14 @@
        end
      end
  
@@ -543,9 +547,19 @@ diff -ruN a/tb/srad_gate_checks.sv b/tb/srad_gate_checks.sv
 +    else if (reset_fell) after_rise = 1;
 +    else if (after_rise <= HoldAfterRise) after_rise++;
 +    reset_holds = after_fall >= HoldFromFall && after_rise <= HoldAfterRise;
++    reset_acts = after_fall > 0 && after_rise <= HoldAfterRise;
      reset_fell = 1'b0;
  
      // transfers
+@@ -166,7 +168,7 @@
+     commits_seen = commits;
+ 
+     for (int unit = 0; unit < Units; unit++) begin
+-      if (reset_holds || scan_en || !idle[unit]) idle_edges[unit] = -1;
++      if (reset_acts || scan_en || !idle[unit]) idle_edges[unit] = -1;
+       else idle_edges[unit]++;
+     end
+   end
 diff -ruN a/tb/srad_reset_checks.sv b/tb/srad_reset_checks.sv
 --- a/tb/srad_reset_checks.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/srad_reset_checks.sv	2026-12-23 12:00:00.000000000 +0000
