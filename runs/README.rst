@@ -88,6 +88,10 @@ r29    ECO 3 on 1G1, rd 7    sign-off    -4.9      -4.9     +11.0     --        
 r29    ECO 3 on 1G1, rd 8    sign-off    +2.4      0        +11.3     --        0 extra markers              13,076
 r30    release 1.6, ECO 3    sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
 r30    release 1.6, 1G1 ECO  sign-off    +2.4      0        +11.3     --        0 extra markers              13,076
+r31    ECO 4 on 1.5          sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
+r31    ECO 4 on 1G1          sign-off    +9.8      0        +10.5     --        0 extra markers              13,076
+r32    ECO 4, comb gate      sign-off    +37.0     0        +11.1     --        0 extra markers              12,930
+r32    ECO 4 1G1, comb gate  sign-off    +9.6      0        +11.2     --        0 extra markers              13,076
 =====  ====================  ==========  ========  =======  ========  ========  ===========================  ========
 
 Global routing's first pass left 340 to 625 tracks of overflow in every run; the reroute brought that down to the
@@ -128,6 +132,9 @@ are its layouts, with ECO 3's spares in yellow. r30 is release 1.6: ``make ECO=e
 SIGNOFF_FLAGS=--record`` (and ``GRADE=1g1``) in clean clones and the release runs on the same builds.
 
 r31 is metal-only ECO 4 on release 1.5's ECO 2 levels in the working build, in six forms judged by sign-off's
-``slack``; the whole recorded sign-off run is not part of it.
+``slack``; its rows are the recorded sign-off runs of the final form. r32 gives ECO 4's combiner clock gate the early
+reset, after the base levels were rebuilt from an empty build folder equal to their releases (``base-check``); its
+rows are the recorded runs of the working build. ``layout_eco4.png`` and ``layout_1g1_eco4.png`` are r32's layouts,
+with ECO 4's spares in yellow.
 
 ``layout.png`` is the routed layout of r18 from ``make picture`` (``flow/lib/picture.py``), 900 pixels wide.

@@ -85,15 +85,15 @@ sedge_rad_1g1_eco4,core_area_um2,41990.4
 sedge_rad_1g1_eco4,die_area_um2,43828.6
 sedge_rad_1g1_eco4,excepted_endpoints,699
 sedge_rad_1g1_eco4,exceptions,12
-sedge_rad_1g1_eco4,hold_slack_ns,0.010546
+sedge_rad_1g1_eco4,hold_slack_ns,0.01115
 sedge_rad_1g1_eco4,max_delays_ns,2.25
 sedge_rad_1g1_eco4,period_ns,0.9
 sedge_rad_1g1_eco4,power_mw,59.2221
-sedge_rad_1g1_eco4,setup_slack_ns,0.009795
+sedge_rad_1g1_eco4,setup_slack_ns,0.009591
 sedge_rad_1g1_eco4,std_cell_power_mw,13.1101
-sedge_rad_1g1_eco4,synth_cells,76495
+sedge_rad_1g1_eco4,synth_cells,73481
 sedge_rad_1g1_eco4,timed_endpoints,62839
-sedge_rad_1g1_eco4,wire_length_um,547153
+sedge_rad_1g1_eco4,wire_length_um,547329
 sedge_rad_eco1,bench_occasion_cycles,9934
 sedge_rad_eco1,bench_payload_cycles,2510
 sedge_rad_eco1,cell_area_um2,12929.8
@@ -146,11 +146,11 @@ sedge_rad_eco4,core_area_um2,41990.4
 sedge_rad_eco4,die_area_um2,43828.6
 sedge_rad_eco4,excepted_endpoints,699
 sedge_rad_eco4,exceptions,12
-sedge_rad_eco4,hold_slack_ns,0.011078
+sedge_rad_eco4,hold_slack_ns,0.01111
 sedge_rad_eco4,max_delays_ns,2.4
 sedge_rad_eco4,period_ns,1
-sedge_rad_eco4,power_mw,53.8399
-sedge_rad_eco4,setup_slack_ns,0.036969
-sedge_rad_eco4,synth_cells,73427
+sedge_rad_eco4,power_mw,53.84
+sedge_rad_eco4,setup_slack_ns,0.036967
+sedge_rad_eco4,synth_cells,73266
 sedge_rad_eco4,timed_endpoints,62839
-sedge_rad_eco4,wire_length_um,545042
+sedge_rad_eco4,wire_length_um,545177
