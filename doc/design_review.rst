@@ -439,7 +439,8 @@ Metal-only ECO 4
 
 The plan's section on metal-only ECO 4, in its first form with two spare stages behind the synchronizer and the
 reset tree on the second, was reviewed against the requirements and the interface description by a reviewer with
-no part in it. The cases U1 to U9 are that review's; U10 to U13 came from the runs of the change.
+no part in it. The cases U1 to U9 are that review's; U10 to U13 came from the runs of the change, and U14 from a
+later study of power-up with every flop started at random.
 
 .. list-table::
    :header-rows: 1
@@ -538,4 +539,14 @@ no part in it. The cases U1 to U9 are that review's; U10 to U13 came from the ru
      - medium
      - There the AND goes in front of the register's data input, on a spare AO22.
      - ``make eco-cone-proof`` and sign-off's ``equiv`` on ``sedge_rad_1g1_eco4`` (r31).
+   * - U14
+     - ``sym_valid`` is on the combiner's gated clock, whose gate opened only for the logic's reset. At power-up, with
+       ``sym_valid`` up at 1, the combiner's request at 0 and the two plain stages at 1, the clear waited for the
+       logic's reset, so ``sym_valid`` stayed 1 at edge 2 (and sometimes 3) and a ready sink took a symbol that no
+       msgA made.
+     - high
+     - The combiner's gate opens for the early reset in the place of the logic's reset. On the layout the gate's
+       enable is rebuilt from the start and busy registers and the early reset on three spares (r32).
+     - ``make ECO=eco4 check-power-up``, which starts every flop at random (r32); sign-off's ``equiv`` on both ECO
+       4 levels (r32).
 

@@ -470,7 +470,7 @@ Metal-only ECO 4
 ----------------
 
 ``sedge_rad_eco4`` and ``sedge_rad_1g1_eco4`` are release 1.5's ECO 2 levels with metal-only ECO 4 made on their
-routed databases (run record r31). They replace release 1.6's ECO 3 levels. As for ECO 2, no cell is added,
+routed databases (run records r31 and r32). They replace release 1.6's ECO 3 levels. As for ECO 2, no cell is added,
 removed, moved or resized, and the change is drawn on V1, M2, V2, M3, V3 and M4 alone. Everything above holds for
 the ECO 4 levels but what this section says. ``REVISION`` still reads 0x00000002, so software cannot tell an ECO 4
 level from an ECO 2 level.
@@ -480,7 +480,9 @@ Core reset
 
 Two plain stages follow the core reset synchronizer, and the core logic enters reset two edges after the
 synchronizer falls. ``sample_ready``, ``sym_valid`` and ``rpt_valid`` fall at the first edge, through their
-registers, so their fall is timed like any other output and keeps the port budgets. The interface description,
+registers, so their fall is timed like any other output and keeps the port budgets. The combiner's clock gate,
+which clocks ``sym_valid``, opens at that edge too, so the three outputs fall there at power-up as well, whatever
+state the flops come up in. The interface description,
 section Resets, gives the edges. The Liberty views still carry no arc from ``rst_core_n``, which is asynchronous.
 
 Spare cells used and left
@@ -493,17 +495,19 @@ two plain stages           SDFH ``spare_24_8`` (``seen_n``),    SDFH ``spare_22_
                            ``spare_23_8`` (``rst_logic_n``),    ``spare_15_8`` (``rst_logic_n``),
                            INV ``spare_23_1``, ``spare_24_1``   INV ``spare_15_1``, ``spare_23_1``
 AND of the three stages    NAND2 ``spare_24_3``, NOR2           NAND2 ``spare_16_3``, NOR2
-                           ``spare_24_4``                       ``spare_16_4``
-copies to the edges        BUF ``spare_17_2``, ``spare_14_2``   BUF ``spare_16_2``, ``spare_14_2``
-                           (west), ``spare_24_2``,              (west), ``spare_23_2``,
+                           ``spare_23_4``                       ``spare_16_4``
+copies to the edges        BUF ``spare_23_2``, ``spare_14_2``   BUF ``spare_16_2``, ``spare_14_2``
+                           (west), ``spare_24_2``,              (west), ``spare_30_2``,
                            ``spare_25_2`` (east)                ``spare_32_2`` (east)
 handshake registers        on the reset pins of their next      INV ``spare_14_1`` for
                            state                                ``sample_ready``'s, AO22
                                                                 ``spare_32_7`` in front of
                                                                 ``rpt_valid``'s data input
+combiner's clock gate      BUF ``spare_16_2``, AO22             BUF ``spare_23_2``, AO22
+enable                     ``spare_23_7``, NAND2 ``spare_15_3`` ``spare_23_7``, NAND2 ``spare_15_3``
 ECO 1's reset inverter     on ``rst_logic_n``                   INV ``spare_16_1`` from the tree's
                                                                 first net
-spare cells used           10                                   13
+spare cells used           13                                   16
 =========================  ===================================  ===================================
 
 ``runs/layout_eco4.png`` and ``runs/layout_1g1_eco4.png`` mark the spares used by ECO 4 in yellow and those left in
@@ -526,4 +530,8 @@ Views
 ^^^^^
 
 ``make ECO=eco4 views`` (``GRADE=1g1`` for the grade) writes the ECO 4 levels' views as for ECO 2, with the Liberty
-libraries ``sedge_rad_eco4_slow`` and so on.
+libraries ``sedge_rad_eco4_slow`` and so on. ``make views-check`` reads back 12 of 12 parts on ``sedge_rad_eco4``
+and 11 of 12 on ``sedge_rad_1g1_eco4`` (r32). On the grade the hand-off SPEF, which is the flow's own extraction,
+times the core reset tree's path to ``u_assoc.rpt_valid`` at -9.5 ps at the slow corner with the functional
+constraints, where sign-off's parasitics give +9.6 ps. A chip that times the block flat with that SPEF sees this
+path fail, and should take sign-off's figure or extract the block again.

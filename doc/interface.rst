@@ -280,8 +280,8 @@ first core cycle after    ``sample_ready`` is low until the resent configuration
 ========================  ====================================================================================
 
 In a core reset, ``sample_ready``, ``sym_valid`` and ``rpt_valid`` are registered low at the first ``clk_core``
-edge after ``rst_core_n`` falls, so a peer sees them low at every later edge while the reset lasts, whatever its
-port budget. Every other core register enters reset two edges later, at one and the same edge, so the logic
+edge after ``rst_core_n`` falls, also at power-up whatever state the flops come up in, so a peer sees them low at
+every later edge while the reset lasts, whatever its port budget. Every other core register enters reset two edges later, at one and the same edge, so the logic
 behind each port is never in reset at an edge where the port can still transfer. A transfer at the edge where the
 outputs fall is made as usual: a symbol or report taken there has been sent, and a beat taken there belongs to the
 msgA in progress. At the edge where the logic enters reset, every msgA that is not done is lost with its beats, the
